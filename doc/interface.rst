@@ -207,13 +207,18 @@ Every data beat takes effect before any later beat. A data beat that reaches a
 resource also used by the core or the vector pipeline follows the rules under
 `Shared resources`_.
 
+While the core is halted, nothing else uses the instruction memory, the pattern
+memory or the configuration registers, so a beat for any of them is written at
+most four cycles after it is taken. A ``cp_start`` must come at least four
+cycles after the last beat of the packets that the program needs.
+
 Configuration registers
 -----------------------
 
 Registers are 32 bits, written by configuration packets and read by the core
 through the window at byte address ``0x1100`` + 4 x register address.
 A write to an address not in the table is ignored, and a read of one gives 0.
-A write takes effect from the cycle after the beat is taken.
+A write takes effect at most four cycles after its beat is taken.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,368 @@
+Doha-VPE design
+===============
+
+Doha-VPE is a vector processing element for the baseband of a multi-standard
+handset modem. A small RV32I core runs a program from its own instruction
+memory and issues vector operations to 16 lanes of 16-bit datapath. The lanes
+read and write four vector memory banks through a shuffle crossbar. Samples
+and programs arrive on a 128-bit inbound port on the west edge, and results
+leave on a 128-bit outbound port on the east edge. The baseband carries four
+of these PEs beside a control processor, which starts and stops each PE and
+receives its events on the south edge. This is the arrangement of one control
+processor and four SIMD processing elements described in "SODA: A
+High-Performance DSP Architecture for Software-Defined Radio" (introduction
+and conclusion).
+
+The block is implemented flat in ASAP7 at 800 MHz, with 15 SRAM macros and
+about 50,000 standard cells. You find what a program and a neighbour see at
+the ports and registers in *Doha-VPE interface*, and the unit boundaries and
+the signals between units in *Doha-VPE units*.
+
+Pipeline
+--------
+
+The scalar core is a five-stage RV32I pipeline (IF, ID, EX, MEM, WB) with full
+bypassing. Vector instructions use the custom-0 and custom-1 opcodes. They
+are decoded in ID, take their scalar operands and the address sums in EX, and
+are registered at the end of EX in dispatch flops next to the core. From
+there they enter the vector pipeline one a cycle, in program order. A move
+from a lane to a scalar register interlocks the core until T or ACC has been
+written.
+
+The vector pipeline has six stages. The last column gives the path that
+limits each stage at the slow corner.
+
+=====  ==========================================  ==============================
+Stage  Work                                        Main path at SS
+=====  ==========================================  ==============================
+VA     Row increment for a window, bank steering,  210 um of wire from the core at
+       hazard hold, and the wire from the          the south centre to the bank
+       dispatch flops to the address flops beside  row at the north edge
+       the macros
+
+VR     Macro read, bank select for operands A and  240 ps SRAM clock-to-output
+       B, window merge                             with derate, a 4:1 select and
+                                                   100 um of wire
+
+VX     Crossbar (each lane takes a 16:1 select of  Lane select, the wire across
+       operand A or of T under a registered        the lane array (about 230 um
+       pattern), and the 16-bit ALU, which writes  from lane 0 to lane 15) and a
+       T                                           16-bit add
+
+VM1    Radix-4 Booth partial products and          Multiplier tree
+       carry-save tree
+
+VM2    Carry-save merge with ACC and a 40-bit      40-bit add
+       carry-propagate add into ACC
+
+WB     ACC shifted and truncated to 16 bits,       Kept under 60% of the period
+       registered beside the bank macros, and      (750 ps) to leave room for the
+       written to a bank or to the outbound FIFO   late change
+=====  ==========================================  ==============================
+
+The address sum is registered next to the core because 210 um of wire after
+the adder would put about 1,085 ps of the 1,250 ps period into EX with LVT
+cells, and fail with RVT (review finding R7). VA therefore starts from a flop
+at the core and carries only the row increment, the steering and the wire.
+
+The VX stage holds the shuffle-and-add step, which must complete in one cycle
+because reductions and butterflies chain it. T feeds the crossbar and the
+adder writes T in the same stage, so a dependent shuffle-and-add issues in
+the next cycle.
+
+A vector read in VA of a bank row that a store in VR to WB will write is held
+in VA until the write lands (review finding R1). An outbound operation leaves
+VA only when the outbound FIFO has room for it, so no stage after VA ever
+waits. The latencies and the hold rules that a program sees are given in
+*Doha-VPE interface*, sections Latencies and Shared resources.
+
+Memories
+--------
+
+Every macro sits behind a wrapper (``vpe_sram_*``) that owns its chip enable,
+so that an idle macro is never enabled. Each macro has one port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 30 36
+
+   * - Use
+     - Macros
+     - Organisation
+     - Users of the port
+   * - Instruction memory
+     - 4 x ``fakeram7_256x32`` (``vpe_sram_256x32``)
+     - 1024 words, interleaved by word address bits [1:0]
+     - Fetch, which enables one macro. An instruction-load beat, which
+       writes one word into each macro in one cycle while the fetch stalls
+       and repeats.
+   * - Scalar data memory
+     - 2 x ``fakeram7_256x32`` (``vpe_sram_256x32``)
+     - 512 words with no byte mask, so byte and halfword stores read, merge
+       and write
+     - The core's MEM stage only
+   * - Vector banks 0 to 3
+     - 8 x ``fakeram_256x128`` (``vpe_sram_256x128``)
+     - Each bank is a low macro (lanes 0 to 7) and a high macro (lanes 8 to
+       15) with separate addresses, 256 vectors of 256 bits
+     - A store in WB, a read in VA, and an inbound bank-write beat, which
+       writes one macro of its bank when neither of the others uses that bank
+   * - Shuffle patterns
+     - 1 x ``fakeram7_128x64`` (``vpe_sram_128x64``)
+     - 128 patterns of 16 lane selects of 4 bits
+     - A read in VA, and a pattern-load beat when no VA read uses the macro
+
+A window of 16 elements reads two rows of a bank pair, even rows in one bank
+and odd rows in the other, so both reads happen in the same cycle.
+
+The macros have a typical Liberty view only. Every SRAM timing figure on this
+page is therefore an estimate, and the timing analysis derates the macros.
+
+Correlation throughput
+----------------------
+
+The throughput target is the matched filter of slot synchronization in
+W-CDMA cell search, a correlation of the received samples with a fixed
+sequence of 256 coefficients ("Implementation of the W-CDMA Cell Search on a
+MPSoC Designed for Software Defined Radios", section 4.1, Cell Search
+Implementation). The block computes 16 outputs at a time, one in each lane.
+
+Output *n* + *i* is the sum over *k* of c[*k*] x[*n* + *i* + *k*]. Step *k* is
+one ``vmac`` of the window that starts at element *n* + *k* of banks 0 and 1
+by lane *k* mod 16 of coefficient row *k* / 16 of bank 2, broadcast to every
+lane. Because the window address and the coefficient address both grow by one
+element a step, one immediate serves both, and the 256 steps need no scalar
+instruction between them. Banks 0 to 2 are read every cycle and bank 3 is left
+to the inbound port, which writes at one beat a cycle with ``in_ready`` high
+throughout.
+
+=============================================================  =========
+Part of one block                                              Cycles
+=============================================================  =========
+256 back-to-back multiply-accumulates, the first with clear    256
+One ``vouta`` to the outbound port                             1
+Scalar instructions and the loop branch                        about 4
+Total (plan's count)                                           about 261
+=============================================================  =========
+
+The plan's count of about 261 cycles leaves a margin of about 9 cycles below
+the limit in `Targets`_. The testbench measures the figure as ``corr_cycles``.
+
+Floorplan
+---------
+
+Wiring, not cells, sets the size of this block, because every vector access is
+256 bits wide, running from four banks through the crossbar into 16 lanes and
+back. The floorplan is therefore laid out along that data flow, from the bank
+row in the north through the lane band to the core in the south.
+
+The outline follows from the macro area, the plan's estimate of the standard
+cell area and the specification's starting utilization on a 4:3 core.
+
+============================================  ===============  ============
+Item                                          Size             Area (um2)
+============================================  ===============  ============
+``fakeram_256x128``, 8 of them                16.72 x 84 um    8 x 1,404
+``fakeram7_256x32``, 6 of them                8.36 x 42 um     6 x 351
+``fakeram7_128x64``, 1                        16.72 x 21.6 um  361
+All macros                                                     about 13,700
+Standard cells after scan (plan's estimate)                    about 6,500
+Core at 46% utilization, 4:3                  242 x 181 um     about 43,900
+============================================  ===============  ============
+
+The outline in this table is the plan's estimate. The first synthesis gives
+the cell area that sets the exact outline, and the outline is frozen at RTL
+freeze.
+
+The macros and the main regions are placed as follows:
+
+* The eight bank macros form one row along the north edge, low macros in the
+  west half and high macros in the east half. They stand in facing pairs with
+  the west macro of each pair mirrored, so that the two pin edges share one
+  channel of about 15 um. The flow leaves row segments shorter than 14 um
+  beside a macro without tap cells, so the channel is made wider than that.
+  The address and write-data flops of both macros, and their hold buffers, sit
+  in the channel. Back-to-back macros abut.
+* A pair is 2 x 16.72 + 15 = 48.4 um wide, so the bank row is 193.8 um wide
+  and 84 um deep. That leaves about 24 um at each end of the row. The inbound
+  logic fills the west end and the outbound FIFO the east end.
+* Lanes 0 to 7 lie below the low macros and lanes 8 to 15 below the high
+  macros, in one band across the die, about 15 um of width for each lane. The
+  crossbar select of each lane lies in the lane.
+* The pattern macro sits at the centre just below the bank row, between the
+  two halves.
+* The instruction and data macros line the south edge on both sides of the
+  scalar core, which sits at the south centre next to the control processor
+  pins and the clock pin.
+* Every macro is flush with a core edge or at least 14 um from one and from
+  its neighbours, so that no short row is left without taps.
+
+Between the bank row (84 um) and the south macros (42 um) the lane band is
+about 55 um high. The T and A buses (512 bits) run east to west across it on
+M4 and M6, with taps on M5, because M5 and M7 run north to south (review
+finding R9). Split evenly, 256 wires at the M4 pitch of 0.048 um take
+12.3 um of the band's height, and 256 wires at the M6 pitch of 0.064 um take
+16.4 um. That is 22% of the M4 tracks and 30% of the M6 tracks in the band.
+The power via stacks stay out of the bus rows.
+
+Macro placement, pin placement, the power grid and the scan chains are
+readable scripts that find objects by query. The floorplan is generated in
+Python from the synthesized area.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, with its pin at the south centre, and no
+asynchronous domain. Eleven clock gates sit near the root, one for each of
+these loads: lanes 0 to 7, lanes 8 to 15, the operand and crossbar stage, the
+write-back stage, the scalar core, the inbound data path, the outbound FIFO,
+and each vector bank. Each gate is an ``ICGx1`` cell behind a wrapper, with
+its test enable on ``scan_en``. *Doha-VPE units*, section Clocks, lists the
+gated clocks and their enable requests.
+
+A gate near the root sees an early clock, which leaves little time for an
+enable decoded at the leaves. Each enable is therefore decoded one cycle
+ahead and registered in an enable flop on the free clock.
+Every enable is forced high while the reset is asserted, so that the
+synchronous reset reaches every flop behind a gate (review finding R3). A
+reset reaches every flop at the third edge (the reset flop, the enable flop
+and one gated edge), which is why ``rst_n`` must be held low for at least
+three cycles.
+
+All resets are synchronous, because no ASAP7 scan flop has an asynchronous
+reset. ``rst_n`` is registered once at the pin, and the registered copy
+``rst`` resets the block. The ``in_ready`` and ``out_valid`` flops take
+``rst_n`` straight from the pin, so that no beat is handshaken into logic that
+is being cleared (review finding R4).
+
+Each macro's clock pin hangs on the gated branch of its own unit. Flops that
+drive macro pins from nearby (address, write data, enables) share a leaf
+clock net with their macro, so that a buffer or two covers the macros' hold
+requirement of 50 ps (review finding R8).
+
+Timing budget
+-------------
+
+The functional period is 1,250 ps, with a setup uncertainty of 38 ps and a
+hold uncertainty of 8 ps. Every output comes straight from a flop next to its
+pin, and every input goes into a flop next to its pin, because 440 to 560 ps
+of the period belong to the chip interconnect. The two exceptions are
+``in_valid``, which drives the write enable of the inbound skid buffer, and
+``out_ready``, which drives the load enable of the outbound output flops and
+the FIFO read. A registered copy of either would repeat or drop a beat (review
+finding R2).
+
+The port budgets count from the mean clock arrival at the block's registers.
+The time left inside the block is the period less the budget and the setup
+uncertainty.
+
+===============================  =====  ==============  =====================
+Ports                            Edge   Outside budget  Left inside the block
+===============================  =====  ==============  =====================
+``in_*``                         west   560 ps          652 ps
+``out_*``                        east   500 ps          712 ps
+``cp_*``, ``rst_n``, ``scan_*``  south  440 ps          772 ps
+===============================  =====  ==============  =====================
+
+The inbound budget is the largest because the modem interconnect is far away,
+and the outbound one is smaller because the next PE abuts. The minimum
+external delay of every port is 0, so each input must meet hold from its pin
+with the 8 ps hold uncertainty alone. In ``shift`` mode the period is 10 ns
+and every port has 2.5 ns each way.
+
+Scan
+----
+
+Full scan replaces every flop with ``SDFHx1``, whose only output is QN. The
+flops are stitched into 16 chains of equal length by location after global
+placement. Each chain starts and ends on an ungated flop next to its south
+pin. The scan ports keep their 440 ps budget in ``func`` mode, so the chain
+ends are port registers and must sit on the root branch near the mean clock
+arrival (review finding R5). ``scan_en`` enables shift and opens every root
+clock gate through its test enable. Shift runs at 100 MHz.
+
+The flow leaves ``scan_en`` free, so that the shift paths get hold repair. The
+``shift`` mode fixes ``scan_en`` to 1 by case analysis, and the ``func`` mode
+fixes it to 0.
+
+Power and IR drop
+-----------------
+
+Signals use M1 to M7. The grid is built from these layers:
+
+* M1 and M2 followpins along the standard cell rows
+* M5 straps, which also cross the macros' M4 supply pins
+* a mesh of M8 and M9, which carry nothing else
+
+M6 and M7 carry only the vias of the grid, at the cut pitches that the rule
+deck needs.
+
+The block is fed from the package at points on its M9 straps, every 40 um in
+both directions for each net, with the VDD and VSS points offset by 20 um.
+The IR analysis uses these points as sources and sets each macro's power to
+the specification's estimate at 800 MHz, which is 6 mW for each
+``fakeram_256x128`` and 2 mW for each ``fakeram7_256x32`` and the
+``fakeram7_128x64``, or 62 mW for the 15 macros.
+
+The whole 3% static drop belongs to this block, because it is flat and has no
+lower level to share the limit with. Power, IR drop and the idle ratio are
+judged at the typical corner, where 3% of 0.7 V is 21 mV. The slow corner's
+figures are recorded beside them.
+
+The modem idles three of its four PEs between slots, so the idle power
+matters as much as the full-load power. Idle means the core halted, the ports
+quiet and the clock running. Every root gate is then closed, and only these
+flops stay clocked:
+
+* the reset flop and the enable flops of the root gates
+* the configuration registers
+* the port and control processor interfaces
+* the few valid bits, counters and state machines that each unit keeps on the
+  free clock
+
+Targets
+-------
+
+These are the specification's targets. Timing is judged at SS, 0.63 V and
+100 C with on-chip variation, and hold also at FF.
+
+======================================  =======================================  ======================
+Target                                  Limit                                    Measured by
+======================================  =======================================  ======================
+Setup and hold, ``func`` and ``shift``  met at 800 MHz and 100 MHz               sign-off timing
+SLVT cells                              at most 35% of cells                     project script
+Static IR drop                          at most 3% per rail                      sign-off
+Idle standard-cell power                at most 15% of full load                 project script
+Shuffle-and-add                         one cycle                                ``shuffle_add_cycles``
+Vector load to accumulator              at most 7 cycles                         ``load_acc_cycles``
+Correlation, 16 outputs of 256 taps     at most 270 cycles, with the inbound     ``corr_cycles``
+                                        port writing another bank at full rate
+ECO                                     the same limits, with outline, pins      sign-off of the ECO
+                                        and macros unchanged                     database
+======================================  =======================================  ======================
+
+The testbench prints the three cycle figures (*Doha-VPE verification*).
+
+Late change
+-----------
+
+After sign-off, lane write-back must round to nearest even with saturation
+instead of truncating, selected by a new configuration bit. With the bit
+clear, write-back is unchanged. With it set, ACC shifted by the write-back
+shift is rounded to the nearest integer, ties to even, and saturated to the
+16-bit signed range. *Doha-VPE interface* gets the bit and the rule when the
+change lands.
+
+The change is planned as an ECO on the WB stage of all 16 lanes, beside the
+bank macros, on the accumulator write-back path to the vector banks. The
+signed-off design keeps room for it in two ways:
+
+* WB paths stay under 60% of the period at SS.
+* Cell density stays under 60% in the channels that hold the write-back
+  flops.
+
+The frozen design's RTL and scripts stay as they are, so that the build still
+makes its database. The ECO is a patch in ``eco/`` that the build applies to a
+copy of the RTL, and a script on the routed database. The outline, pins and
+macros are unchanged, and the ECO database has its own sign-off configuration
+with the same limits.

@@ -1,0 +1,121 @@
+Design review
+=============
+
+The plan was reviewed against the specification before any design work, by
+reviewers who had no part in it. Each finding below came with a failing case,
+and the plan was fixed before the RTL was written. A second reading of the
+plan added cases S1 and S2. The last column names the test or run that covers
+each row. Its result is in `Results`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A ``vsta`` to bank 3 row 0 followed at once by a load of that row. The
+       load reads the macro in VA five cycles before the store writes it in
+       WB, and returns the old row.
+     - serious
+     - A read in VA of a row that a store in VR to WB will write waits in VA
+       until the write lands.
+     - bench ``+test=hazard``: store then load of the same row at distances 1
+       to 6, and of another row of the same bank
+   * - R2
+     - ``out_ready`` goes 0, 1, 1 while the output flops load from a
+       registered copy of it. A beat is presented and taken twice, or
+       dropped, and every later vector shifts by one beat.
+     - serious
+     - ``out_ready`` drives the output flops' load enable and the FIFO read
+       directly, and ``in_valid`` the skid buffer's write. Only
+       ``in_ready``, ``out_valid`` and ``out_data`` come from flops.
+     - bench ``+test=backpressure``: random ``out_ready`` stalls of 1 to 4
+       cycles, every beat compared
+   * - R3
+     - Reset held for 8 cycles while the block idles. The clock gates are
+       closed, so the synchronous reset never reaches the flops behind them,
+       and ``out_valid`` is unknown after reset.
+     - serious
+     - Every gate enable is forced high while the reset is asserted. A reset
+       lasts at least three cycles.
+     - four-state reset simulation (``make xcheck``), gate-level simulation
+       from random starts (sign-off ``gatesim``)
+   * - R4
+     - ``rst_n`` is sampled low at edge *k*, but ``in_ready`` and
+       ``out_valid`` stay high through cycle *k*. A beat is handshaken into a
+       parser that is being cleared.
+     - serious
+     - The ``in_ready`` and ``out_valid`` flops take ``rst_n`` from the pin.
+       A beat on the edge that first samples reset is lost, as the
+       interface specification states.
+     - bench ``+test=reset``: reset in mid-traffic on both ports, a beat and
+       a ``cp_start`` in the first cycle after reset, a three-cycle reset
+   * - R5
+     - In functional mode ``scan_out`` has the 440 ps port budget, but chains
+       stitched by location end on flops behind root clock gates, 84 to
+       330 ps from the mean arrival. The port-register skew check fails.
+     - serious
+     - Each chain starts and ends on an ungated flop next to its south pin.
+     - sign-off ``clocks`` and ``sdc`` in ``func``, the floorplan and scan
+       check in CI (``make check-floorplan``)
+   * - R6
+     - A first count of 56,000 cells would give 13 lanes by "nearest
+       50,000", which no bank, beat or pattern format can build.
+     - minor
+     - ``LANES`` is 16 or 8, and stays 16 unless 16 lanes count over about
+       69,000 cells.
+     - first synthesis record in ``runs/``
+   * - R7
+     - With the address sum in EX at the south centre and the address flops
+       at the north edge, 210 um of wire falls into EX, about 1,085 ps of
+       1,250 with LVT cells.
+     - minor
+     - The address is registered next to the core at the end of EX. VA
+       carries the row increment, the steering and the wire.
+     - placed timing at the slow corner (``runs/``)
+   * - R8
+     - 1,429 macro inputs with a 50 ps hold need hold buffers that the size
+       and area budgets leave out.
+     - minor
+     - The size budget adds 3,000 to 6,000 cells after layout. Flops that
+       drive macro pins share their macro's leaf clock net.
+     - routed hold at the fast corner, cell count after layout (``runs/``)
+   * - R9
+     - The T and A buses (512 bits) were planned on M5 to M7, but M5 and M7
+       run north to south, which leaves one usable layer.
+     - minor
+     - The buses run east to west on M4 and M6 with taps on M5, and the power
+       via stacks stay out of the bus rows.
+     - global-route congestion map (``runs/``)
+   * - S1
+     - With the outbound FIFO full and a ``vouta`` waiting in WB, a load from
+       bank 3 waits in VR with its data only at the macro outputs. An inbound
+       write to another row of bank 3 then changes those outputs, and the
+       load returns the wrong row.
+     - serious
+     - An outbound operation leaves VA only when the FIFO has room for it,
+       counting those already past VA, so no stage after VA ever waits and
+       read data never sits at a macro output.
+     - bench ``+test=stallvr``
+   * - S2
+     - The core fetches while an instruction-load packet writes all four
+       instruction macros in the same cycle. The fetch returns a wrong word.
+     - serious
+     - An instruction-load beat takes the four macros, and the fetch in that
+       cycle waits and repeats in the next cycle.
+     - bench ``+test=imemload``
+
+Findings that were checked and held: the correlation block at about 261
+cycles with banks 0 to 2 read every cycle and bank 3 left to the inbound port,
+the window merge and rotation, the accumulator hand-offs between a last
+``vmac``, its ``vouta`` and the next ``vmacz``, shuffle-and-add chained at one
+a cycle, and vector load to accumulator in 6 cycles counted from EX.
+
+Results
+-------
+
+This section is filled from the runs that cover each row.

@@ -1,0 +1,187 @@
+Doha-VPE verification
+=====================
+
+Doha-VPE is verified against *Doha-VPE interface*, which is written fully
+enough to verify from. A reference model in Python executes the same programs
+and packets as the block, in program order. The model generates the expected
+results of every test case, and a self-checking testbench drives the same
+cases into the RTL and compares what the block gives at its ports. The
+testbench is written from the interface alone, by someone other than the
+author of the RTL. The sign-off command then runs the testbench on the RTL and
+on the netlists, and measures its coverage and the mutants that it catches.
+The project's own scripts check the rest.
+
+This page describes the planned runs and checks. Their results are recorded
+in ``runs/`` as they are measured.
+
+Reference model
+---------------
+
+The model in ``model/`` is a program-order model. It applies each inbound
+beat and executes each instruction in turn, and it gives the outbound beats,
+the events, ``cp_error`` and the final state. It has no notion of cycles, so
+it says nothing about timing. Where the interface leaves an order free (an
+inbound write against a vector access of the same row, an instruction load
+against the fetch of the same word, a pattern load against its use), a case
+must not depend on it, and waits for an event instead.
+
+``model/vpe_asm.py`` assembles programs and builds packets, and
+``model/vpe_model.py`` runs one case through the model. To check a case
+against its expected files, run:
+
+.. code-block:: sh
+
+   python3 model/vpe_model.py tests/cases/isa --check
+
+Case files
+----------
+
+The case files in ``tests/cases/`` are written by ``model/make_cases.py``.
+Each case is a few hex files under the case's name. They hold the beats that
+load the program and data before the start, the beats that arrive while the
+program runs, and the expected outbound beats, events and flags. Regenerate
+the cases after any change to the model or to a program, and commit them,
+because the testbench reads them and never runs the model.
+
+Testbench
+---------
+
+The testbench ``tb/doha_vpe_tb.sv`` instantiates ``doha_vpe`` once, drives
+its ports from the case files and compares every outbound beat, every event
+code in order, ``cp_busy`` and ``cp_error`` against the expected files. A run
+is chosen by a plusarg (``+test=NAME``). Each run has a watchdog, and ends
+with ``BENCH PASS`` or ``BENCH FAIL``. The testbench reaches nothing inside
+the block and writes no files. It runs in Verilator and in the simulator, and
+all runs together must take under 40 seconds, because gate-level simulation
+and the mutants repeat them many times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Run
+     - What it does
+     - Covers
+   * - ``workload``
+     - Runs the 256-tap correlation over at least four blocks of 16 outputs
+       while the inbound port writes bank 3 at one beat a cycle, and prints
+       ``FIGURE corr_cycles``. Its activity gives the full-load power.
+     - throughput target
+   * - ``latency``
+     - Runs the two timing programs and prints ``FIGURE load_acc_cycles``
+       and ``FIGURE shuffle_add_cycles``
+     - latency targets
+   * - ``isa``
+     - Every RV32I instruction, ``fence`` as a no-op, ``ecall`` and
+       ``ebreak``, stores to ``EVENT``, illegal instructions, access errors
+       and configuration reads
+     - scalar core, events
+   * - ``vecops``
+     - Every vector instruction with every ``asrc`` and ``bsrc``, windows at
+       every rotation, lane and scalar broadcast, the write-back shift, moves,
+       and illegal vector encodings
+     - vector pipeline, crossbar
+   * - ``hazard``
+     - A store and then a load of the same row at every distance from 1 to 6
+       cycles, and of another row of the same bank. Operands A and B in one
+       bank at different rows.
+     - review finding R1
+   * - ``packets``
+     - Every packet type, odd beat counts, row and address wrap, writes to
+       unnamed registers, and an unknown header type, whose beats are taken
+       and dropped up to ``in_last``
+     - inbound parser
+   * - ``imemload``
+     - Instruction loads while the program runs, into words that it does not
+       execute
+     - review finding S2
+   * - ``backpressure``
+     - Random ``out_ready`` stalls of 1 to 4 cycles, with every vector
+       compared beat by beat
+     - review finding R2
+   * - ``reset``
+     - A reset in mid-traffic on both ports, an inbound beat and a
+       ``cp_start`` in the first cycle after reset, and a reset of exactly
+       three cycles
+     - review findings R3 and R4
+   * - ``stallvr``
+     - The outbound FIFO full, with inbound writes to bank 3 while loads from
+       bank 3 wait
+     - review finding S1
+   * - ``idle``
+     - Halts the core and keeps the ports quiet with the clock running, for a
+       window whose activity gives the idle power
+     - idle target
+
+The three figures are defined in *Doha-VPE interface*, section Latencies.
+The sign-off command reads them as ``bench_corr_cycles``,
+``bench_load_acc_cycles`` and ``bench_shuffle_add_cycles`` and compares them
+with the specification's limits.
+
+Sign-off checks of the function group
+-------------------------------------
+
+The function group of the sign-off command runs these checks on the
+testbench:
+
+* every run on the RTL
+* every run on the synthesized netlist and on the final netlist, from random
+  start states and from all ones
+* line and branch coverage of the RTL, which all runs together must bring to
+  90% each
+* mutants of the RTL, which the runs must catch in the numbers that the
+  command sets. A survivor is answered with a better test.
+
+Give each partial run its own folder under ``build/``, for example:
+
+.. code-block:: sh
+
+   signoff run signoff/doha_vpe.toml --only design,bench --out build/bench
+
+Project checks
+--------------
+
+The sign-off command does not measure everything that the specification
+asks for. The project's own scripts cover the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - What it does
+   * - Scan shift
+     - Simulates the scan netlist in ``shift`` mode and shifts a pattern
+       through every one of the 16 chains, checking that each chain has the
+       expected length and returns the pattern at its ``scan_out``
+   * - Four-state reset (``make xcheck``)
+     - Simulates the block in four states through a reset with the simulator,
+       and fails if any control output is unknown after reset
+   * - SLVT share
+     - Counts the SLVT cells of the final netlist against the specification's
+       limit
+   * - Idle power
+     - Compares the standard-cell power of the ``idle`` run's window with that
+       of the ``workload`` run, against the specification's limit
+   * - Core utilization
+     - Measures the utilization of the core outline against the starting
+       figure
+   * - Floorplan and scan (``make check-floorplan``)
+     - Holds the placed design and the flow's settings to the floorplan and
+       scan targets: utilization, keep-outs, pin sides, macro orientation,
+       chains and routing layers
+
+When the checks run
+-------------------
+
+Continuous integration runs on every landing. It runs the sign-off command
+with ``--only lock,design,bench``, with the mutants from the first landing
+whose testbench passes and the coverage from RTL freeze on. It also runs the
+flow through global placement, the floorplan and scan check, the early
+sign-off check on the placed design, and an equivalence check of the last
+netlist of that flow against the RTL.
+
+``make signoff`` rebuilds the design from a clean checkout to GDS, with the
+ECO, and runs the full sign-off and every project check. It runs outside
+continuous integration. Until every check passes, each miss stands in
+``signoff/pending`` with its figure.
