@@ -1,0 +1,309 @@
+# Doha-VPE reference model checks
+
+import sys
+from pathlib import Path
+
+import pytest
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import vpe_asm as asm
+from vpe_model import EVENT_ACCESS, EVENT_HALT, EVENT_ILLEGAL, Vpe, signed
+
+PRELUDE = ".equ EVENT, 0x1000\n"
+
+
+def run_program(source, load=(), run=(), model_class=Vpe):
+    image = asm.assemble(PRELUDE + source)
+    model = model_class()
+    for beat in list(load) + asm.image_packets(image):
+        model.inbound(*beat)
+    model.run(list(run))
+    return model
+
+
+def counting_banks():
+    """Bank rows that hold their own element numbers, pair 1 with bit 15 set."""
+    beats = []
+    for bank in range(4):
+        rows = []
+        for row in range(256):
+            pair_row = 2 * row + (bank & 1)
+            rows.append([((bank >> 1) << 15) | (16 * pair_row + lane) for lane in range(16)])
+        beats += asm.bank_write(bank, 0, rows)
+    return beats
+
+
+def check_sra_and_compares(model_class):
+    model = run_program(
+        "    li a1, 0x80000010\n"
+        "    srai a2, a1, 4\n"
+        "    li t0, 36\n"
+        "    sra a3, a1, t0\n"
+        "    srl a4, a1, t0\n"
+        "    li t1, 1\n"
+        "    li t2, -1\n"
+        "    sltu a5, t1, t2\n"
+        "    slt a6, t1, t2\n"
+        "    sltiu a7, t1, -1\n"
+        "    ecall\n",
+        model_class=model_class,
+    )
+    assert model.regs[12] == 0xF8000001
+    assert model.regs[13] == 0xF8000001
+    assert model.regs[14] == 0x08000001
+    assert model.regs[15] == 1
+    assert model.regs[16] == 0
+    assert model.regs[17] == 1
+    assert model.events == [EVENT_HALT]
+
+
+class WrongShiftVpe(Vpe):
+    """A model whose sra shifts in zeros, which the checks must reject."""
+
+    def alu_register(self, funct3, funct7, a, b):
+        if funct7 == 0x20 and funct3 == 5:
+            return a >> (b & 0x1F)
+        return super().alu_register(funct3, funct7, a, b)
+
+    def alu_immediate(self, funct3, funct7, shamt, a, imm):
+        if funct3 == 5 and funct7 == 0x20:
+            return a >> shamt
+        return super().alu_immediate(funct3, funct7, shamt, a, imm)
+
+
+def test_sra_and_compares():
+    check_sra_and_compares(Vpe)
+
+
+def test_checks_reject_a_wrong_model():
+    with pytest.raises(AssertionError):
+        check_sra_and_compares(WrongShiftVpe)
+
+
+def test_load_extension_and_store_merge():
+    model = run_program(
+        "    li a1, 0x11223344\n"
+        "    sw a1, 0x20(x0)\n"
+        "    li a2, 0x1280\n"
+        "    sb a2, 0x22(x0)\n"
+        "    lw s0, 0x20(x0)\n"
+        "    lb s1, 0x22(x0)\n"
+        "    lbu s2, 0x22(x0)\n"
+        "    lh s3, 0x22(x0)\n"
+        "    li a3, 0xBEEF\n"
+        "    sh a3, 0x20(x0)\n"
+        "    lw s4, 0x20(x0)\n"
+        "    lh s5, 0x20(x0)\n"
+        "    lhu s6, 0x20(x0)\n"
+        "    ecall\n"
+    )
+    assert model.regs[8] == 0x11803344
+    assert model.regs[9] == 0xFFFFFF80
+    assert model.regs[18] == 0x80
+    assert model.regs[19] == 0x1180
+    assert model.regs[20] == 0x1180BEEF
+    assert model.regs[21] == 0xFFFFBEEF
+    assert model.regs[22] == 0xBEEF
+
+
+def test_jalr_clears_bit_zero_and_links():
+    model = run_program(
+        "    li t1, target + 1\n"
+        "    jalr t1, 0(t1)\n"
+        "    li a0, 1\n"
+        "target:\n"
+        "    ecall\n"
+    )
+    assert model.regs[6] == 8 + 4
+    assert model.regs[10] is None
+
+
+def test_windows_in_both_pairs():
+    load = counting_banks() + asm.config_write(0x01, 0x7C) + asm.pattern_load(0x7C, asm.rotations())
+    model = run_program(
+        "    li t1, 16 * 3 + 5\n"
+        "    vshuf.w.n t1, x0, 0\n"
+        "    vst x0, 0x40\n"
+        "    li t1, 0x2000 + 16 * 511 + 12\n"
+        "    vshuf.w.n t1, x0, 0\n"
+        "    ecall\n",
+        load=load,
+    )
+    assert model.banks[0][4] == [16 * 3 + 5 + i for i in range(16)]
+    expected = [0x8000 | ((16 * 511 + 12 + i) % 8192) for i in range(16)]
+    assert model.t == expected
+    assert model.t[:4] == [0x9FFC, 0x9FFD, 0x9FFE, 0x9FFF]
+    assert model.t[4] == 0x8000
+
+
+def test_window_with_another_pattern():
+    reverse = [15 - i for i in range(16)]
+    load = counting_banks() + asm.config_write(0x01, 0) + asm.pattern_load(3, [reverse])
+    model = run_program(
+        "    vshuf.w.n x0, x0, 0x23\n"
+        "    ecall\n",
+        load=load,
+    )
+    merged = [32 + j if j >= 3 else 48 + j for j in range(16)]
+    assert model.t == [merged[15 - i] for i in range(16)]
+
+
+def test_multiply_accumulate_and_write_back():
+    row = [(-3) & 0xFFFF, 2, 0x7FFF, 0x8000] + [0] * 12
+    load = asm.bank_write(1, 7, [row]) + asm.config_write(0x01, 0) + asm.pattern_load(0, asm.rotations())
+    load += asm.config_write(0x02, 3)
+    model = run_program(
+        "    li a1, -2\n"
+        "    li a2, 0x1070\n"
+        "    vmacz.r.s a2, a1, 0\n"
+        "    vmva s0, 0\n"
+        "    vmva s1, 2\n"
+        "    li a1, 0x7FFF\n"
+        "    vmac.r.s a2, a1, 0\n"
+        "    vouta last\n"
+        "    ecall\n",
+        load=load,
+    )
+    assert model.regs[8] == 6
+    assert model.regs[9] == (-65534) & 0xFFFFFFFF
+    assert [signed(value, 40) for value in model.acc[:4]] == [6 - 3 * 32767, -4 + 2 * 32767,
+                                                              -65534 + 32767 * 32767, 65536 - 32768 * 32767]
+    lanes = [(signed(value, 40) >> 3) & 0xFFFF for value in model.acc]
+    assert lanes[0] == 0xD001
+    assert model.out_beats[0][1] & 0xFFFF == 0xD001
+    assert model.out_beats[1] == (1, 0)
+
+
+def test_accumulator_wraps_at_forty_bits():
+    load = asm.bank_write(0, 0, [[0x8000] * 16]) + asm.config_write(0x01, 0) + asm.pattern_load(0, asm.rotations())
+    load += asm.config_write(0x02, 24)
+    model = run_program(
+        "    li a1, 0\n"
+        "    vmacz.r.s x0, a1, 0\n"
+        "    li a1, 0x8000\n"
+        "    li a2, 512\n"
+        "loop:\n"
+        "    vmac.r.s x0, a1, 0\n"
+        "    addi a2, a2, -1\n"
+        "    bnez a2, loop\n"
+        "    vmva s0, 5\n"
+        "    vouta\n"
+        "    ecall\n",
+        load=load,
+    )
+    assert model.acc[5] == 1 << 39
+    assert model.regs[8] == 0
+    assert model.out_beats[0][1] == int("8000" * 8, 16)
+
+
+def test_operand_b_follows_operand_a_in_one_bank():
+    rows = [[16 * row + lane for lane in range(16)] for row in range(16)]
+    load = asm.bank_write(1, 0, rows) + asm.config_write(0x01, 0) + asm.pattern_load(0, asm.rotations())
+    model = run_program(
+        "    li t1, 0x1030\n"
+        "    li t2, 0x1090\n"
+        "    vadd.r.r t1, t2, 0\n"
+        "    li t3, 0x100\n"
+        "    vst t3, 0\n"
+        "    vadd.r.l t1, t2, 5\n"
+        "    ecall\n",
+        load=load,
+    )
+    assert model.banks[0][16] == [2 * (48 + lane) for lane in range(16)]
+    assert model.t == [48 + lane + 53 for lane in range(16)]
+
+
+def test_shuffle_of_t_uses_the_address_as_pattern():
+    load = asm.bank_write(0, 0, [list(range(100, 116))]) + asm.pattern_load(0, asm.rotations())
+    load += asm.config_write(0x01, 0)
+    model = run_program(
+        "    vshuf.r.n x0, x0, 0\n"
+        "    li t1, 0x3F80\n"
+        "    vadd.t.n t1, x0, 2\n"
+        "    ecall\n",
+        load=load,
+    )
+    assert model.t == [100 + i + 100 + (i + 2) % 16 for i in range(16)]
+
+
+def test_packets():
+    model = Vpe()
+    beats = []
+    beats += asm.bank_write(2, 10, [[1] * 16, [2] * 16])
+    beats += asm.bank_write(2, 10, [[3] * 16], extra_half=[4] * 8)
+    beats += asm.bank_write(1, 255, [[5] * 16, [6] * 16])
+    beats += [(0, 0x0), (0, 0x1 | (3 << 8)), (0, 7), (1, 7)]
+    beats += asm.config_write(0x00, 0xFFFFFFFF)
+    beats += asm.config_write(0x03, 0x1234)
+    beats += asm.instruction_load(1020, list(range(8)), header_bits=3 << 16)
+    beats += asm.pattern_load(127, [[1] * 16, [2] * 16])
+    for beat in beats:
+        model.inbound(*beat)
+    assert model.banks[2][10] == [3] * 16
+    assert model.banks[2][11] == [4] * 8 + [2] * 8
+    assert model.banks[1][255] == [5] * 16
+    assert model.banks[1][0] == [6] * 16
+    assert model.banks[3][0] == [None] * 16
+    assert model.error
+    assert model.read_config(0x00) == 0xFFC
+    assert model.read_config(0x03) == 0
+    assert model.imem[1020:1024] == [0, 1, 2, 3]
+    assert model.imem[0:4] == [4, 5, 6, 7]
+    assert model.patterns[127] == [1] * 16
+    assert model.patterns[0] == [2] * 16
+
+
+@pytest.mark.parametrize("body, code", [
+    ("    .word 0\n", EVENT_ILLEGAL),
+    ("    .word 0x0600000B\n", EVENT_ILLEGAL),
+    ("    .word 0x00001073\n", EVENT_ILLEGAL),
+    ("    .word 0x8800002B\n", EVENT_ILLEGAL),
+    ("    li t0, 0x800\n    lw a0, 0(t0)\n", EVENT_ACCESS),
+    ("    sh a0, 1(x0)\n", EVENT_ACCESS),
+    ("    li t0, 0x1000\n    sb a0, 0(t0)\n", EVENT_ACCESS),
+])
+def test_errors_halt_the_core(body, code):
+    model = run_program(
+        "    li a0, 0x5A\n"
+        + body +
+        "    li t0, EVENT\n"
+        "    sw a0, 0(t0)\n"
+        "    ecall\n"
+    )
+    assert model.events == [code]
+    assert model.error
+    assert not model.running
+    assert model.flags() == 2
+
+
+def test_small_correlation():
+    taps = 32
+    samples = [((i * 37) % 201) - 100 for i in range(96)]
+    coefficients = [((k * 53) % 91) - 45 for k in range(taps)]
+    pair_rows = [[samples[16 * a + i] & 0xFFFF for i in range(16)] for a in range(6)]
+    load = asm.bank_write(0, 0, pair_rows[0::2]) + asm.bank_write(1, 0, pair_rows[1::2])
+    load += asm.bank_write(2, 0, [[c & 0xFFFF for c in coefficients[16 * r:16 * r + 16]] for r in range(2)])
+    load += asm.config_write(0x01, 0x40) + asm.pattern_load(0x40, asm.rotations()) + asm.config_write(0x02, 2)
+    source = "    li s0, 16\n    li s1, 0x2000\n    vmacz.w.l s0, s1, 0\n"
+    source += "".join("    vmac.w.l s0, s1, %d\n" % k for k in range(1, taps))
+    source += "    vouta last\n    ecall\n"
+    model = run_program(source, load=load)
+    expected = [(sum(coefficients[k] * samples[16 + i + k] for k in range(taps)) >> 2) & 0xFFFF for i in range(16)]
+    low = [(model.out_beats[0][1] >> (16 * j)) & 0xFFFF for j in range(8)]
+    high = [(model.out_beats[1][1] >> (16 * j)) & 0xFFFF for j in range(8)]
+    assert low + high == expected
+    assert model.out_beats[1][0] == 1
+
+
+@pytest.mark.parametrize("shift, lane", [(0, 0xFC18), (3, 0xFF83), (26, 0xFFFF), (31, 0xFFFF)])
+def test_write_back_shift_is_arithmetic(shift, lane):
+    load = asm.bank_write(0, 0, [[(-1000) & 0xFFFF] * 16]) + asm.config_write(0x01, 0)
+    load += asm.pattern_load(0, asm.rotations()) + asm.config_write(0x02, shift)
+    model = run_program(
+        "    vlda.r.n x0, x0, 0\n"
+        "    vsta x0, 0x10\n"
+        "    ecall\n",
+        load=load,
+    )
+    assert model.banks[0][1] == [lane] * 16
