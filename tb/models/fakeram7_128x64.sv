@@ -1,0 +1,25 @@
+// Pattern memory macro model
+module fakeram7_128x64 (
+  output reg [63:0] rd_out,
+  input [6:0] addr_in,
+  input we_in,
+  input [63:0] wd_in,
+  input clk,
+  input ce_in
+);
+
+  reg [63:0] memory [0:127];
+
+  // Write through to the read port, read otherwise, hold while disabled
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+        rd_out <= wd_in;
+      end else begin
+        rd_out <= memory[addr_in];
+      end
+    end
+  end
+
+endmodule
