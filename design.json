@@ -62,7 +62,8 @@
       "+test=backpressure +seed=1",
       "+test=reset",
       "+test=stallvr",
-      "+test=idle"
+      "+test=idle",
+      "+test=backpressure +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
