@@ -10,11 +10,11 @@ gds = "build/final/doha_vpe.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/doha_vpe_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/doha_vpe_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"

@@ -724,12 +724,26 @@ module doha_vpe_tb;
     return {immediate, rs1, 3'b000, rd, 7'b0010011};
   endfunction
 
+  function automatic logic [31:0] rv_load(input logic [2:0] width, input logic [4:0] rd, input logic [4:0] rs1,
+                                           input logic [11:0] immediate);
+    return {immediate, rs1, width, rd, 7'b0000011};
+  endfunction
+
+  function automatic logic [31:0] rv_store(input logic [2:0] width, input logic [4:0] rs2, input logic [4:0] rs1,
+                                            input logic [11:0] immediate);
+    return {immediate[11:5], rs2, rs1, width, immediate[4:0], 7'b0100011};
+  endfunction
+
   function automatic logic [31:0] rv_lw(input logic [4:0] rd, input logic [4:0] rs1, input logic [11:0] immediate);
-    return {immediate, rs1, 3'b010, rd, 7'b0000011};
+    return rv_load(3'b010, rd, rs1, immediate);
   endfunction
 
   function automatic logic [31:0] rv_sw(input logic [4:0] rs2, input logic [4:0] rs1, input logic [11:0] immediate);
-    return {immediate[11:5], rs2, rs1, 3'b010, immediate[4:0], 7'b0100011};
+    return rv_store(3'b010, rs2, rs1, immediate);
+  endfunction
+
+  function automatic logic [31:0] rv_jalr(input logic [4:0] rd, input logic [4:0] rs1, input logic [11:0] immediate);
+    return {immediate, rs1, 3'b000, rd, 7'b1100111};
   endfunction
 
   function automatic logic [31:0] rv_jal(input logic [4:0] rd, input logic [20:0] offset);
@@ -907,6 +921,82 @@ module doha_vpe_tb;
     $display("FIGURE idle_end_ns %0.3f", edge_ns_previous);
     if (edge_ns_previous - idle_start_ns < 2000.0) begin
       fail("the idle window is shorter than 2 us");
+    end
+  endtask
+
+  // Start a program of the bench at a byte address and compare its events and cp_error
+  task automatic run_program(input logic [31:0] start_pc, input int count, input logic [7:0] codes [4],
+                             input logic error_expected, input string what);
+    push_config(REG_START_PC, start_pc);
+    wait_inbound_idle(100, what);
+    wait_cycles(START_GAP);
+    begin_compare(COMPARE_CASE);
+    expect_events(count, codes);
+    start_program();
+    wait_events(200, what);
+    wait_busy_low(200, what);
+    wait_cycles(QUIET_CYCLES);
+    if (error_previous !== error_expected) begin
+      fail($sformatf("%s: cp_error is %b at the end, expected %b", what, error_previous, error_expected));
+    end
+    compare_mode = COMPARE_OFF;
+  endtask
+
+  // Check that illegal loads, stores and fetches change no memory or register, across restarts
+  task automatic test_illegal_effects();
+    logic [31:0] words [8];
+    logic [7:0] codes [4];
+    int failures_before;
+
+    failures_before = failures;
+
+    // Store a marker to data word 0x200, then an illegal store (funct3 7) of 0xe9 to the same word
+    words[0] = rv_lui(5'd1, 20'h00001);
+    words[1] = rv_addi(5'd2, 5'd0, 12'h06d);
+    words[2] = rv_sw(5'd2, 5'd0, 12'h200);
+    words[3] = rv_addi(5'd3, 5'd0, 12'h0e9);
+    words[4] = rv_addi(5'd7, 5'd0, 12'h04b);
+    words[5] = rv_store(3'b111, 5'd3, 5'd0, 12'h200);
+    words[6] = rv_sw(5'd3, 5'd1, 12'h000);
+    words[7] = RV_ECALL;
+    push_program(10'h100, words);
+
+    // Report data word 0x200, then an illegal load (funct3 7) of it into x7
+    words[0] = rv_lui(5'd1, 20'h00001);
+    words[1] = rv_lw(5'd6, 5'd0, 12'h200);
+    words[2] = rv_sw(5'd6, 5'd1, 12'h000);
+    words[3] = rv_load(3'b111, 5'd7, 5'd0, 12'h200);
+    words[4] = rv_sw(5'd7, 5'd1, 12'h000);
+    words[5] = RV_ECALL;
+    words[6] = RV_NOP;
+    words[7] = RV_NOP;
+    push_program(10'h140, words);
+
+    // Report x7, then jump to byte 0x1418, whose fetch is illegal
+    words[0] = rv_lui(5'd1, 20'h00001);
+    words[1] = rv_sw(5'd7, 5'd1, 12'h000);
+    words[2] = rv_lui(5'd9, 20'h00001);
+    words[3] = rv_jalr(5'd0, 5'd9, 12'h418);
+    words[4] = rv_sw(5'd3, 5'd1, 12'h000);
+    words[5] = RV_ECALL;
+    words[6] = RV_NOP;
+    words[7] = RV_NOP;
+    push_program(10'h180, words);
+    wait_inbound_idle(1000, "programs at 0x400, 0x500 and 0x600");
+
+    // Expect the illegal store to halt with 0xe1 and leave the marker
+    codes[0] = 8'he1;
+    run_program(32'h00000400, 1, codes, 1'b1, "illegal store");
+    codes[0] = 8'h6d;
+    codes[1] = 8'he1;
+    run_program(32'h00000500, 2, codes, 1'b1, "data word after an illegal store, then an illegal load");
+
+    // Expect x7 kept, and no store from the illegal fetch (byte 0x418 holds a store of 0xe9 to EVENT)
+    codes[0] = 8'h4b;
+    codes[1] = 8'he1;
+    run_program(32'h00000600, 2, codes, 1'b1, "register after an illegal load, then an illegal fetch");
+    if (failures == failures_before) begin
+      $display("illegal store, load and fetch: halted with event e1 and cp_error, no memory, register or event written");
     end
   endtask
 
@@ -1092,6 +1182,7 @@ module doha_vpe_tb;
     wait_cycles(QUIET_CYCLES);
     compare_mode = COMPARE_OFF;
     $display("control: start while running ignored, halt stops the core, halt wins over start, cp_error kept until a start");
+    test_illegal_effects();
   endtask
 
   // Check the ports while and after reset
