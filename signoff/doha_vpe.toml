@@ -3,6 +3,11 @@ include = "signoff/doha_vpe.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+power_run = "test=workload"
+power_from = "full_start_ns"
+power_to = "full_end_ns"
+
 [files]
 synth = "build/synth/doha_vpe.v"
 def = "build/final/doha_vpe.def"
@@ -36,4 +41,6 @@ reason = "scan flops are swapped in after the floorplan and the 16 chains are st
 
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"

@@ -157,6 +157,7 @@ module doha_vpe_tb;
   int event_mismatches;
   int event_cycles [$];
   int last_beat_cycles [$];
+  real last_beat_ns [$];
   logic second_half_next;
   logic second_half_due;
   logic busy_previous;
@@ -203,6 +204,7 @@ module doha_vpe_tb;
     logic [131:0] expected;
     if (last) begin
       last_beat_cycles.push_back(cycle - 1);
+      last_beat_ns.push_back(edge_ns_previous);
     end
     if (compare_mode == COMPARE_OFF) begin
       return;
@@ -626,6 +628,7 @@ module doha_vpe_tb;
     event_mismatches = 0;
     event_cycles.delete();
     last_beat_cycles.delete();
+    last_beat_ns.delete();
   endtask
 
   // Wait until the expected beats and events have arrived
@@ -837,6 +840,10 @@ module doha_vpe_tb;
       end
     end
     $display("FIGURE corr_cycles %0d", longest);
+
+    // Bound the full-load power window by the first and last correlation blocks
+    $display("FIGURE full_start_ns %0.3f", last_beat_ns[0]);
+    $display("FIGURE full_end_ns %0.3f", last_beat_ns[CORRELATION_BLOCKS - 1]);
     $display("FIGURE workload_end_ns %0.3f", busy_fall_ns);
   endtask
 
