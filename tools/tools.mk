@@ -1,0 +1,73 @@
+# Doha-VPE tool commands
+
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+THREADS := 8
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+
+# Slow corner, LVT and RVT, standard cells before the macros
+SYNTH_LIBS := $(foreach vt,LVT RVT,\
+	$(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(NLDM)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+	$(NLDM)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+	$(NLDM)/fakeram_256x128.lib $(NLDM)/fakeram7_256x32.lib $(NLDM)/fakeram7_128x64.lib
+
+# Cells that neither scan nor the flow can take: DFFHQx4 has no scan twin, the rest
+# are the kit's barred small cells, latches, negative-edge and asynchronous flops
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+
+# Synthesis
+SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(FLOW_SDC)
+RUN_SYNTH = mkdir -p $(SYNTH_DIR) && rm -rf $(SYNTH_DIR)/stages && \
+	$(SYNTH_ENV) $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	|| { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+
+# Place and route: the stock flow on laypnr, one stage at a time
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_HOME=$(CURDIR) \
+	WORK_HOME=$(CURDIR)/$(ORFS_WORK) FLOORPLAN_DIR=$(CURDIR)/$(FLOORPLAN_DIR) \
+	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/$(TOP).v \
+	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) OR_SEED=1 \
+	DONT_USE_CELLS="$(filter-out SDF*,$(DONT_USE))" SKIP_REPORT_METRICS=1
+PNR_RUN = $(LAYPNR) -exit -no_init -threads $(THREADS)
+
+# Placed design checks; a constraint that matches nothing is a warning of the timer
+UNMATCHED = names nothing|not found|matches nothing
+CHECK_PLACED = $(PNR_RUN) -log $(BUILD)/check_placed.log flow/check_placed.tcl > /dev/null 2>&1; \
+	status=$$?; \
+	grep -E "$(UNMATCHED)|check_placed:|Error" $(BUILD)/check_placed.log; \
+	if [ $$status -ne 0 ] || grep -qE "$(UNMATCHED)" $(BUILD)/check_placed.log; then \
+	  echo "ci-flow: FAIL"; exit 1; fi; \
+	echo "ci-flow: PASS"
+
+# Equivalence of the last netlist against the RTL
+EQ_DIR = $(BUILD)/eqcheck
+RUN_EQUIVALENCE = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in && \
+	$(GATESYN) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) \
+	  --remove-port scan_out -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(abspath $(RTL_FILES)) \
+	  > $(EQ_DIR)/ref.log 2>&1 && \
+	$(PYTHON) tools/eq_netlist.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v && \
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages && \
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk']" \
+	  "hints: ['in/stages']" \
+	  "constants: {scan_en: 0}" \
+	  "budget_wall_s: 1800" > $(EQ_DIR)/job.yaml && \
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	status=$$?; tail -20 $(CURDIR)/$(EQ_DIR)/eqcheck.log; exit $$status
