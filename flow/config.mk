@@ -1,0 +1,58 @@
+# Doha-VPE flow settings
+
+# Name the design and kit
+export DESIGN_NAME = doha_vpe
+export DESIGN_NICKNAME = doha_vpe
+export PLATFORM = asap7
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export SDC_FILE = $(DESIGN_HOME)/constraints/doha_vpe_flow.sdc
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# Add the SRAM macros, with their typical view at every corner
+SRAM_MACROS = fakeram_256x128 fakeram7_256x32 fakeram7_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# Repair at two corners: slow for setup, fast for hold
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Take the outline and macro places from the floorplan generator
+include $(FLOORPLAN_DIR)/floorplan.mk
+export MACRO_PLACES = $(FLOORPLAN_DIR)/macro_places.tcl
+export FOOTPRINT_TCL = $(DESIGN_HOME)/flow/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/macros.tcl
+export TAPCELL_TCL = $(DESIGN_HOME)/flow/taps.tcl
+export PDN_TCL = $(DESIGN_HOME)/flow/pdn.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/scan_swap.tcl
+
+# Keep rows 0.54 um off the macro sides, so the 15 um pin channels keep rows of 14 um for taps
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Spread the cells, which fill about a fifth of the area between the macros
+export PLACE_DENSITY = 0.40
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/global_place_post.tcl
+export SCAN_CHAINS = 16
+
+# Bound the clock skew, then repair against port budgets counted from the built tree
+export PRE_CTS_TCL = $(DESIGN_HOME)/flow/cts_setup.tcl
+export CTS_ARGS = -max_skew 25
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(DESIGN_HOME)/flow/cts_repair.tcl
+export FLOW_SDC_FILE = $(DESIGN_HOME)/constraints/doha_vpe_flow.sdc
+
+# Route signals on M1 to M7 and leave M8 and M9 to power
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Prepare the final report
+export PRE_FINAL_REPORT_TCL = $(DESIGN_HOME)/flow/final_setup.tcl
+
+# Set repair margins in ps
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100

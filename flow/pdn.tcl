@@ -1,0 +1,44 @@
+# Doha-VPE power grid
+
+# Connect every supply pin, standard cells and macros alike
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Build the core grid: rails on M1 and M2, straps on M5, a mesh on M8 and M9 with pins on M9
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
+
+# Repeat each net every 10 um on M8, and every 8 um on M9, so that feed points 40 um apart for each net,
+# with VDD and VSS 20 um apart, all land on their own M9 straps
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+
+# Join the rails to the M5 straps
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+# Step from M5 to M8 by vias alone, since M6 and M7 carry signals; the cut pitch keeps V6 and V7 apart
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# Space the M8 to M9 cuts as the deck needs
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Find the SRAM masters
+set sram_masters {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [lsearch -exact $sram_masters [$master getName]] < 0} {
+    lappend sram_masters [$master getName]
+  }
+}
+
+# Cross each SRAM's M4 supply pins with M5 straps tied up to the M8 mesh; the grid has no halo,
+# so the core straps run up to each macro and reach the rails beside it
+define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.84 -pitch 1.92 -offset 0.96
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}

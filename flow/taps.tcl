@@ -1,0 +1,9 @@
+# Doha-VPE tap cells
+
+# Cut rows around the macros and place taps within 25 um of every cell
+tapcell \
+  -distance 25 \
+  -tapcell_master $::env(TAP_CELL_NAME) \
+  -endcap_master $::env(TAP_CELL_NAME) \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
+  -halo_width_y $::env(MACRO_ROWS_HALO_Y)

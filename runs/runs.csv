@@ -1,0 +1,15 @@
+run,date,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2,note
+first_layout,2026-12-20,379f2d137d61,synthesis,2,,,,,41169,5517,synthesis estimate; 6475 registers; area without the macros' 13704 um2
+first_layout,2026-12-20,379f2d137d61,global placement,94.4,0,7.8,,,46183,6694,slow corner with ideal clocks and placement parasitics; 16 chains of 404 to 405 flops
+first_layout,2026-12-20,379f2d137d61,clock tree,68.6,0,10.2,,,47463,6860,slow and fast corners after repair; latency 372 to 382 ps and skew 9.9 ps
+first_layout,2026-12-20,379f2d137d61,final,73.9,0,10.3,544,0,49575,7088,flow's extraction at both corners; flow's drop estimate 1.53% VDD and 4.10% VSS at SS
+sram_grid,2026-12-20,379f2d137d61,global placement,95.6,0,7.8,,,46176,6694,SRAM grid without a halo
+sram_grid,2026-12-20,379f2d137d61,clock tree,56.3,0,10.2,,,46815,6853,latency 372.8 to 384.0 ps and skew 11.2 ps
+sram_grid,2026-12-20,379f2d137d61,final,79.2,0,10.5,411,0,48462,6996,flow's drop estimate 1.23% VDD and 2.95% VSS at SS; sign-off timing failed port_buffers
+port_buffers,2026-12-20,379f2d137d61,global placement,96.1,0,32.7,,,,,a buffer on every signal port
+port_buffers,2026-12-20,379f2d137d61,sign-off timing,54.6,,10.3,,,,,sign-off extraction; slack clocks electrical sdc constrained exceptions all pass
+m8_m9_8um,2026-12-20,379f2d137d61,final,59.6,0,9.2,1293,0,49536,7048,M8 and M9 at 8 um; flow's drop estimate 3.18% VDD and 1.81% VSS at SS; not kept
+feed_points,2026-12-20,379f2d137d61,global placement,96.1,0,32.7,,,46209,6697,M8 at 10 um and M9 at 8 um
+feed_points,2026-12-20,379f2d137d61,clock tree,68.2,0,10.1,,,47514,6861,latency 361.8 to 375.4 ps and skew 13.5 ps
+feed_points,2026-12-20,379f2d137d61,final,46.1,0,10.4,523,0,48909,7008,flow's drop estimate 1.54% VDD and 3.94% VSS at SS
+feed_points,2026-12-20,379f2d137d61,sign-off timing,54.6,,10.3,,,,,sign-off extraction; slack clocks electrical sdc constrained exceptions all pass

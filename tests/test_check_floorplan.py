@@ -1,0 +1,164 @@
+"""Floorplan check on made-up layouts"""
+
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+LEF_DIR = FLOW_HOME / "platforms/asap7/lef"
+MACROS = {
+    "fakeram_256x128": [f"u_vec.u_bank{bank}.u_sram_{half}.u_macro" for half in ("lo", "hi") for bank in range(4)],
+    "fakeram7_128x64": ["u_vec.u_pat.u_macro"],
+    "fakeram7_256x32": [f"u_imem.u_sram{index}.u_macro" for index in range(4)]
+    + [f"u_dmem.u_sram{index}.u_macro" for index in range(2)],
+}
+FLOPS = 17200
+CHAINS = 16
+DBU = 1000
+
+
+def um(value):
+    return int(round(value * DBU))
+
+
+def make_netlist(path):
+    lines = ["module doha_vpe (clk);", "  input clk;"]
+    for master, names in MACROS.items():
+        lines += [f"  {master} \\{name}  ( );" for name in names]
+    lines += [f"  DFFHQNx1_ASAP7_75t_R \\flop{index}  ( );" for index in range(FLOPS)]
+    lines.append("endmodule")
+    path.write_text("\n".join(lines) + "\n")
+
+
+def read_outline(path):
+    values = {}
+    for line in path.read_text().splitlines():
+        name, value = line.replace("export ", "").split(" = ")
+        values[name] = [float(word) for word in value.split()]
+    return values["DIE_AREA"], values["CORE_AREA"]
+
+
+def read_places(path):
+    return [(name, float(x), float(y), orient)
+            for name, x, y, orient in re.findall(r"\{(\S+) (\S+) (\S+) (\w+)\}", path.read_text())]
+
+
+def make_def(path, die, core, places):
+    """A placed layout as the flow would leave it: macros as planned, pins on their edges, chains stitched."""
+    centre = (die[0] + die[2]) / 2
+    pins = [("clk", "INPUT", "M5", centre, die[1])]
+    for index in range(128):
+        pins.append((f"in_data[{index}]", "INPUT", "M4", die[0], core[3] - 90 + index * 0.6))
+        pins.append((f"out_data[{index}]", "OUTPUT", "M4", die[2], core[3] - 90 + index * 0.6))
+    for chain in range(CHAINS):
+        side = -1 if chain < 8 else 1
+        offset = 8 + (chain % 8) * 2.4
+        pins.append((f"scan_in[{chain}]", "INPUT", "M5", centre + side * offset, die[1]))
+        pins.append((f"scan_out[{chain}]", "OUTPUT", "M5", centre + side * (offset + 1.2), die[1]))
+    pins.append(("cp_busy", "OUTPUT", "M5", centre + 3, die[1]))
+
+    # Rows fill the band between the south macros and the pattern macro
+    rows = []
+    y = 48.06
+    while y < 58:
+        rows.append(f"ROW ROW_{len(rows)} asap7sc7p5t {um(core[0])} {um(y)} N DO {int((core[2] - core[0]) / 0.054)} BY 1 STEP 54 0 ;")
+        y += 0.27
+
+    # Flops in the band, chain ends next to their pins
+    per_chain = FLOPS // CHAINS
+    components = [f"- {name} {master} + FIXED ( {um(x)} {um(y)} ) {'FN' if orient == 'MY' else 'N'} ;"
+                  for name, master, x, y, orient in places]
+    nets = ["- clk ( PIN clk ) " + " ".join(f"( flop{index} CLK )" for index in range(FLOPS)) + " ;"]
+    flop = 0
+    for chain in range(CHAINS):
+        scan_in = next(pin for pin in pins if pin[0] == f"scan_in[{chain}]")
+        scan_out = next(pin for pin in pins if pin[0] == f"scan_out[{chain}]")
+        previous = f"( PIN scan_in[{chain}] )"
+        for step in range(per_chain):
+            if step == 0:
+                x, y = scan_in[3], 48.06
+            elif step == per_chain - 1:
+                x, y = scan_out[3], 48.33
+            else:
+                x, y = core[0] + 1 + (flop * 1.35) % (core[2] - core[0] - 3), 48.6 + 0.27 * ((flop * 7) % 30)
+            components.append(f"- flop{flop} SDFHx1_ASAP7_75t_R + PLACED ( {um(x)} {um(y)} ) N ;")
+            nets.append(f"- chain{chain}_{step} {previous} ( flop{flop} SI ) ;")
+            previous = f"( flop{flop} QN )"
+            flop += 1
+        nets.append(f"- scan_out[{chain}] {previous} ( PIN scan_out[{chain}] ) ;")
+
+    pin_text = [f"- {name} + NET {name} + DIRECTION {direction} + USE SIGNAL + LAYER {layer} ( -12 -12 ) ( 12 12 ) "
+                f"+ PLACED ( {um(x)} {um(y)} ) N ;" for name, direction, layer, x, y in pins]
+    text = ["VERSION 5.8 ;", "DIVIDERCHAR \"/\" ;", "BUSBITCHARS \"[]\" ;", "DESIGN doha_vpe ;",
+            "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( {um(die[0])} {um(die[1])} ) ( {um(die[2])} {um(die[3])} ) ;"]
+    text += rows
+    text += [f"COMPONENTS {len(components)} ;"] + components + ["END COMPONENTS"]
+    text += [f"PINS {len(pin_text)} ;"] + pin_text + ["END PINS"]
+    text += [f"NETS {len(nets)} ;"] + nets + ["END NETS", "END DESIGN"]
+    path.write_text("\n".join(text) + "\n")
+
+
+@pytest.fixture(scope="module")
+def layout(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("layout")
+    print("test_check_floorplan: generating the outline and a placed layout")
+    make_netlist(folder / "netlist.v")
+    lefs = [str(LEF_DIR / f"{master}.lef") for master in MACROS] + [str(LEF_DIR / "asap7sc7p5t_28_R_1x_220121a.lef")]
+    subprocess.run([sys.executable, str(ROOT / "flow/floorplan.py"), "--netlist", str(folder / "netlist.v"),
+                    "--lef", *lefs, "--out-dir", str(folder)], check=True)
+    die, core = read_outline(folder / "floorplan.mk")
+    masters = {name: master for master, names in MACROS.items() for name in names}
+    places = [(name, masters[name], x, y, orient) for name, x, y, orient in read_places(folder / "macro_places.tcl")]
+    make_def(folder / "good.def", die, core, places)
+    return folder
+
+
+def run_check(folder, def_file):
+    command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--def", str(def_file),
+               "--config", str(ROOT / "flow/config.mk"), "--outline", str(folder / "floorplan.mk"),
+               "--macro-places", str(folder / "macro_places.tcl"), "--lef-dir", str(LEF_DIR)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    print(result.stdout)
+    return result
+
+
+def test_good_layout_passes(layout):
+    result = run_check(layout, layout / "good.def")
+    assert result.returncode == 0
+    assert "check_floorplan: PASS" in result.stdout
+
+
+def test_moved_pin_fails(layout):
+    text = (layout / "good.def").read_text()
+    moved = re.sub(r"(- in_data\[5\] .*?\+ PLACED \( )\d+ \d+", r"\g<1>120000 0", text)
+    assert moved != text
+    (layout / "moved_pin.def").write_text(moved)
+    result = run_check(layout, layout / "moved_pin.def")
+    assert result.returncode == 1
+    assert "pin in_data[5] is not on the west edge" in result.stdout
+
+
+def test_macro_off_edge_fails(layout):
+    text = (layout / "good.def").read_text()
+    match = re.search(r"- u_vec\.u_bank0\.u_sram_lo\.u_macro fakeram_256x128 \+ FIXED \( (\d+) (\d+) \)", text)
+    moved = text.replace(match.group(0), match.group(0).replace(f"{match.group(1)} {match.group(2)}",
+                                                                    f"{match.group(1)} {int(match.group(2)) - 6000}"))
+    (layout / "macro_off_edge.def").write_text(moved)
+    result = run_check(layout, layout / "macro_off_edge.def")
+    assert result.returncode == 1
+    assert "u_vec.u_bank0.u_sram_lo.u_macro is not flush with the north edge" in result.stdout
+    assert "from a core edge" in result.stdout
+
+
+def test_gated_chain_end_fails(layout):
+    text = (layout / "good.def").read_text()
+    gated = text.replace("( flop0 CLK ) ", "").replace("END NETS", "- gated_clock ( flop0 CLK ) ;\nEND NETS")
+    (layout / "gated_end.def").write_text(gated)
+    result = run_check(layout, layout / "gated_end.def")
+    assert result.returncode == 1
+    assert "chain 0 ends on flop0, which is behind a clock gate" in result.stdout
