@@ -71,3 +71,10 @@ RUN_EQUIVALENCE = rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in && \
 	  "budget_wall_s: 1800" > $(EQ_DIR)/job.yaml && \
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	status=$$?; tail -20 $(CURDIR)/$(EQ_DIR)/eqcheck.log; exit $$status
+
+# Four-state simulation of the project's own benches, from a file list; cells without delays
+POPPY ?= poppy
+RUN_SIM = $(POPPY) sim -f $(1) --top $(2) -nospecify > $(3) 2>&1; \
+	status=$$?; grep -vE "warning" $(3) | tail -20; \
+	if [ $$status -ne 0 ] || ! grep -qx "BENCH PASS" $(3); then echo "$(2): FAIL"; exit 1; fi; \
+	echo "$(2): PASS"
