@@ -29,7 +29,8 @@ MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_128x64,$(
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
 FLOW_SCRIPTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 
-.PHONY: all synth floorplan place cts route final gds ci-flow equivalence early check-floorplan clean FORCE
+.PHONY: all synth floorplan place cts route final gds ci-flow equivalence early check-floorplan clean FORCE \
+	test bench ci xcheck xcheck-rtl xcheck-netlist scan-sim own-checks slvt idle-ratio signoff picture views
 all: place
 
 # Stamp a stage's inputs by content: the file changes only when the hash does
@@ -130,3 +131,97 @@ early: place
 
 clean:
 	rm -rf $(BUILD)
+
+# Project tests and the function sign-off
+test:
+	$(PYTHON) -m pytest -q model tests
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# Cell models of every flavour, for netlist simulation
+OWN := build/own
+CELL_MODELS := $(OWN)/cells.v
+SIM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv tb/models/fakeram7_128x64.sv
+$(CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(OWN)
+	$(PYTHON) scripts/cell_models.py --kit-models $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+# Four-state reset check, on the RTL and on a netlist (the placed one unless NETLIST names another)
+NETLIST ?= $(PLACED_NETLIST)
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl: $(CELL_MODELS)
+	printf '%s\n' $(CELL_MODELS) $(SIM_MODELS) $(RTL_FILES) tb/reset_xcheck_tb.sv > $(OWN)/xcheck_rtl.f
+	$(call RUN_SIM,$(OWN)/xcheck_rtl.f,reset_xcheck_tb,$(OWN)/xcheck_rtl.log)
+
+xcheck-netlist: $(CELL_MODELS) $(NETLIST)
+	printf '%s\n' $(CELL_MODELS) $(SIM_MODELS) $(NETLIST) tb/reset_xcheck_tb.sv > $(OWN)/xcheck_netlist.f
+	$(call RUN_SIM,$(OWN)/xcheck_netlist.f,reset_xcheck_tb,$(OWN)/xcheck_netlist.log)
+
+# Scan shift through every chain of a netlist
+scan-sim: $(CELL_MODELS) $(NETLIST)
+	printf '%s\n' $(CELL_MODELS) $(SIM_MODELS) $(NETLIST) tb/scan_shift_tb.sv > $(OWN)/scan.f
+	-$(call RUN_SIM,$(OWN)/scan.f,scan_shift_tb,$(OWN)/scan.log)
+	$(PYTHON) scripts/scan_check.py --log $(OWN)/scan.log --netlist $(NETLIST)
+
+$(PLACED_NETLIST): place
+$(BUILD)/$(TOP)_final.v: final
+
+# Continuous integration: tests, function sign-off, flow to global placement and its checks
+ci:
+	$(MAKE) test
+	$(MAKE) bench
+	$(MAKE) ci-flow check-floorplan equivalence early
+	$(MAKE) xcheck scan-sim
+	@echo "ci: every step passed"
+
+# Hand-off views: GDS, netlist, SPEF, SDC by mode, LEF abstract and Liberty at each corner
+VIEWS := build/views
+FINAL_NETLIST := $(BUILD)/$(TOP)_final.v
+FINAL_GDS := $(RESULTS)/6_final.gds
+VIEW_RUN = DB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/view.sdc SPEF=$(VIEWS)/$(TOP).spef \
+	LEF_OUT=$(VIEWS)/$(TOP).lef $(PNR_RUN) flow/views.tcl
+views: final
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(FINAL_GDS) $(VIEWS)/$(TOP).gds
+	cp $(FINAL_NETLIST) $(VIEWS)/$(TOP).v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
+	cp constraints/doha_vpe_func.sdc constraints/doha_vpe_shift.sdc constraints/doha_vpe_flow.sdc $(VIEWS)/
+	{ grep -v "^source constraints" constraints/doha_vpe_func.sdc; grep -v set_driving_cell $(FLOW_SDC); } > $(VIEWS)/view.sdc
+	CORNER=slow CORNER_LIBS="$(SYNTH_LIBS)" LIB_OUT=$(VIEWS)/$(TOP)_slow.lib $(VIEW_RUN) > $(VIEWS)/slow.log 2>&1
+	CORNER=typical CORNER_LIBS="$(subst _SS_,_TT_,$(SYNTH_LIBS))" LIB_OUT=$(VIEWS)/$(TOP)_typical.lib $(VIEW_RUN) > $(VIEWS)/typical.log 2>&1
+	CORNER=fast CORNER_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" LIB_OUT=$(VIEWS)/$(TOP)_fast.lib $(VIEW_RUN) > $(VIEWS)/fast.log 2>&1
+	ls -l $(VIEWS)
+
+# Layout picture of the final GDS
+picture: final
+	GDS=$(FINAL_GDS) IMAGE=$(CURDIR)/doc/images/layout.png PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/picture.py
+
+# Own checks of the final layout
+slvt: final
+	$(PYTHON) scripts/slvt_share.py $(BUILD)/$(TOP)_final.def
+
+SIGNOFF_DIR := build/signoff
+idle-ratio:
+	signoff run signoff/$(TOP).toml --only power -D power_run=test=idle -D power_from=idle_start_ns \
+	  -D power_to=idle_end_ns --out $(SIGNOFF_DIR)/idle
+	$(PYTHON) scripts/idle_ratio.py --full $(SIGNOFF_DIR)/$(TOP)/report.json --idle $(SIGNOFF_DIR)/idle/report.json
+
+own-checks: final
+	status=0; \
+	$(MAKE) xcheck NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) scan-sim NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) slvt || status=1; \
+	$(MAKE) idle-ratio || status=1; \
+	exit $$status
+
+# Whole sign-off from committed files: layout to GDS, views, the command and the own checks
+signoff: final views
+	mkdir -p $(SIGNOFF_DIR)
+	status=0; \
+	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+

@@ -77,7 +77,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/doha_vpe_func.sdc"
+      "constraints/doha_vpe_flow.sdc"
     ]
   },
   "goal": {

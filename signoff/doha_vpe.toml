@@ -9,9 +9,9 @@ power_from = "full_start_ns"
 power_to = "full_end_ns"
 
 [files]
-synth = "build/synth/doha_vpe.v"
-def = "build/final/doha_vpe.def"
-gds = "build/final/doha_vpe.gds"
+synth = "build/flow/synth/doha_vpe.v"
+def = "build/flow/doha_vpe_final.def"
+gds = "build/flow/orfs/results/asap7/doha_vpe/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -39,8 +39,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched after global placement"
 
+# Own checks, each shown to fail on a planted fault
+[[fault]]
+patch = "tests/faults/outbound_lost_reset.patch"
+command = "make xcheck-rtl"
+says = "reset_xcheck_tb: FAIL"
+
 [power]
 mode = "func"
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
+
+# Package feed points on the M9 straps, 40 um apart for each net, VSS 20 um from VDD both ways
+sources.VDD = [
+  ["M9", 8.16, 10.0], ["M9", 48.16, 10.0], ["M9", 88.16, 10.0], ["M9", 128.16, 10.0], ["M9", 168.16, 10.0], ["M9", 208.16, 10.0],
+  ["M9", 8.16, 50.0], ["M9", 48.16, 50.0], ["M9", 88.16, 50.0], ["M9", 128.16, 50.0], ["M9", 168.16, 50.0], ["M9", 208.16, 50.0],
+  ["M9", 8.16, 90.0], ["M9", 48.16, 90.0], ["M9", 88.16, 90.0], ["M9", 128.16, 90.0], ["M9", 168.16, 90.0], ["M9", 208.16, 90.0],
+  ["M9", 8.16, 130.0], ["M9", 48.16, 130.0], ["M9", 88.16, 130.0], ["M9", 128.16, 130.0], ["M9", 168.16, 130.0], ["M9", 208.16, 130.0],
+  ["M9", 8.16, 170.0], ["M9", 48.16, 170.0], ["M9", 88.16, 170.0], ["M9", 128.16, 170.0], ["M9", 168.16, 170.0], ["M9", 208.16, 170.0],
+]
+sources.VSS = [
+  ["M9", 28.16, 30.0], ["M9", 68.16, 30.0], ["M9", 108.16, 30.0], ["M9", 148.16, 30.0], ["M9", 188.16, 30.0], ["M9", 228.16, 30.0],
+  ["M9", 28.16, 70.0], ["M9", 68.16, 70.0], ["M9", 108.16, 70.0], ["M9", 148.16, 70.0], ["M9", 188.16, 70.0], ["M9", 228.16, 70.0],
+  ["M9", 28.16, 110.0], ["M9", 68.16, 110.0], ["M9", 108.16, 110.0], ["M9", 148.16, 110.0], ["M9", 188.16, 110.0], ["M9", 228.16, 110.0],
+  ["M9", 28.16, 150.0], ["M9", 68.16, 150.0], ["M9", 108.16, 150.0], ["M9", 148.16, 150.0], ["M9", 188.16, 150.0], ["M9", 228.16, 150.0],
+]
