@@ -132,6 +132,28 @@ testbench:
 * mutants of the RTL, which the runs must catch in the numbers that the
   command sets. A survivor is answered with a better test.
 
+Three mutants survive every run. Each changes only when a clock runs or a
+macro is enabled, and no port shows it, because the specification leaves the
+affected state undefined or the order free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no port-level test catches it
+   * - ``rst`` inverted in the enable of ``u_icg_lane_lo``
+     - Outside reset the gate is always open, which only costs power. During
+       reset the lane flops may miss the reset, but T and ACC are undefined
+       after reset and every program writes them before use.
+   * - the enable of ``u_icg_bank1`` stuck at 1
+     - Bank 1 is clocked while idle. Its macros stay disabled by their
+       wrappers, so only power changes.
+   * - ``read_en`` stuck at 1 in instruction macro 1
+     - The macro reads its held address again every cycle. This differs only
+       when an instruction load writes the very word that a stalled fetch
+       holds, and the specification leaves that order free.
+
 Give each partial run its own folder under ``build/``, for example:
 
 .. code-block:: sh
@@ -150,13 +172,18 @@ asks for. The project's own scripts cover the rest.
 
    * - Check
      - What it does
-   * - Scan shift
-     - Simulates the scan netlist in ``shift`` mode and shifts a pattern
-       through every one of the 16 chains, checking that each chain has the
-       expected length and returns the pattern at its ``scan_out``
+   * - Scan shift (``make scan-sim``)
+     - Simulates a netlist with ``scan_en`` high, shifts a different
+       pseudo-random stream through each of the 16 chains, finds each
+       chain's length from the first change at its ``scan_out`` and checks
+       every later bit, with the inversion of each ``SDFHx1`` stage. The
+       lengths must add up to the scan flops of the netlist and differ by one
+       at most.
    * - Four-state reset (``make xcheck``)
-     - Simulates the block in four states through a reset with the simulator,
-       and fails if any control output is unknown after reset
+     - Simulates the RTL and a netlist in four states from an unknown start
+       through a reset of three cycles, and fails if ``in_ready``,
+       ``out_valid``, ``cp_event``, ``cp_busy`` or ``cp_error`` is unknown in
+       any of the 96 cycles after it
    * - SLVT share
      - Counts the SLVT cells of the final netlist against the specification's
        limit
@@ -174,14 +201,13 @@ asks for. The project's own scripts cover the rest.
 When the checks run
 -------------------
 
-Continuous integration runs on every landing. It runs the sign-off command
-with ``--only lock,design,bench``, with the mutants from the first landing
-whose testbench passes and the coverage from RTL freeze on. It also runs the
-flow through global placement, the floorplan and scan check, the early
-sign-off check on the placed design, and an equivalence check of the last
-netlist of that flow against the RTL.
+Continuous integration (``make ci``) runs on every landing. It runs the
+model and script tests, the sign-off command with ``--only
+lock,design,bench,coverage,mutants``, the flow through global placement with
+its checks, the floorplan and scan check, the early sign-off check on the
+placed design, an equivalence check of the placed netlist against the RTL,
+and the reset and scan simulations on that netlist.
 
-``make signoff`` rebuilds the design from a clean checkout to GDS, with the
-ECO, and runs the full sign-off and every project check. It runs outside
+``make signoff`` rebuilds the design from a clean checkout to GDS and runs the full sign-off and every project check. It runs outside
 continuous integration. Until every check passes, each miss stands in
 ``signoff/pending`` with its figure.

@@ -1,0 +1,72 @@
+# Doha-VPE
+
+Doha-VPE is a 16-lane, 16-bit SIMD vector processing element for the baseband
+of a multi-standard handset modem. A small RV32I core issues vector
+operations to 16 lanes, each with a 16x16 multiplier, a 40-bit accumulator
+and a 16-bit ALU, which read four vector memory banks through a shuffle
+crossbar. Samples and programs arrive on a 128-bit valid/ready port on the
+west edge and results leave on the east edge. The block is built flat in
+ASAP7 at 800 MHz around 15 SRAM macros.
+
+![Routed layout: bank macros along the north edge, pattern macro in the centre, instruction and data macros on the south edge](doc/images/layout.png)
+
+## Targets and results
+
+Figures come from the whole sign-off run `first_signoff` (see `runs/`) on the
+layout built from commit `935a36d`, and from the project's own checks on the
+same layout. Timing through the SRAMs, power and IR drop rest on the macros'
+typical-only views and the specification's SRAM power estimates, so they are
+estimates.
+
+| Target (specification) | Limit | Measured | Status |
+|---|---|---|---|
+| Setup at 800 MHz, SS 0.63 V 100 C with 5% OCV, both modes | slack >= 0 | +54.6 ps | met |
+| Hold, SS and FF, both modes | slack >= 0 | +10.3 ps | met |
+| SLVT share of cells | at most 35% | 0% | met |
+| Static IR drop per rail (typical corner, package feed points) | at most 3% | 2.44% | met |
+| Idle standard-cell power against full load | at most 15% | 5.65% | met |
+| Shuffle-and-add (`shuffle_add_cycles`) | 1 cycle | 1 | met |
+| Vector load to accumulator (`load_acc_cycles`) | at most 7 cycles | 6 | met |
+| 16 outputs of a 256-tap correlation (`corr_cycles`) | at most 270 cycles | 261 | met |
+| Cells (synthesis) | at most 100,000 planned | 41,154 | met |
+| DRC (kit deck) | no marker beyond a stock block's | 625 markers at the power via stacks | open |
+| ECO at the same limits | | not started | open |
+
+`LANES` is 16. The core is 241.1 x 181.4 um (die 245.4 x 185.8 um), sized for
+46% starting utilization. Utilization after routing is 47.9%.
+
+## Status
+
+What is closed: the RTL, the testbench with its twelve runs, coverage (90% of
+lines and branches) and mutants (27 of 30, and 20 of 20 in control logic),
+gate-level simulation, equivalence, timing in both modes at every corner,
+placement, routing, LVS, power and IR drop, and the project's own checks.
+
+What is open is listed in `signoff/pending` with its figure: the DRC markers
+on the power via stacks, which the power grid script must remove. The block
+is not signed off until one `make signoff` run ends in SIGNOFF PASS.
+
+## Using the repository
+
+The tools are the `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME`,
+KLayout, Verilator and the synthesis, layout, simulation and equivalence
+tools that `tools/README.rst` lists with their versions.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: model and script tests, the function sign-off (bench, coverage, mutants), the flow through global placement with its checks, equivalence, early sign-off, the floorplan and scan check, the reset and scan simulations |
+| `make final` | synthesis to GDS; each stage redoes itself when its inputs' content changes |
+| `make views` | the hand-off views in `build/views` |
+| `make signoff` | rebuild to GDS, run the whole sign-off and the own checks |
+
+Make `build/` a link to a folder outside the checkout before a long run.
+
+## Documents
+
+- `doc/design.rst`: the specification, with floorplan, clocking and budgets
+- `doc/interface.rst`: ports, packets, registers, instructions and latencies
+- `doc/units.rst`: the RTL units and the signals between them
+- `doc/integration.rst`: notes for chip integration
+- `doc/verification.rst`: the reference model, the bench and the checks
+- `doc/design_review.rst`: the review of the plan and what covers each finding
+- `runs/`: the table of runs and a record of each run that decided something
