@@ -13,3 +13,6 @@ feed_points,2026-12-20,379f2d137d61,global placement,96.1,0,32.7,,,46209,6697,M8
 feed_points,2026-12-20,379f2d137d61,clock tree,68.2,0,10.1,,,47514,6861,latency 361.8 to 375.4 ps and skew 13.5 ps
 feed_points,2026-12-20,379f2d137d61,final,46.1,0,10.4,523,0,48909,7008,flow's drop estimate 1.54% VDD and 3.94% VSS at SS
 feed_points,2026-12-20,379f2d137d61,sign-off timing,54.6,,10.3,,,,,sign-off extraction; slack clocks electrical sdc constrained exceptions all pass
+pdn_drc,2026-12-20,379f2d137d61,clock tree,61.0,0,10.0,,,47779,6882,eight rows of cuts from M5 to M8; latency 407.4 to 418.1 ps and skew 10.6 ps
+pdn_drc,2026-12-20,379f2d137d61,final,55.6,0,10.2,233,0,49316,7018,flow's drop estimate 1.65% VDD and 4.10% VSS at SS
+pdn_drc,2026-12-20,379f2d137d61,sign-off timing,74.0,,10.2,,,,,sign-off extraction; slack grid routing ir drc all pass; drop 2.59% VSS and 1.38% VDD
