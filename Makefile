@@ -30,7 +30,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)
 FLOW_SCRIPTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
 
 .PHONY: all synth floorplan place cts route final gds ci-flow equivalence early check-floorplan clean FORCE \
-	test bench ci xcheck xcheck-rtl xcheck-netlist scan-sim own-checks slvt idle-ratio signoff picture views
+	test bench ci xcheck xcheck-rtl xcheck-netlist scan-sim own-checks slvt idle-ratio eco-room clock-report signoff picture views
 all: place
 
 # Stamp a stage's inputs by content: the file changes only when the hash does
@@ -203,6 +203,18 @@ picture: final
 slvt: final
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/$(TOP)_final.def
 
+eco-room: final
+	mkdir -p $(OWN)
+	DB=$(RESULTS)/6_final.odb SDC=constraints/doha_vpe_func.sdc SPEF=$(RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_RUN) flow/report_eco_room.tcl > $(OWN)/eco_room.log 2>&1; \
+	  status=$$?; grep -E "^(write-back|bank channel|FIGURE|PASS|FAIL)" $(OWN)/eco_room.log; exit $$status
+
+clock-report: final
+	mkdir -p $(OWN)
+	DB=$(RESULTS)/6_final.odb SDC=constraints/doha_vpe_func.sdc SPEF=$(RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_RUN) flow/report_clocks.tcl > $(OWN)/clocks.log 2>&1; \
+	  status=$$?; grep -E "latency|skew|^clock gate|FIGURE|PASS|FAIL" $(OWN)/clocks.log; exit $$status
+
 SIGNOFF_DIR := build/signoff
 idle-ratio:
 	signoff run signoff/$(TOP).toml --only power -D power_run=test=idle -D power_from=idle_start_ns \
@@ -215,6 +227,8 @@ own-checks: final
 	$(MAKE) scan-sim NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) slvt || status=1; \
 	$(MAKE) idle-ratio || status=1; \
+	$(MAKE) eco-room || status=1; \
+	$(MAKE) clock-report || status=1; \
 	exit $$status
 
 # Whole sign-off from committed files: layout to GDS, views, the command and the own checks

@@ -42,3 +42,8 @@ set_input_delay {*}$outside -max 440 [get_ports {rst_n cp_start cp_halt scan_en 
 set_input_delay {*}$outside -min 0 [get_ports {rst_n cp_start cp_halt scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 440 [get_ports {cp_event cp_event_code[*] cp_busy cp_error scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cp_event cp_event_code[*] cp_busy cp_error scan_out[*]}]
+
+# Write-back stage
+# Keep 40% of the period free on the paths into the write-back registers, since the planned
+# rounding and saturation of the write-back value will be added on them by an ECO
+set_max_delay 750 -to [get_cells {u_vec.wb_data*}]

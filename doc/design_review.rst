@@ -118,4 +118,49 @@ a cycle, and vector load to accumulator in 6 cycles counted from EX.
 Results
 -------
 
-This section is filled from the runs that cover each row.
+Each row was run on the RTL and layout of the first whole sign-off run
+(``runs/first_signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Id
+     - Result
+   * - R1
+     - ``+test=hazard`` passes: every load returns the newest data of its row.
+   * - R2
+     - ``+test=backpressure`` passes with seeds 1 and 2 (413 stalled cycles
+       with seed 1), every beat compared.
+   * - R3
+     - The four-state reset check passes on the RTL and on the placed and
+       final netlists, and the gate-level runs of the sign-off command pass
+       from three random starts and from all ones. A planted fault (the
+       outbound full flags without reset) makes the four-state check fail.
+   * - R4
+     - ``+test=reset`` passes, with a beat and a ``cp_start`` in the first
+       cycle after reset and a three-cycle reset.
+   * - R5
+     - Sign-off ``clocks`` and ``sdc`` pass in both modes, with 10.5 ps of
+       port-register skew. The floorplan and scan check finds every chain end
+       on an ungated flop.
+   * - R6
+     - The first synthesis counted 41,169 cells, so ``LANES`` stays 16
+       (``runs/first_layout.rst``).
+   * - R7
+     - Placed setup slack at the slow corner is +96.1 ps, and no path from the
+       dispatch flops is among the worst.
+   * - R8
+     - Routed hold slack is +10.3 ps at the fast corner. The layout adds
+       7,740 cells to the 41,169 of synthesis (scan port buffers, the clock
+       tree, hold and timing repair), more than the plan's 3,000 to 6,000.
+   * - R9
+     - Global routing overflowed 523 times, mostly on M6, which carries the
+       buses, and detailed routing ended with no violation. M6 is the layer
+       to watch when the bus band changes.
+   * - S1
+     - ``+test=stallvr`` passes: the FIFO stays full for 242 cycles while
+       all 259 bank-3 beats are written, and every load returns its row.
+   * - S2
+     - ``+test=imemload`` passes: the running program's results are unchanged
+       while instructions are loaded into words it does not execute.

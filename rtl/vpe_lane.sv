@@ -57,6 +57,7 @@ module vpe_lane #(
   logic [39:0] merge_sum;
   logic [39:0] merge_carry;
   logic [15:0] acc_shifted;
+  logic [4:0]  wb_shift_q;
 
   // VX: crossbar select under the registered pattern
   assign shuffled = xbar_source[16*pattern +: 16];
@@ -128,6 +129,12 @@ module vpe_lane #(
     wb_from_acc <= wb_from_acc_next;
   end
 
+  // Copy the write-back shift into each lane. One configuration register fanned out to
+  // the shifters of all 16 lanes took 700 ps of buffers, in the stage kept for the late change.
+  always_ff @(posedge clk) begin
+    wb_shift_q <= wb_shift;
+  end
+
   // VM2: merge with ACC and add into ACC
   assign acc_base = acc_clear ? 40'd0 : acc_q;
 
@@ -146,7 +153,7 @@ module vpe_lane #(
   end
 
   // VM2: write-back value, ACC shifted and truncated, or T of a store
-  assign acc_shifted = 16'($signed(acc_q) >>> wb_shift);
+  assign acc_shifted = 16'($signed(acc_q) >>> wb_shift_q);
   assign wb_value = wb_from_acc ? acc_shifted : store_q;
 
   assign t_value = t_q;
