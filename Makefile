@@ -6,6 +6,9 @@ PYTHON ?= python3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := constraints/doha_vpe_flow.sdc
 
+# Core outline in um, frozen at RTL freeze
+FROZEN_CORE := 241.056 181.44
+
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 SYNTH_DIR := $(BUILD)/synth
@@ -56,10 +59,11 @@ synth: $(STAMPS)/synth.done
 
 # Floorplan the outline, pins, macros, taps, grid and scan flops
 $(STAMPS)/floorplan.hash: FORCE | $(STAMPS)/synth.done
-	$(call stamp,$(THREADS),$(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) flow/floorplan.py $(FLOW_SCRIPTS) tools/tools.mk)
+	$(call stamp,$(THREADS) $(FROZEN_CORE),$(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) flow/floorplan.py $(FLOW_SCRIPTS) tools/tools.mk)
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_DIR)/$(TOP).v --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --frozen-core $(FROZEN_CORE) \
 	  --out-dir $(FLOORPLAN_DIR)
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_*
 	mkdir -p $(RESULTS)

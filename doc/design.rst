@@ -170,9 +170,19 @@ Standard cells after scan (plan's estimate)                    about 6,500
 Core at 46% utilization, 4:3                  242 x 181 um     about 43,900
 ============================================  ===============  ============
 
-The outline in this table is the plan's estimate. The first synthesis gives
-the cell area that sets the exact outline, and the outline is frozen at RTL
-freeze.
+The outline in this table is the plan's estimate. The first synthesis gave
+40,977 cells with 6,279 um2 of standard-cell area after scan, which sets the
+outline that was frozen at RTL freeze.
+
+=================  ====================  ===========
+Frozen outline     Size                  Area (um2)
+=================  ====================  ===========
+Core               241.056 x 181.44 um   43,737
+Die                245.376 x 185.76 um   45,581
+=================  ====================  ===========
+
+The core starts at 45.7% utilization. The floorplan generator keeps this core
+and stops when the synthesized area no longer fits it.
 
 The macros and the main regions are placed as follows:
 

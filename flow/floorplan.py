@@ -87,6 +87,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out-dir", required=True)
+    parser.add_argument("--frozen-core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the core frozen at RTL freeze; the synthesized area must still fit it")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -123,6 +125,14 @@ def main():
     core_area = (cell_area + macro_area) / UTILIZATION
     width = snap_up(math.sqrt(core_area * ASPECT), GRID_X)
     height = snap_up(width / ASPECT, GRID_Y)
+
+    # Keep the frozen core, and stop if the cells have outgrown it by more than a point of utilization
+    if args.frozen_core:
+        derived = (width, height)
+        width, height = args.frozen_core
+        if width * height < 0.98 * derived[0] * derived[1]:
+            raise SystemExit(f"floorplan: the frozen core {width} x {height} um is too small for the derived {derived[0]} x {derived[1]} um")
+        print(f"floorplan: frozen core kept, derived core {derived[0]} x {derived[1]} um")
     print(f"floorplan: cells {len(instances)}, cell area {cell_area:.0f} um2 with scan, "
           f"macro area {macro_area:.0f} um2")
     print(f"floorplan: core {width} x {height} um, utilization {(cell_area + macro_area) / (width * height):.3f}")

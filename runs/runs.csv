@@ -16,3 +16,5 @@ feed_points,2026-12-20,379f2d137d61,sign-off timing,54.6,,10.3,,,,,sign-off extr
 pdn_drc,2026-12-20,379f2d137d61,clock tree,61.0,0,10.0,,,47779,6882,eight rows of cuts from M5 to M8; latency 407.4 to 418.1 ps and skew 10.6 ps
 pdn_drc,2026-12-20,379f2d137d61,final,55.6,0,10.2,233,0,49316,7018,flow's drop estimate 1.65% VDD and 4.10% VSS at SS
 pdn_drc,2026-12-20,379f2d137d61,sign-off timing,74.0,,10.2,,,,,sign-off extraction; slack grid routing ir drc all pass; drop 2.59% VSS and 1.38% VDD
+wb_shift_copy,2026-12-20,0f9283579fd7,eco room,,,,,,,,write-back into 71.2% of the period; densest bank channel 34.6%
+wb_bound,2026-12-20,0f9283579fd7,eco room,,,,,,,,write-back into 56.9% of the period; densest bank channel 33.6%

@@ -43,7 +43,7 @@ reason = "scan flops are swapped in after the floorplan and the 16 chains are st
 [[fault]]
 patch = "tests/faults/outbound_lost_reset.patch"
 command = "make xcheck-rtl"
-says = "reset_xcheck_tb: FAIL"
+says = "cycles with unknown control outputs"
 
 [power]
 mode = "func"
