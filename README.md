@@ -12,39 +12,45 @@ ASAP7 at 800 MHz around 15 SRAM macros.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `first_signoff` (see `runs/`) on the
-layout built from commit `935a36d`, and from the project's own checks on the
+Figures come from the whole sign-off run `second_signoff` (see `runs/`) on the
+layout built from commit `e9de95a`, and from the project's own checks on the
 same layout. Timing through the SRAMs, power and IR drop rest on the macros'
 typical-only views and the specification's SRAM power estimates, so they are
 estimates.
 
 | Target (specification) | Limit | Measured | Status |
 |---|---|---|---|
-| Setup at 800 MHz, SS 0.63 V 100 C with 5% OCV, both modes | slack >= 0 | +54.6 ps | met |
-| Hold, SS and FF, both modes | slack >= 0 | +10.3 ps | met |
+| Setup at 800 MHz, SS 0.63 V 100 C with 5% OCV, both modes | slack >= 0 | +20.6 ps | met |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +9.4 ps | met |
 | SLVT share of cells | at most 35% | 0% | met |
-| Static IR drop per rail (typical corner, package feed points) | at most 3% | 2.44% | met |
+| Static IR drop per rail (typical corner, package feed points) | at most 3% | 2.48% | met |
 | Idle standard-cell power against full load | at most 15% | 5.65% | met |
 | Shuffle-and-add (`shuffle_add_cycles`) | 1 cycle | 1 | met |
 | Vector load to accumulator (`load_acc_cycles`) | at most 7 cycles | 6 | met |
 | 16 outputs of a 256-tap correlation (`corr_cycles`) | at most 270 cycles | 261 | met |
-| Cells (synthesis) | at most 100,000 planned | 41,154 | met |
-| DRC (kit deck) | no marker beyond a stock block's | 625 markers at the power via stacks | open |
+| Cells (synthesis) | at most 100,000 planned | 40,962 | met |
+| DRC (kit deck), LVS, routing | no marker | none | met |
+| Room for the late change: WB paths, bank channel density | under 60% | 56.9%, 33.6% | met |
 | ECO at the same limits | | not started | open |
 
-`LANES` is 16. The core is 241.1 x 181.4 um (die 245.4 x 185.8 um), sized for
-46% starting utilization. Utilization after routing is 47.9%.
+`LANES` is 16. The setup slack binds on a 750 ps bound that the constraints
+put on the paths into the write-back registers, to keep room for the late
+change.
 
 ## Status
 
-What is closed: the RTL, the testbench with its twelve runs, coverage (90% of
-lines and branches) and mutants (27 of 30, and 20 of 20 in control logic),
-gate-level simulation, equivalence, timing in both modes at every corner,
-placement, routing, LVS, power and IR drop, and the project's own checks.
+The RTL is frozen. The frozen outline is a core of 241.056 x 181.44 um
+(43,737 um2) in a die of 245.376 x 185.76 um (45,581 um2), which the 40,977
+synthesized cells fill to 45.7% at the start and 47.9% after routing. From
+now on an RTL change needs a reason from a report, a review or a failing
+test, written in its commit.
 
-What is open is listed in `signoff/pending` with its figure: the DRC markers
-on the power via stacks, which the power grid script must remove. The block
-is not signed off until one `make signoff` run ends in SIGNOFF PASS.
+Every check of the second whole sign-off run passed except the planted-fault
+check, whose message was then corrected and passed on its own. The block is
+not signed off until one `make signoff` run from a clean checkout ends in
+SIGNOFF PASS with the own checks passing. The late change (rounding and
+saturation of the write-back value) is not started. What is open stands in
+`signoff/pending` where the sign-off command lists it.
 
 ## Using the repository
 
