@@ -1,20 +1,21 @@
 run,date,rtl,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2,note
-first_layout,2026-12-20,379f2d137d61,synthesis,2,,,,,41169,5517,synthesis estimate; 6475 registers; area without the macros' 13704 um2
-first_layout,2026-12-20,379f2d137d61,global placement,94.4,0,7.8,,,46183,6694,slow corner with ideal clocks and placement parasitics; 16 chains of 404 to 405 flops
-first_layout,2026-12-20,379f2d137d61,clock tree,68.6,0,10.2,,,47463,6860,slow and fast corners after repair; latency 372 to 382 ps and skew 9.9 ps
-first_layout,2026-12-20,379f2d137d61,final,73.9,0,10.3,544,0,49575,7088,flow's extraction at both corners; flow's drop estimate 1.53% VDD and 4.10% VSS at SS
-sram_grid,2026-12-20,379f2d137d61,global placement,95.6,0,7.8,,,46176,6694,SRAM grid without a halo
-sram_grid,2026-12-20,379f2d137d61,clock tree,56.3,0,10.2,,,46815,6853,latency 372.8 to 384.0 ps and skew 11.2 ps
-sram_grid,2026-12-20,379f2d137d61,final,79.2,0,10.5,411,0,48462,6996,flow's drop estimate 1.23% VDD and 2.95% VSS at SS; sign-off timing failed port_buffers
-port_buffers,2026-12-20,379f2d137d61,global placement,96.1,0,32.7,,,,,a buffer on every signal port
-port_buffers,2026-12-20,379f2d137d61,sign-off timing,54.6,,10.3,,,,,sign-off extraction; slack clocks electrical sdc constrained exceptions all pass
-m8_m9_8um,2026-12-20,379f2d137d61,final,59.6,0,9.2,1293,0,49536,7048,M8 and M9 at 8 um; flow's drop estimate 3.18% VDD and 1.81% VSS at SS; not kept
-feed_points,2026-12-20,379f2d137d61,global placement,96.1,0,32.7,,,46209,6697,M8 at 10 um and M9 at 8 um
-feed_points,2026-12-20,379f2d137d61,clock tree,68.2,0,10.1,,,47514,6861,latency 361.8 to 375.4 ps and skew 13.5 ps
-feed_points,2026-12-20,379f2d137d61,final,46.1,0,10.4,523,0,48909,7008,flow's drop estimate 1.54% VDD and 3.94% VSS at SS
-feed_points,2026-12-20,379f2d137d61,sign-off timing,54.6,,10.3,,,,,sign-off extraction; slack clocks electrical sdc constrained exceptions all pass
-pdn_drc,2026-12-20,379f2d137d61,clock tree,61.0,0,10.0,,,47779,6882,eight rows of cuts from M5 to M8; latency 407.4 to 418.1 ps and skew 10.6 ps
-pdn_drc,2026-12-20,379f2d137d61,final,55.6,0,10.2,233,0,49316,7018,flow's drop estimate 1.65% VDD and 4.10% VSS at SS
-pdn_drc,2026-12-20,379f2d137d61,sign-off timing,74.0,,10.2,,,,,sign-off extraction; slack grid routing ir drc all pass; drop 2.59% VSS and 1.38% VDD
-wb_shift_copy,2026-12-20,0f9283579fd7,eco room,,,,,,,,write-back into 71.2% of the period; densest bank channel 34.6%
-wb_bound,2026-12-20,0f9283579fd7,eco room,,,,,,,,write-back into 56.9% of the period; densest bank channel 33.6%
+first_layout,2026-12-20,b19c1f0fa515,synthesis,2,,,,,41169,5517,synthesis estimate; 6475 registers; area without the macros' 13704 um2
+first_layout,2026-12-20,b19c1f0fa515,global placement,94.4,0,7.8,,,46183,6694,slow corner with ideal clocks and placement parasitics; 16 chains of 404 to 405 flops
+first_layout,2026-12-20,b19c1f0fa515,clock tree,68.6,0,10.2,,,47463,6860,slow and fast corners after repair; latency 372 to 382 ps and skew 9.9 ps
+first_layout,2026-12-20,b19c1f0fa515,final,73.9,0,10.3,544,0,49575,7088,flow's extraction at both corners; flow's drop estimate 1.53% VDD and 4.10% VSS at SS
+sram_grid,2026-12-20,b19c1f0fa515,global placement,95.6,0,7.8,,,46176,6694,SRAM grid without a halo
+sram_grid,2026-12-20,b19c1f0fa515,clock tree,56.3,0,10.2,,,46815,6853,latency 372.8 to 384.0 ps and skew 11.2 ps
+sram_grid,2026-12-20,b19c1f0fa515,final,79.2,0,10.5,411,0,48462,6996,flow's drop estimate 1.23% VDD and 2.95% VSS at SS; sign-off timing failed port_buffers
+port_buffers,2026-12-20,b19c1f0fa515,global placement,96.1,0,32.7,,,,,a buffer on every signal port
+port_buffers,2026-12-20,b19c1f0fa515,sign-off timing,54.6,,10.3,,,,,sign-off extraction; slack clocks electrical sdc constrained exceptions all pass
+m8_m9_8um,2026-12-20,b19c1f0fa515,final,59.6,0,9.2,1293,0,49536,7048,M8 and M9 at 8 um; flow's drop estimate 3.18% VDD and 1.81% VSS at SS; not kept
+feed_points,2026-12-20,b19c1f0fa515,global placement,96.1,0,32.7,,,46209,6697,M8 at 10 um and M9 at 8 um
+feed_points,2026-12-20,b19c1f0fa515,clock tree,68.2,0,10.1,,,47514,6861,latency 361.8 to 375.4 ps and skew 13.5 ps
+feed_points,2026-12-20,b19c1f0fa515,final,46.1,0,10.4,523,0,48909,7008,flow's drop estimate 1.54% VDD and 3.94% VSS at SS
+feed_points,2026-12-20,b19c1f0fa515,sign-off timing,54.6,,10.3,,,,,sign-off extraction; slack clocks electrical sdc constrained exceptions all pass
+pdn_drc,2026-12-20,b19c1f0fa515,clock tree,61.0,0,10.0,,,47779,6882,eight rows of cuts from M5 to M8; latency 407.4 to 418.1 ps and skew 10.6 ps
+pdn_drc,2026-12-20,b19c1f0fa515,final,55.6,0,10.2,233,0,49316,7018,flow's drop estimate 1.65% VDD and 4.10% VSS at SS
+pdn_drc,2026-12-20,b19c1f0fa515,sign-off timing,74.0,,10.2,,,,,sign-off extraction; slack grid routing ir drc all pass; drop 2.59% VSS and 1.38% VDD
+wb_shift_copy,2026-12-20,90acc61d1664,eco room,,,,,,,,write-back into 71.2% of the period; densest bank channel 34.6%
+wb_bound,2026-12-20,90acc61d1664,eco room,,,,,,,,write-back into 56.9% of the period; densest bank channel 33.6%
+second_signoff,2026-12-20,90acc61d1664,sign-off,20.6,,9.4,,0,48274,7012,whole sign-off; every design check passes; setup binds on the 750 ps write-back bound; drop 2.48%
