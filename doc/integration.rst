@@ -12,9 +12,8 @@ expects of the chip around it. The pins and their behaviour are specified in
 Hand-off views
 --------------
 
-``make views`` builds every view from the signed-off database. The ECO
-database is handed off with the same set of views and a record of the
-change.
+``make views`` builds every view from the final database. The ECO database
+will be handed off with the same set of views and a record of the change.
 
 .. list-table::
    :header-rows: 1
@@ -37,8 +36,11 @@ change.
      - One constraint file for each mode, ``func`` (800 MHz) and ``shift``
        (100 MHz)
 
-The outline is frozen at RTL freeze and does not change with the ECO. The LEF
-abstract gives its exact size. The plan's estimate is 242 x 181 um.
+The outline was frozen at RTL freeze and does not change with the ECO. The
+die is 245.376 x 185.76 um with a core of 241.056 x 181.44 um, and the LEF
+abstract gives the same size. The views are written to ``build/views``. The
+Liberty models are written from the constraints of ``func`` mode without the
+port drivers, so that no arc includes a driving cell of the slow library.
 
 Ports and budgets
 -----------------
@@ -93,8 +95,8 @@ inbound port facing this block's outbound port. Both PEs drive every output
 from a flop, so every path across that boundary starts at a flop. Two of
 them end beyond the first flop of the receiving PE. Here ``out_ready`` drives
 the load enable of the outbound output flops and the FIFO read, and in the
-next PE ``in_valid`` drives the write of its skid buffer. Each block is timed alone against a 500 ps outside
-share, but either side may use up to 712 ps inside. Time the abutted paths
+next PE ``in_valid`` drives the write of its skid buffer. Each block is
+timed alone against a 500 ps outside share, but either side may use up to 712 ps inside. Time the abutted paths
 at chip level with both blocks' views.
 
 The south pins face the control processor, which runs on ``clk``, since the
@@ -117,8 +119,9 @@ adds to it, so the chip's own budget must be kept apart from the block's.
 Clock and reset
 ---------------
 
-``clk`` enters at the south centre and drives the block's own tree, with the
-root clock gates just behind the pin. There is no other clock and no
+``clk`` enters at the south centre and drives the block's own tree through
+eleven root clock gates. The placer decides where the gates sit, and the
+flow does not yet hold them next to the pin. There is no other clock and no
 asynchronous input.
 
 ``rst_n`` is synchronous and active low. Do the following to start a PE:
@@ -130,8 +133,9 @@ asynchronous input.
    the shuffle patterns, and configuration writes for the registers that the
    program needs. The memories hold no defined contents after power-up, and
    a reset leaves them unchanged.
-4. After those packets have been written, raise ``cp_start`` for one
-   cycle. ``cp_busy`` rises in the cycle after the request is taken.
+4. At least four cycles after the last of those beats is taken, raise
+   ``cp_start`` for one cycle. ``cp_busy`` rises two cycles after the cycle
+   in which ``cp_start`` is high.
 5. Wait for ``cp_event`` with code 0x01, or for ``cp_busy`` to fall.
 
 A reset ends any packet in flight on the block's ports. The inbound parser
