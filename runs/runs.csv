@@ -19,3 +19,4 @@ pdn_drc,2026-12-20,b19c1f0fa515,sign-off timing,74.0,,10.2,,,,,sign-off extracti
 wb_shift_copy,2026-12-20,90acc61d1664,eco room,,,,,,,,write-back into 71.2% of the period; densest bank channel 34.6%
 wb_bound,2026-12-20,90acc61d1664,eco room,,,,,,,,write-back into 56.9% of the period; densest bank channel 33.6%
 second_signoff,2026-12-20,90acc61d1664,sign-off,20.6,,9.4,,0,48274,7012,whole sign-off; every design check passes; setup binds on the 750 ps write-back bound; drop 2.48%
+release_signoff,2026-12-20,90acc61d1664,sign-off,20.6,,9.4,,0,48274,7012,make signoff from a clean checkout of be7849f; SIGNOFF PASS and every own check passes

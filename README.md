@@ -12,9 +12,9 @@ ASAP7 at 800 MHz around 15 SRAM macros.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `second_signoff` (see `runs/`) on the
-layout built from commit `e9de95a`, and from the project's own checks on the
-same layout. Timing through the SRAMs, power and IR drop rest on the macros'
+Figures come from `make signoff` run from a clean checkout of commit
+`be7849f` (`runs/release_signoff.rst`), which ended in SIGNOFF PASS with every
+own check passing. Timing through the SRAMs, power and IR drop rest on the macros'
 typical-only views and the specification's SRAM power estimates, so they are
 estimates.
 
@@ -45,12 +45,17 @@ synthesized cells fill to 45.7% at the start and 47.9% after routing. From
 now on an RTL change needs a reason from a report, a review or a failing
 test, written in its commit.
 
-Every check of the second whole sign-off run passed except the planted-fault
-check, whose message was then corrected and passed on its own. The block is
-not signed off until one `make signoff` run from a clean checkout ends in
-SIGNOFF PASS with the own checks passing. The late change (rounding and
-saturation of the write-back value) is not started. What is open stands in
-`signoff/pending` where the sign-off command lists it.
+The block is signed off at commit `be7849f`: one `make signoff` run from a
+clean checkout rebuilt it to GDS and ended in SIGNOFF PASS, and the own
+checks (scan shift, four-state reset, SLVT share, idle ratio, room for the
+late change, clock-gate enables) passed. Nothing stands in `signoff/pending`.
+
+What is open: the late change (rounding and saturation of the write-back
+value) is not started. Three plan details are not built into the flow: the
+root clock gates are placed by the placer rather than held next to the clock
+pin, the power via stacks are not kept out of the bus rows, and the flops that
+drive macro pins are not tied to their macro's leaf clock net. Sign-off
+passes without them.
 
 ## Using the repository
 
