@@ -285,9 +285,11 @@ Scalar core
 -----------
 
 The core executes RV32I (the unprivileged base integer set, version 2.1) with
-these exceptions: ``fence`` and ``fence.i`` are no-ops, ``ecall`` and
-``ebreak`` halt as above, and ``SYSTEM`` instructions with a nonzero
-``funct3`` are illegal. ``x0`` reads 0.
+these exceptions: ``fence`` and ``fence.i`` are no-ops, every ``SYSTEM``
+instruction with ``funct3`` = 0 (``ecall`` and ``ebreak`` among them) halts as
+above, and ``SYSTEM`` instructions with a nonzero ``funct3`` are illegal.
+Encodings that RV32I leaves undefined (a ``funct3`` or ``funct7`` that no
+instruction uses) are illegal. ``x0`` reads 0.
 
 .. list-table:: Memory map
    :header-rows: 1
@@ -307,9 +309,13 @@ these exceptions: ``fence`` and ``fence.i`` are no-ops, ``ecall`` and
 
 Instructions are fetched from the instruction memory, 1024 words at byte
 addresses 0x0000 to 0x0FFF in its own space. A fetch from a PC of 0x1000 or
-more is an illegal instruction. Any other load or store address, a halfword
-access at an odd address or a word access at an address that is not a multiple
-of 4 is an access error.
+more, or from a PC that is not a multiple of 4, is an illegal instruction. A
+jump or branch to such an address completes (``jal`` and ``jalr`` write their
+link register), and the fetch that follows raises the error. Any other load
+or store address, a byte or halfword access where the table allows only
+words, a halfword access at an odd address or a word access at an address
+that is not a multiple of 4 is an access error. An illegal instruction and an
+access error have no effect besides the halt and the event.
 
 Vector state
 ------------

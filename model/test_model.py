@@ -307,3 +307,20 @@ def test_write_back_shift_is_arithmetic(shift, lane):
         load=load,
     )
     assert model.banks[0][1] == [lane] * 16
+
+
+def test_misaligned_jump_links_then_faults_at_fetch():
+    model = run_program(
+        "    li t0, 0x102\n"
+        "    jalr ra, 0(t0)\n"
+        "    ecall\n"
+    )
+    assert model.regs[1] == 8
+    assert model.events == [EVENT_ILLEGAL]
+    assert model.error
+
+
+def test_every_system_instruction_with_funct3_zero_halts():
+    model = run_program("    .word 0x10500073\n    .word 0\n")
+    assert model.events == [EVENT_HALT]
+    assert not model.error

@@ -265,7 +265,8 @@ class Vpe:
             if funct3 not in (0, 1):
                 raise Trap(EVENT_ILLEGAL)
         elif opcode == 0x73:
-            if funct3 != 0 or (inst >> 20) not in (0, 1) or rd != 0 or rs1 != 0:
+            # Halt on every SYSTEM instruction with funct3 = 0, ecall and ebreak among them
+            if funct3 != 0:
                 raise Trap(EVENT_ILLEGAL)
             self.halt_with(EVENT_HALT, False)
             self.finished = True
@@ -277,11 +278,8 @@ class Vpe:
         self.pc = next_pc & MASK32
 
     def jump_target(self, target):
-        # Treat a target that is not a word address as an illegal instruction at the jump
-        target &= MASK32
-        if target & 0x3:
-            raise Trap(EVENT_ILLEGAL)
-        return target
+        # Let a jump to a target that is not a word address complete; its fetch is illegal
+        return target & MASK32
 
     def alu_immediate(self, funct3, funct7, shamt, a, imm):
         if funct3 == 1:
