@@ -191,8 +191,10 @@ The macros and the main regions are placed as follows:
   the west macro of each pair mirrored, so that the two pin edges share one
   channel of about 15 um. The flow leaves row segments shorter than 14 um
   beside a macro without tap cells, so the channel is made wider than that.
-  The address and write-data flops of both macros, and their hold buffers, sit
-  in the channel. Back-to-back macros abut.
+  The write-back flops, which hold the data of a store, sit near the
+  channels. The read addresses come from the dispatch flops at the core
+  (review finding R7), so no address flop sits at the macros. Back-to-back
+  macros abut.
 * A pair is 2 x 16.72 + 15 = 48.4 um wide, so the bank row is 193.8 um wide
   and 84 um deep. That leaves about 24 um at each end of the row. The inbound
   logic fills the west end and the outbound FIFO the east end.
@@ -213,7 +215,9 @@ M4 and M6, with taps on M5, because M5 and M7 run north to south (review
 finding R9). Split evenly, 256 wires at the M4 pitch of 0.048 um take
 12.3 um of the band's height, and 256 wires at the M6 pitch of 0.064 um take
 16.4 um. That is 22% of the M4 tracks and 30% of the M6 tracks in the band.
-The power via stacks stay out of the bus rows.
+The plan keeps the power via stacks out of the bus rows. The grid script
+does not do this yet. Global routing shows the pressure on M6, where most of
+its overflow lies, and detailed routing ends clean (``runs/``).
 
 Macro placement, pin placement, the power grid and the scan chains are
 readable scripts that find objects by query. The floorplan is generated in
@@ -223,15 +227,16 @@ Clocking and reset
 ------------------
 
 There is one clock, ``clk``, with its pin at the south centre, and no
-asynchronous domain. Eleven clock gates sit near the root, one for each of
-these loads: lanes 0 to 7, lanes 8 to 15, the operand and crossbar stage, the
+asynchronous domain. Eleven root clock gates, one for each of these loads,
+feed the gated branches of the tree: lanes 0 to 7, lanes 8 to 15, the operand and crossbar stage, the
 write-back stage, the scalar core, the inbound data path, the outbound FIFO,
 and each vector bank. Each gate is an ``ICGx1`` cell behind a wrapper, with
 its test enable on ``scan_en``. *Doha-VPE units*, section Clocks, lists the
 gated clocks and their enable requests.
 
-A gate near the root sees an early clock, which leaves little time for an
-enable decoded at the leaves. Each enable is therefore decoded one cycle
+A root gate sees an early clock, which leaves little time for an enable
+decoded at the leaves. The placer decides where the gates sit, and the flow
+does not yet hold them next to the clock pin. Each enable is therefore decoded one cycle
 ahead and registered in an enable flop on the free clock.
 Every enable is forced high while the reset is asserted, so that the
 synchronous reset reaches every flop behind a gate (review finding R3). A
@@ -245,10 +250,11 @@ reset. ``rst_n`` is registered once at the pin, and the registered copy
 ``rst_n`` straight from the pin, so that no beat is handshaken into logic that
 is being cleared (review finding R4).
 
-Each macro's clock pin hangs on the gated branch of its own unit. Flops that
-drive macro pins from nearby (address, write data, enables) share a leaf
-clock net with their macro, so that a buffer or two covers the macros' hold
-requirement of 50 ps (review finding R8).
+Each macro's clock pin hangs on the gated branch of its own unit. The plan
+puts the flops that drive macro pins from nearby on their macro's leaf clock
+net, so that a buffer or two covers the macros' hold requirement of 50 ps
+(review finding R8). The clock tree does not enforce this yet, and hold
+repair covers those paths instead.
 
 Timing budget
 -------------
