@@ -193,6 +193,13 @@ asks for. The project's own scripts cover the rest.
    * - Core utilization
      - Measures the utilization of the core outline against the starting
        figure
+   * - Room for the late change (``make eco-room``)
+     - Times the paths into the write-back registers against the period at
+       the slow corner (at most 60%) and measures the cell density of each
+       bank channel (at most 60%)
+   * - Clock report (``make clock-report``)
+     - Reports the insertion delay and skew of the tree and the slack of
+       each root clock gate's enable against its early clock
    * - Floorplan and scan (``make check-floorplan``)
      - Holds the placed design and the flow's settings to the floorplan and
        scan targets: utilization, keep-outs, pin sides, macro orientation,
