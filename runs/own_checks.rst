@@ -46,3 +46,16 @@ SLVT share and idle ratio
 ``tests/test_slvt_share.py`` and ``tests/test_idle_ratio.py`` feed each script
 a layout or a pair of power reports over its limit, and one with a missing
 section, and expect a failure.
+
+Clock report
+------------
+
+Run with the functional constraints at a 400 ps period in place of 1,250 ps,
+the clock report found enables that miss their gates' early clock and
+failed:
+
+.. code-block:: text
+
+   clock gate u_clock_gates.u_icg_out.u_cell: enable slack -194.2 ps
+   FIGURE gate_enable_slack_ps -194.2
+   FAIL clock_report: a clock-gate enable misses its early clock
