@@ -10,6 +10,9 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
+[power]
+corner = "SS"
+
 [power.macro_mw]
 fakeram_256x128 = 6.0
 fakeram7_256x32 = 2.0
@@ -70,3 +73,8 @@ max = 7
 [[goal]]
 figure = "bench_shuffle_add_cycles"
 max = 1
+
+[[goal]]
+figure = "die_area_um2"
+min = 45580
+max = 45582
