@@ -239,6 +239,11 @@ A write takes effect at most four cycles after its beat is taken.
      - ``WB_CTRL``
      - [4:0]
      - write-back shift (0 to 31)
+   * -
+     -
+     - [8]
+     - ``ROUND``: write-back rounds to nearest even and saturates (ECO
+       database only, see `Write-back rounding`_)
    * - 0x04 to 0x07
      - ``ARG0`` to ``ARG3``
      - [31:0]
@@ -460,13 +465,71 @@ For ``vst``, ``vsta``, ``vout``, ``vouta``, ``vmvt`` and ``vmva``, ``asrc`` and
 and ``asrc`` = 3, is an illegal instruction.
 
 The write-back function is wb(ACC) = bits [15:0] of (ACC >> ``WB_CTRL``\
-[4:0]), with an arithmetic shift.
+[4:0]), with an arithmetic shift, while ``ROUND`` is clear. With ``ROUND`` set
+it rounds and saturates instead, as `Write-back rounding`_ gives.
 
 An outbound vector is two beats: lanes 0 to 7 first (lane *j* in bits
 [16*j* + 15 : 16*j*]), then lanes 8 to 15.
 
 When operand A and operand B need the same bank at different rows, B reads
 the row that A addresses in that bank. A window uses both banks of its pair.
+
+Write-back rounding
+~~~~~~~~~~~~~~~~~~~
+
+The late change adds ``WB_CTRL`` bit 8, ``ROUND``, in the ECO database. Its
+reset value is 0, which keeps the truncation of the signed-off design, so
+every result with the bit clear equals that design's bit for bit. In the
+signed-off database bit 8 is not stored and reads as 0.
+
+Let *s* = ``WB_CTRL``\ [4:0], and let *A* be the 40-bit accumulator as a
+signed integer. With ``ROUND`` set, a write-back from ACC gives:
+
+#. *q* = floor(*A* / 2\ :sup:`s`), the arithmetic shift, and
+   *r* = *A* - *q* x 2\ :sup:`s`, the *s* dropped bits as an unsigned number
+   (0 when *s* = 0).
+#. Round half to even: *q* + 1 if *r* > 2\ :sup:`s-1`, or if
+   *r* = 2\ :sup:`s-1` and *q* is odd; else *q*. With *s* = 0 nothing is
+   dropped and *q* is kept.
+#. Saturate to the signed 16-bit range: results above 32767 give 32767 and
+   results below -32768 give -32768. The write-back value is the 16-bit
+   two's complement of the result.
+
+Rounding acts before saturation, so a value that rounds to 32768 gives 32767.
+
+.. list-table:: Examples with *s* = 4
+   :header-rows: 1
+
+   * - ACC
+     - ``ROUND`` clear
+     - ``ROUND`` set
+   * - 24 (1.5 x 16)
+     - 1
+     - 2
+   * - 40 (2.5 x 16)
+     - 2
+     - 2
+   * - -24 (-1.5 x 16)
+     - -2
+     - -2
+   * - -40 (-2.5 x 16)
+     - -3
+     - -2
+   * - 524,280 (32767.5 x 16)
+     - 32767
+     - 32767
+   * - -524,296 (-32768.5 x 16)
+     - -32769 truncated to 32767
+     - -32768
+
+``ROUND`` and the shift are sampled together. A write-back that leaves VM2 at
+the end of cycle *t* uses ``WB_CTRL`` as it stood in cycle *t* - 1, in every
+lane. A configuration write therefore changes only write-backs that leave VM2
+from the second cycle after the register is written, and write-backs already
+in WB keep their values. Because a packet's write lands at most four cycles
+after its beat is taken, software that switches ``ROUND`` between two blocks
+either sends the packet while the core is halted, or lets at least six cycles
+pass after the beat before the block's first write-back from ACC.
 
 Rotations
 ~~~~~~~~~
