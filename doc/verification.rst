@@ -218,3 +218,77 @@ and the reset and scan simulations on that netlist.
 ``make signoff`` rebuilds the design from a clean checkout to GDS and runs the full sign-off and every project check. It runs outside
 continuous integration. Until every check passes, each miss stands in
 ``signoff/pending`` with its figure.
+
+Late change
+-----------
+
+The late change adds ``ROUND`` (``WB_CTRL`` bit 8), with which a write-back
+from ACC rounds to nearest even and saturates, as *Doha-VPE interface*,
+section Write-back rounding, gives. The frozen design's testbench and cases
+stay as they are. The runs of the late change are in
+``eco/0002-bench-round.patch``, which changes ``tb/doha_vpe_tb.sv`` and the run
+list in ``design.json`` and is applied to the same copy as the RTL patch. Its
+cases are in ``tests/cases/`` with the prefix ``eco_``, and the model runs them
+with ``--eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - What it does
+   * - ``eco_round``
+     - The examples of the interface at shift 4, ties with even and odd
+       quotients of both signs and the remainders next to them at shifts 1,
+       2, 3, 8, 15, 16 and 31, saturation from the top bits of ACC, and
+       ``WB_CTRL`` read back after each write
+   * - ``eco_roundsat``
+     - Values that round to exactly 32767 or -32768 and values that pass
+       them, at shifts 0, 1, 4, 9, 15, 16 and 17, and the ends of the 40-bit
+       range at shift 24
+   * - ``eco_roundshift``
+     - Ties and the remainders next to them at every shift from 0 to 31
+   * - ``eco_roundclear``
+     - ``ROUND`` clear from reset and after writes of other shifts and of
+       every bit but bit 8, which must give the truncation of the frozen
+       design
+   * - ``eco_roundswitch``
+     - Five correlation blocks of 64 taps, with ``ROUND`` set and cleared by
+       configuration packets between them, at a shift where outputs saturate
+   * - ``eco_workload``
+     - The workload with ``ROUND`` set
+   * - ``eco_isa``, ``eco_packets``
+     - The ``isa`` and ``packets`` programs, which write bit 8 of ``WB_CTRL``
+       and read it back
+
+Every rounding case writes its values both to the outbound port (``vouta``)
+and to bank 3 (``vsta``), and sends bank 3 at the end. A case that writes
+``WB_CTRL`` while it runs puts a pad of configuration writes to ``ARG3`` ahead
+of each write, eight beats for every instruction that the program runs from
+the previous write, and the program waits for a flag in ``ARG1`` that follows
+the write.
+The case generator runs each case at several paces of the run phase and
+rejects it if the results differ, so no write-back can meet the wrong
+``WB_CTRL``. It also checks that every case without an ``eco_`` twin, and
+``eco_roundclear``, give the same results on both databases. The model tests
+hold the rounding function to the examples of the interface and to Python's
+rounding of fractions (half to even) at every shift. They also check that
+truncation, rounding half up or away from zero, a missing saturation and
+saturation before rounding each change the results of the rounding cases.
+
+The patched testbench changes these runs:
+
+* ``round`` is new. It runs the rounding cases and ``eco_workload`` in the
+  order of the table, with a reset before each, and ``+case=NAME`` runs one
+  of them alone. ``eco_roundclear`` follows a case that leaves ``ROUND`` set,
+  so it also shows that reset clears the bit.
+* ``workload`` and ``eco_workload`` print the same figures and fail above 270
+  cycles. ``workload`` still gives ``bench_corr_cycles``.
+* ``isa``, ``packets`` and ``reset`` use ``eco_isa`` and ``eco_packets``.
+* ``backpressure`` runs seeds 1 and 2 in one run (``+seed=1 +last_seed=2``),
+  because the sign-off command takes at most twelve runs.
+
+On the frozen RTL, the patched testbench fails ``round``, ``isa``,
+``packets`` and ``reset``, and passes the other eight runs. Run alone, every
+case with ``ROUND`` set fails on truncated lanes, and ``eco_roundclear``
+passes.

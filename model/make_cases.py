@@ -9,7 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import vpe_asm as asm
-from vpe_model import EVENT_ACCESS, EVENT_HALT, EVENT_ILLEGAL, ModelError, Vpe, beat_line
+from vpe_model import EVENT_ACCESS, EVENT_HALT, EVENT_ILLEGAL, WB_CTRL, WB_ROUND, ModelError, Vpe, beat_line
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 MAX_LINES = 8192
@@ -38,8 +38,9 @@ report:
 class Case:
     """One test case: program source, inbound beats and the expected outcome."""
 
-    def __init__(self, name, seed, title):
+    def __init__(self, name, seed, title, eco=False):
         self.name = name
+        self.eco = eco
         self.random = random.Random(seed)
         self.title = title
         self.lines = []
@@ -61,7 +62,8 @@ class Case:
     def configure(self, start_pc=0, pbase=0, wb_shift=0, arguments=(0, 0, 0, 0)):
         self.load += asm.config_write(0x00, start_pc)
         self.load += asm.config_write(0x01, pbase)
-        self.load += asm.config_write(0x02, wb_shift)
+        if wb_shift is not None:
+            self.load += asm.config_write(0x02, wb_shift)
         for index, value in enumerate(arguments):
             self.load += asm.config_write(0x04 + index, value)
 
@@ -69,8 +71,8 @@ class Case:
         self.load += asm.pattern_load(pbase, asm.rotations())
 
 
-def simulate(case, rate):
-    model = Vpe()
+def simulate(case, rate, eco=None):
+    model = Vpe(case.eco if eco is None else eco)
     for beat in case.load:
         model.inbound(*beat)
     model.run(case.run, rate)
@@ -111,8 +113,13 @@ def build(case):
     write_lines(case.name + ".out.hex", [beat_line(beat) for beat in out_beats] or ["0" * 33])
     write_lines(case.name + ".ev.hex", ["%02x" % code for code in events] or ["00"])
     (CASES_DIR / (case.name + ".S")).write_text(case.source())
-    print("%-11s load %5d  run %5d  out %5d  events %4d  flags %d  words %4d"
+    print("%-15s load %5d  run %5d  out %5d  events %4d  flags %d  words %4d"
           % (case.name, meta[0], meta[1], meta[2], meta[3], meta[4], len(image)))
+
+
+def results(case, eco):
+    model = simulate(case, case.fastest_rate, eco)
+    return model.out_beats, model.events, model.flags()
 
 
 def write_lines(file_name, lines):
@@ -185,8 +192,11 @@ def case_shuffle_add(count):
     return case
 
 
-def case_workload():
-    case = Case("workload", 4, "256-tap correlation with bank 3 written from the inbound port")
+def case_workload(eco=False):
+    if eco:
+        case = Case("eco_workload", 4, "the workload with ROUND set", eco=True)
+    else:
+        case = Case("workload", 4, "256-tap correlation with bank 3 written from the inbound port")
     blocks = 6
     pbase = 0x30
     taps = 256
@@ -203,7 +213,7 @@ def case_workload():
     while (largest >> shift) > 32767:
         shift += 1
 
-    case.configure(pbase=pbase, wb_shift=shift)
+    case.configure(pbase=pbase, wb_shift=shift | (WB_ROUND if eco else 0))
     case.rotations_at(pbase)
     pair_data = [[samples[16 * a + i] & 0xFFFF for i in range(16)] for a in range(pair_rows)]
     case.load += asm.bank_write(0, 0, pair_data[0::2])
@@ -245,8 +255,11 @@ def case_workload():
     return case
 
 
-def case_isa():
-    case = Case("isa", 5, "every RV32I instruction")
+def case_isa(eco=False):
+    if eco:
+        case = Case("eco_isa", 5, "the isa case on the late change's database, where WB_CTRL keeps bit 8", eco=True)
+    else:
+        case = Case("isa", 5, "every RV32I instruction")
     arguments = [case.random.getrandbits(32) for _ in range(4)]
     case.configure(start_pc=0xABCD0103, pbase=0xFFFFFFC5, wb_shift=0xFFFFFFE7, arguments=arguments)
     rand = case.random
@@ -705,8 +718,12 @@ def case_hazard():
     return case
 
 
-def case_packets():
-    case = Case("packets", 8, "every inbound packet type and its corner cases")
+def case_packets(eco=False):
+    if eco:
+        case = Case("eco_packets", 8, "the packets case on the late change's database, where WB_CTRL keeps bit 8",
+                    eco=True)
+    else:
+        case = Case("packets", 8, "every inbound packet type and its corner cases")
     rand = case.random
     pbase = 0x7A
     garbage = 0xDEAD_BEEF_0000_0000_0000_0000_0000_0000
@@ -896,6 +913,360 @@ def case_stallvr():
     return case
 
 
+# Build the cases of the late change
+
+FLAG_REGISTER = 0x05
+PAD_REGISTER = 0x07
+REPORT_WORDS = 6
+
+
+class Phases:
+    """WB_CTRL writes in the run phase, each awaited by the program.
+
+    Run-phase beats arrive at the testbench's own pace, so each write is held
+    back by pad beats. The pad is the fastest modelled pace times the words
+    that the program can run from the wait before, which covers the last
+    write-back of the phase before. A phase must therefore run no loops, and
+    the pace check of build() rejects a case that breaks this.
+    """
+
+    def __init__(self, case):
+        self.case = case
+        self.count = 0
+        self.mark = len(case.lines)
+
+    def words_since_mark(self):
+        words = 0
+        for line in self.case.lines[self.mark:]:
+            text = line.split("#")[0].strip()
+            if not text or text.endswith(":") or text.startswith("."):
+                continue
+            if text.startswith("li "):
+                words += 2
+            elif text == "jal ra, report":
+                words += 1 + REPORT_WORDS
+            else:
+                words += 1
+        return words
+
+    def switch(self, wb_ctrl):
+        pad = int(self.case.fastest_rate * (self.words_since_mark() + 4)) + 16
+        self.count += 1
+        self.case.run += [beat for index in range(pad // 2) for beat in asm.config_write(PAD_REGISTER, index)]
+        self.case.run += asm.config_write(WB_CTRL, wb_ctrl)
+        self.case.run += asm.config_write(FLAG_REGISTER, self.count)
+        self.case.emit(
+            "# Wait for WB_CTRL = 0x%x" % wb_ctrl,
+            "    li t2, %d" % self.count,
+            "phase%d:" % self.count,
+            "    lw t1, 0(t0)",
+            "    bne t1, t2, phase%d" % self.count,
+        )
+        self.mark = len(self.case.lines)
+
+
+class RowPool:
+    """Operand rows, placed in order from bank 0 row 0 up to bank 2 row 255."""
+
+    def __init__(self, banks=(0, 1, 2)):
+        self.slots = [(bank, row) for bank in banks for row in range(256)]
+        self.rows = {bank: [] for bank in banks}
+        self.used = 0
+
+    def place(self, lanes):
+        if self.used == len(self.slots):
+            raise ModelError("no bank rows left for operands")
+        bank, row = self.slots[self.used]
+        self.used += 1
+        self.rows[bank].append([lane & 0xFFFF for lane in lanes])
+        return 0x1000 * bank + 16 * row
+
+    def packets(self):
+        beats = []
+        for bank, rows in self.rows.items():
+            if rows:
+                beats += asm.bank_write(bank, 0, rows)
+        return beats
+
+
+class AccumulatorLoader:
+    """Emit vmacz and vmac operations that leave a chosen 40-bit value in each lane of ACC.
+
+    A value v is low - 32768 x high with low from 0 to 32767. The high part
+    is split into rows of at most 32767 that multiply a scalar of -32768
+    (t5), and a high part above eight rows goes through a loop of 512 vmac on
+    one row. The low part multiplies a scalar of 1 (t4).
+    """
+
+    def __init__(self, case, pool):
+        self.case = case
+        self.pool = pool
+        self.base = None
+        self.loops = 0
+
+    def offset(self, address):
+        if self.base is None or not 0 <= address - self.base < 256:
+            self.case.emit("    li s0, 0x%x" % address)
+            self.base = address
+        return address - self.base
+
+    def term(self, mnemonic, lanes, scalar):
+        offset = self.offset(self.pool.place(lanes))
+        self.case.emit("    %s.r.s s0, %s, %d" % (mnemonic, scalar, offset))
+
+    def load(self, values):
+        if len(values) != 16 or any(not -(1 << 39) <= value < (1 << 39) for value in values):
+            raise ModelError("accumulator values must be 16 signed 40-bit numbers")
+        low = [value & 0x7FFF for value in values]
+        high = [-(value >> 15) for value in values]
+        self.term("vmacz", low, "t4")
+
+        # Take the bulk of a large high part 512 times from one row
+        if max(abs(part) for part in high) > 8 * 32767:
+            repeated = [max(-32768, min(32767, part // 512)) for part in high]
+            high = [part - 512 * row for part, row in zip(high, repeated)]
+            offset = self.offset(self.pool.place(repeated))
+            label = "repeat%d" % self.loops
+            self.loops += 1
+            self.case.emit("    li t3, 32", "%s:" % label)
+            self.case.emit(*["    vmac.r.s s0, t5, %d" % offset] * 16)
+            self.case.emit("    addi t3, t3, -1", "    bnez t3, %s" % label)
+
+        # Add the rest in rows of at most 32767
+        rows = max(-(-abs(part) // 32767) for part in high)
+        for index in range(rows):
+            self.term("vmac", [part // rows + (1 if index < part % rows else 0) for part in high], "t5")
+
+
+class RoundingProgram:
+    """A program that writes chosen ACC values back under a sequence of WB_CTRL values."""
+
+    def __init__(self, case):
+        self.case = case
+        self.pool = RowPool()
+        self.acc = AccumulatorLoader(case, self.pool)
+        self.stores = 0
+        case.rotations_at(0)
+        case.fastest_rate = 8.0
+        self.phases = Phases(case)
+        case.emit(
+            "    li t0, ARG1",
+            "    li s7, CONFIG",
+            "    li s1, 0x3000",
+            "    li t4, 1",
+            "    li t5, -32768",
+        )
+
+    def switch(self, wb_ctrl):
+        self.phases.switch(wb_ctrl)
+
+    def read_wb_ctrl(self):
+        self.case.emit("    lw a0, %d(s7)" % (4 * WB_CTRL), "    jal ra, report")
+
+    def send(self, values):
+        self.acc.load(values)
+        self.case.emit("    vouta")
+
+    def store(self, values):
+        # Keep wb(ACC) in bank 3 and send it at the end
+        self.acc.load(values)
+        if self.stores == 256:
+            raise ModelError("bank 3 is full")
+        if self.stores % 16 == 0 and self.stores:
+            self.case.emit("    addi s1, s1, 256")
+        self.case.emit("    vsta s1, %d" % (16 * (self.stores % 16)))
+        self.stores += 1
+
+    def finish(self):
+        self.case.emit("# Send the stored rows", "    li s1, 0x3000")
+        for index in range(self.stores):
+            if index % 16 == 0 and index:
+                self.case.emit("    addi s1, s1, 256")
+            self.case.emit("    vshuf.r.n s1, x0, %d" % (16 * (index % 16)))
+            self.case.emit("    vout last" if index == self.stores - 1 else "    vout")
+        self.case.emit("    ecall", "")
+        self.case.emit(REPORT_ROUTINE)
+        self.case.load += self.pool.packets()
+
+
+def tie_values(rng, shift):
+    """Ties with even and odd quotients of both signs, then the remainders next to them."""
+    unit = 1 << shift
+    half = unit >> 1
+    top = max(2, min(30000, (1 << 31) >> shift))
+    if shift == 0:
+        return [-2, -1, 0, 1, 2, 3, 32767, -32768] + [rng.randrange(-30000, 30000) for _ in range(8)]
+    quotients = [-2, -1, 0, 1]
+    quotients += [2 * rng.randrange(-top // 2, top // 2) for _ in range(2)]
+    quotients += [2 * rng.randrange(-top // 2, top // 2) + 1 for _ in range(2)]
+    remainders = [half - 1, half + 1, 1, unit - 1, 0, half - 1, half + 1, rng.randrange(unit)]
+    values = [quotient * unit + half for quotient in quotients]
+    values += [rng.randrange(-top, top) * unit + remainder % unit for remainder in remainders]
+    return values
+
+
+def saturation_values(rng, shift):
+    """Values next to +32767 and -32768 after rounding, for shifts up to 17."""
+    unit = 1 << shift
+    half = unit >> 1
+    return [
+        32767 * unit + half - 1 if shift else 32766,
+        32767 * unit + half,
+        32766 * unit + half,
+        32766 * unit + half + 1,
+        32767 * unit + unit - 1,
+        32768 * unit,
+        -32768 * unit,
+        -32768 * unit - half,
+        -32768 * unit - half - 1,
+        -32769 * unit,
+        -32767 * unit - half,
+        -32768 * unit + half,
+        32768 * unit + rng.randrange(1 << 31),
+        -32768 * unit - 1 - rng.randrange(1 << 31),
+        32767 * unit,
+        -32768 * unit + unit - 1,
+    ]
+
+
+def wide_values(rng, shift):
+    """The ends of the 40-bit range, ties next to them and random values, at one shift."""
+    unit = 1 << shift
+    half = unit >> 1
+    top = (1 << 39) >> shift
+    values = [(1 << 39) - 1, -(1 << 39), (top - 1) * unit + half, (top - 2) * unit + half,
+              -top * unit + half, (-top + 1) * unit + half, (-top + 1) * unit - half - 1, (top - 1) * unit]
+    values += [rng.randrange(-(1 << 39), 1 << 39) for _ in range(8)]
+    return values
+
+
+SPEC_EXAMPLES = [24, 40, -24, -40, 524280, -524296]
+
+
+def case_round():
+    case = Case("eco_round", 11, "write-back rounding to nearest even at ties of both signs", eco=True)
+    rand = case.random
+    case.configure(wb_shift=WB_ROUND | 4)
+    program = RoundingProgram(case)
+
+    # Take the examples of the interface at shift 4
+    program.read_wb_ctrl()
+    program.send(SPEC_EXAMPLES + [8, -8, 56, -56, 0, 16 + 7, 16 + 9, -16 - 7, -16 - 9, 7])
+    program.store(tie_values(rand, 4))
+
+    # Round ties at other shifts and read WB_CTRL back
+    for shift in (1, 2, 8, 15, 16, 31):
+        program.switch(WB_ROUND | shift)
+        program.read_wb_ctrl()
+        program.send(tie_values(rand, shift))
+        program.store(tie_values(rand, shift))
+
+    # Write every other bit of WB_CTRL too, and saturate from the top bits of ACC
+    program.switch(0xFFFFFFE0 | 3)
+    program.read_wb_ctrl()
+    program.send(tie_values(rand, 3))
+    program.send(wide_values(rand, 3))
+    program.finish()
+    return case
+
+
+def case_round_saturation():
+    case = Case("eco_roundsat", 12, "rounding that reaches or passes +32767 and -32768", eco=True)
+    rand = case.random
+    case.configure(wb_shift=WB_ROUND | 0)
+    program = RoundingProgram(case)
+    program.send(saturation_values(rand, 0))
+    program.store(saturation_values(rand, 0))
+    for shift in (1, 4, 9, 15, 16, 17):
+        program.switch(WB_ROUND | shift)
+        program.send(saturation_values(rand, shift))
+        program.store(saturation_values(rand, shift))
+
+    # Reach the ends of ACC last, because each value takes a loop of 512 vmac
+    program.switch(WB_ROUND | 24)
+    program.send(wide_values(rand, 24))
+    program.store(wide_values(rand, 24))
+    program.send([value >> 1 for value in wide_values(rand, 24)])
+    program.finish()
+    return case
+
+
+def case_round_shift():
+    case = Case("eco_roundshift", 13, "rounding at every shift from 0 to 31", eco=True)
+    rand = case.random
+    case.configure(wb_shift=WB_ROUND | 0)
+    program = RoundingProgram(case)
+    for shift in range(32):
+        if shift:
+            program.switch(WB_ROUND | shift)
+        program.send(tie_values(rand, shift))
+        program.store(tie_values(rand, shift))
+    program.send(wide_values(rand, 31))
+    program.finish()
+    return case
+
+
+def case_round_clear():
+    case = Case("eco_roundclear", 14, "write-back with ROUND clear, from reset and after writes", eco=True)
+    rand = case.random
+
+    # Leave WB_CTRL at its reset value
+    case.configure(wb_shift=None)
+    program = RoundingProgram(case)
+    program.read_wb_ctrl()
+    program.send(saturation_values(rand, 0))
+    program.store(tie_values(rand, 0))
+    for wb_ctrl in (4, 1, 16, 31, 0xFFFFFEFF, 9):
+        shift = wb_ctrl & 0x1F
+        program.switch(wb_ctrl)
+        program.read_wb_ctrl()
+        program.send(SPEC_EXAMPLES + tie_values(rand, shift)[:10] if shift == 4 else tie_values(rand, shift))
+        program.store(saturation_values(rand, shift) if shift <= 17 else tie_values(rand, shift))
+    program.finish()
+    return case
+
+
+def case_round_switch():
+    case = Case("eco_roundswitch", 15, "ROUND switched by a configuration packet between correlation blocks",
+                eco=True)
+    rand = case.random
+    taps = 64
+    pbase = 0x20
+    samples = [rand.randint(-4095, 4095) for _ in range(16 * 12)]
+    coefficients = [rand.randint(-4095, 4095) for _ in range(taps)]
+
+    # Pick the shift at which the largest output just fits, then step it down to saturate
+    blocks = 5
+    largest = max(abs(sum(coefficients[k] * samples[n + k] for k in range(taps))) for n in range(16 * blocks))
+    shift = 0
+    while (largest >> shift) > 32767:
+        shift += 1
+    settings = [shift, WB_ROUND | shift, WB_ROUND | (shift - 2), shift - 2, WB_ROUND | shift]
+
+    case.configure(pbase=pbase, wb_shift=settings[0])
+    case.rotations_at(pbase)
+    pair_data = [[samples[16 * a + i] & 0xFFFF for i in range(16)] for a in range(len(samples) // 16)]
+    case.load += asm.bank_write(0, 0, pair_data[0::2])
+    case.load += asm.bank_write(1, 0, pair_data[1::2])
+    case.load += asm.bank_write(2, 0, [[c & 0xFFFF for c in coefficients[16 * row:16 * row + 16]]
+                                       for row in range(taps // 16)])
+    case.fastest_rate = 8.0
+    phases = Phases(case)
+    case.emit(
+        "    li t0, ARG1",
+        "    li s0, 0",
+        "    li s1, 0x2000",
+    )
+    for block, wb_ctrl in enumerate(settings):
+        if block:
+            phases.switch(wb_ctrl)
+        case.emit("# Correlation block %d" % block, "    vmacz.w.l s0, s1, 0")
+        case.emit(*["    vmac.w.l s0, s1, %d" % k for k in range(1, taps)])
+        case.emit("    vouta last" if block == blocks - 1 else "    vouta", "    addi s0, s0, 16")
+    case.emit("    ecall")
+    return case
+
+
 def main():
     CASES_DIR.mkdir(parents=True, exist_ok=True)
     cases = [
@@ -903,12 +1274,32 @@ def main():
         case_load_acc(False), case_load_acc(True), case_shuffle_add(16), case_shuffle_add(48),
         case_packets(), case_imemload(), case_stallvr(), case_idle(),
     ]
-    for case in cases:
+    round_clear = case_round_clear()
+    eco_cases = [
+        case_round(), case_round_saturation(), case_round_shift(), round_clear, case_round_switch(),
+        case_workload(eco=True), case_isa(eco=True), case_packets(eco=True),
+    ]
+    for case in cases + eco_cases:
         build(case)
+
+    # Check that only the cases with an eco_ twin change on the late change's database
+    twins = {"isa", "packets"}
+    for case in cases + [round_clear]:
+        differs = results(case, False) != results(case, True)
+        if differs != (case.name in twins):
+            raise ModelError("%s %s on the late change's database" % (case.name, "changes" if differs else "does not change"))
+    print("only %s change on the late change's database" % " and ".join(sorted(twins)))
     (CASES_DIR / "README").write_text(
         "Every file here is generated by model/make_cases.py (python3 model/make_cases.py).\n"
         "Edit that script, not the files. The case format is NAME.meta.hex, NAME.load.hex,\n"
-        "NAME.run.hex, NAME.out.hex and NAME.ev.hex, with the program source in NAME.S.\n")
+        "NAME.run.hex, NAME.out.hex and NAME.ev.hex, with the program source in NAME.S.\n"
+        "\n"
+        "Cases named eco_NAME belong to the late change. They expect its database, in which\n"
+        "WB_CTRL keeps ROUND (bit 8), and only the testbench of eco/0002-bench-round.patch runs\n"
+        "them. To check one against the model, give --eco, and a pace for a case that writes\n"
+        "WB_CTRL while it runs:\n"
+        "\n"
+        "    python3 model/vpe_model.py tests/cases/eco_round --eco --rate 8 --check\n")
     return 0
 
 

@@ -1,6 +1,8 @@
 # Doha-VPE reference model checks
 
+import random
 import sys
+from fractions import Fraction
 from pathlib import Path
 
 import pytest
@@ -8,7 +10,10 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import vpe_asm as asm
-from vpe_model import EVENT_ACCESS, EVENT_HALT, EVENT_ILLEGAL, Vpe, signed
+import vpe_model
+from vpe_model import EVENT_ACCESS, EVENT_HALT, EVENT_ILLEGAL, Vpe, run_case, signed, write_back_value
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 PRELUDE = ".equ EVENT, 0x1000\n"
 
@@ -324,3 +329,151 @@ def test_every_system_instruction_with_funct3_zero_halts():
     model = run_program("    .word 0x10500073\n    .word 0\n")
     assert model.events == [EVENT_HALT]
     assert not model.error
+
+
+# Write-back rounding of the late change
+
+@pytest.mark.parametrize("acc, truncated, rounded", [
+    (24, 1, 2),
+    (40, 2, 2),
+    (-24, -2, -2),
+    (-40, -3, -2),
+    (524280, 32767, 32767),
+    (-524296, 32767, -32768),
+])
+def test_write_back_examples_at_shift_four(acc, truncated, rounded):
+    assert write_back_value(acc & ((1 << 40) - 1), 4, False) == truncated & 0xFFFF
+    assert write_back_value(acc & ((1 << 40) - 1), 4, True) == rounded & 0xFFFF
+
+
+def reference_rounding(value, shift):
+    """Round half to even (Python's rounding of a fraction), then saturate."""
+    return max(-32768, min(32767, round(Fraction(value, 1 << shift))))
+
+
+def check_rounding(function):
+    rand = random.Random(21)
+    checked = 0
+    for shift in range(32):
+        unit = 1 << shift
+        values = [rand.randrange(-(1 << 39), 1 << 39) for _ in range(300)]
+        values += [rand.randrange(-(1 << 16), 1 << 16) * unit + rand.randrange(unit) for _ in range(300)]
+        values += [rand.randrange(-40000, 40000) * unit + (unit >> 1) + delta for delta in (-1, 0, 1) for _ in range(100)]
+        values += [(1 << 39) - 1, -(1 << 39), 32767 * unit + (unit >> 1), -32768 * unit - (unit >> 1)]
+        for value in values:
+            if not -(1 << 39) <= value < (1 << 39):
+                continue
+            acc = value & ((1 << 40) - 1)
+            assert function(acc, shift, True) == reference_rounding(value, shift) & 0xFFFF, (value, shift)
+            assert function(acc, shift, False) == (value >> shift) & 0xFFFF, (value, shift)
+            checked += 1
+    assert checked >= 32 * 600
+
+
+def round_half_up(acc, shift, rounding):
+    if not rounding:
+        return write_back_value(acc, shift, False)
+    value = signed(acc, 40)
+    return max(-32768, min(32767, (value + ((1 << shift) >> 1)) >> shift)) & 0xFFFF
+
+
+def test_rounding_matches_the_reference_at_every_shift():
+    check_rounding(write_back_value)
+
+
+def test_rounding_check_rejects_round_half_up():
+    with pytest.raises(AssertionError):
+        check_rounding(round_half_up)
+
+
+@pytest.mark.parametrize("eco, stored", [(False, 0x1F), (True, 0x11F)])
+def test_wb_ctrl_keeps_round_only_in_the_eco_database(eco, stored):
+    model = Vpe(eco)
+    for beat in asm.config_write(0x02, 0xFFFFFFFF):
+        model.inbound(*beat)
+    assert model.read_config(0x02) == stored
+
+
+@pytest.mark.parametrize("eco, lanes", [(False, [1, 2, -2, -3]), (True, [2, 2, -2, -2])])
+def test_round_applies_to_stores_and_outbound_vectors(eco, lanes):
+    row = [24, 40, (-24) & 0xFFFF, (-40) & 0xFFFF] + [0] * 12
+    load = asm.bank_write(0, 0, [row]) + asm.config_write(0x01, 0) + asm.pattern_load(0, asm.rotations())
+    load += asm.config_write(0x02, 0x104)
+    model_class = Vpe if not eco else (lambda: Vpe(eco=True))
+    model = run_program(
+        "    vlda.r.n x0, x0, 0\n"
+        "    vsta x0, 0x10\n"
+        "    vouta last\n"
+        "    ecall\n",
+        load=load,
+        model_class=model_class,
+    )
+    expected = [lane & 0xFFFF for lane in lanes] + [0] * 12
+    assert model.banks[0][1] == expected
+    assert [(model.out_beats[0][1] >> (16 * j)) & 0xFFFF for j in range(4)] == expected[:4]
+
+
+# Committed cases against the model
+
+def case_names():
+    return sorted(path.name[:-len(".meta.hex")] for path in CASES_DIR.glob("*.meta.hex"))
+
+
+def case_matches_files(name, write_back=write_back_value):
+    saved = vpe_model.write_back_value
+    vpe_model.write_back_value = write_back
+    try:
+        meta, model = run_case(str(CASES_DIR / name), rate=8.0, eco=name.startswith("eco_"))
+    finally:
+        vpe_model.write_back_value = saved
+    expected_beats = vpe_model.read_beats(str(CASES_DIR / name) + ".out.hex", meta[2])
+    expected_events = [int(line, 16) for line in vpe_model.read_hex_lines(str(CASES_DIR / name) + ".ev.hex")][:meta[3]]
+    return model.out_beats == expected_beats and model.events == expected_events and model.flags() == meta[4]
+
+
+@pytest.mark.parametrize("name", case_names())
+def test_case_files_match_the_model(name):
+    print("case %s" % name)
+    assert case_matches_files(name)
+
+
+def truncate(value, shift):
+    return value >> shift
+
+
+def half_away_from_zero(value, shift):
+    half = (1 << shift) >> 1
+    if value < 0:
+        return max(-32768, -((-value + half) >> shift))
+    return min(32767, (value + half) >> shift)
+
+
+def no_saturation(value, shift):
+    return round(Fraction(value, 1 << shift))
+
+
+def saturate_before_rounding(value, shift):
+    quotient = value >> shift
+    dropped = value - (quotient << shift)
+    half = (1 << shift) >> 1
+    limited = max(-32768, min(32767, quotient))
+    if shift and (dropped > half or (dropped == half and quotient & 1)):
+        return min(32767, limited + 1)
+    return limited
+
+
+def half_up(value, shift):
+    return max(-32768, min(32767, (value + ((1 << shift) >> 1)) >> shift))
+
+
+@pytest.mark.parametrize("wrong", [truncate, half_up, half_away_from_zero, no_saturation, saturate_before_rounding])
+def test_round_cases_reject_wrong_rounding(wrong):
+    def write_back(acc, shift, rounding):
+        if not rounding:
+            return write_back_value(acc, shift, False)
+        return wrong(signed(acc, 40), shift) & 0xFFFF
+
+    caught = [name for name in ("eco_round", "eco_roundsat", "eco_roundshift", "eco_roundswitch")
+              if not case_matches_files(name, write_back)]
+    print("%s is caught by %s" % (wrong.__name__, ", ".join(caught)))
+    assert caught

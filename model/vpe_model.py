@@ -31,6 +31,10 @@ CONFIG_MASKS = {
     0x07: MASK32,
 }
 
+WB_CTRL = 0x02
+WB_SHIFT_MASK = 0x1F
+WB_ROUND = 0x100
+
 PACKET_BANK = 1
 PACKET_CONFIG = 2
 PACKET_IMEM = 3
@@ -59,6 +63,22 @@ def signed(value, bits):
     return value
 
 
+def write_back_value(acc, shift, rounding):
+    """Return wb(ACC) of one lane as 16 bits."""
+    value = signed(acc, 40)
+    quotient = value >> shift
+    if not rounding:
+        return quotient & 0xFFFF
+
+    # Round half to even on the dropped bits, then saturate
+    if shift:
+        dropped = value - (quotient << shift)
+        half = 1 << (shift - 1)
+        if dropped > half or (dropped == half and quotient & 1):
+            quotient += 1
+    return max(-32768, min(32767, quotient)) & 0xFFFF
+
+
 def lanes_to_int(lanes):
     value = 0
     for index, lane in enumerate(lanes):
@@ -67,9 +87,17 @@ def lanes_to_int(lanes):
 
 
 class Vpe:
-    """Doha-VPE in program order, from reset."""
+    """Doha-VPE in program order, from reset.
 
-    def __init__(self):
+    With eco set, the model is the late change's database, in which WB_CTRL
+    also stores ROUND (bit 8). Otherwise bit 8 is not stored and reads as 0.
+    """
+
+    def __init__(self, eco=False):
+        self.config_masks = dict(CONFIG_MASKS)
+        if eco:
+            self.config_masks[WB_CTRL] |= WB_ROUND
+
         # Mark state that reset leaves undefined with None
         self.imem = [None] * IMEM_WORDS
         self.dmem = [None] * DMEM_BYTES
@@ -78,7 +106,7 @@ class Vpe:
         self.t = [None] * LANES
         self.acc = [None] * LANES
         self.regs = [0] + [None] * 31
-        self.config = {address: 0 for address in CONFIG_MASKS}
+        self.config = {address: 0 for address in self.config_masks}
         self.pc = 0
         self.running = False
         self.error = False
@@ -145,8 +173,8 @@ class Vpe:
             self.patterns[index] = [(pattern >> (4 * i)) & 0xF for i in range(LANES)]
 
     def write_config(self, address, value):
-        if address in CONFIG_MASKS:
-            self.config[address] = value & CONFIG_MASKS[address]
+        if address in self.config_masks:
+            self.config[address] = value & self.config_masks[address]
 
     def read_config(self, address):
         return self.config.get(address, 0)
@@ -486,8 +514,9 @@ class Vpe:
         return [lanes[eb & 0xF]] * LANES
 
     def write_back(self):
-        shift = self.config[0x02]
-        return [None if x is None else (signed(x, 40) >> shift) & 0xFFFF for x in self.acc]
+        shift = self.config[WB_CTRL] & WB_SHIFT_MASK
+        rounding = bool(self.config[WB_CTRL] & WB_ROUND)
+        return [None if x is None else write_back_value(x, shift, rounding) for x in self.acc]
 
     def flags(self):
         return int(self.finished) | (2 if self.error else 0)
@@ -520,11 +549,11 @@ def beat_line(beat):
     return "%d%032x" % (beat[0], beat[1])
 
 
-def run_case(prefix, rate=math.inf):
+def run_case(prefix, rate=math.inf, eco=False):
     meta = [int(line, 16) for line in read_hex_lines(prefix + ".meta.hex")]
     load_beats = read_beats(prefix + ".load.hex", meta[0])
     run_beats = read_beats(prefix + ".run.hex", meta[1])
-    model = Vpe()
+    model = Vpe(eco)
     for beat in load_beats:
         model.inbound(*beat)
     model.run(run_beats, rate)
@@ -537,9 +566,10 @@ def main():
     parser.add_argument("--rate", type=float, default=math.inf,
                         help="run-phase beats taken per instruction (default: all at cp_start)")
     parser.add_argument("--check", action="store_true", help="compare with the case's .out.hex and .ev.hex")
+    parser.add_argument("--eco", action="store_true", help="model the late change's database (WB_CTRL stores ROUND)")
     arguments = parser.parse_args()
 
-    meta, model = run_case(arguments.case, arguments.rate)
+    meta, model = run_case(arguments.case, arguments.rate, arguments.eco)
 
     # Print outbound beats and events
     for beat in model.out_beats:
