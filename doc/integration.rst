@@ -5,42 +5,117 @@ Doha-VPE is delivered as one flat hard block with a single clock. The modem
 baseband places four of them beside the control processor. Each block takes
 samples and programs from the modem interconnect on its west edge, passes
 results to the next PE on its east edge, and talks to the control processor on
-its south edge. This page tells you what you receive and what the block
-expects of the chip around it. The pins and their behaviour are specified in
-*Doha-VPE interface*, and the block's own design in *Doha-VPE design*.
+its south edge. The pins and their behaviour are specified in *Doha-VPE
+interface*, and the block's own design in *Doha-VPE design*.
+
+The block is handed off as two databases. The signed-off database comes
+first. The ECO database follows with the late change, which adds rounding and
+saturation to the lane write-back under a new configuration bit, and a record
+of the change. Both have the same outline, pins and macros, so a chip
+floorplan made with the first takes the second unchanged.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the final database. The ECO database
-will be handed off with the same set of views and a record of the change.
+``make views`` writes the views of the signed-off database into
+``build/views/base``. ``make eco-views`` writes those of the ECO database into
+``build/views/eco``, after ``make eco`` has built it. Both targets run the
+same recipe on their own database and their own constraints, and every run
+writes every view again.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 16 34 50
 
    * - View
+     - File
      - Contents
    * - GDS
+     - ``doha_vpe.gds``
      - The full layout of the block
    * - LEF abstract
+     - ``doha_vpe.lef``
      - Outline, pins with their layers, and obstructions
    * - Liberty
-     - One timing model for each corner (SS, TT and FF) in ``func`` mode
+     - ``doha_vpe_ss.lib``, ``doha_vpe_tt.lib``, ``doha_vpe_ff.lib``
+     - One timing model for each corner, in ``func`` mode
    * - Netlist
+     - ``doha_vpe.v``
      - The routed Verilog netlist, with scan stitched and the macros as
        instances
    * - SPEF
+     - ``doha_vpe.spef``
      - Parasitics extracted from the routed layout
    * - SDC
-     - One constraint file for each mode, ``func`` (800 MHz) and ``shift``
+     - ``doha_vpe_func.sdc``, ``doha_vpe_shift.sdc``
+     - The constraints of each mode, ``func`` (800 MHz) and ``shift``
        (100 MHz)
 
-The outline was frozen at RTL freeze and does not change with the ECO. The
-die is 245.376 x 185.76 um with a core of 241.056 x 181.44 um, and the LEF
-abstract gives the same size. The views are written to ``build/views``. The
-Liberty models are written from the constraints of ``func`` mode without the
-port drivers, so that no arc includes a driving cell of the slow library.
+The abstract and the three timing models of the signed-off block are also
+committed under ``views/base``, and sign-off checks that they equal the ones
+that ``make views`` writes. After a new layout, ``make update-views`` copies
+the new ones there. The GDS, netlist and SPEF are never committed.
+
+The outline was frozen at RTL freeze. The die is 245.376 x 185.76 um with a
+core of 241.056 x 181.44 um, and the LEF abstract gives the same size.
+
+Pins
+----
+
+Every signal pin is a rectangle of 0.024 x 0.084 um on the die edge. The
+heights of the east pins equal those of the west pins, so two PEs abutted
+east to west meet pin for pin (``out_data[i]`` facing ``in_data[i]``). The
+positions below are read from the abstract, which remains the reference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 10 8 40
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``in_valid``, ``in_last``, ``in_ready``
+     - west
+     - M4
+     - y = 87.936, 88.656 and 89.376
+   * - ``in_data[127:0]``
+     - west
+     - M4
+     - y = 90.096 (bit 0) to 181.248 (bit 127)
+   * - ``out_valid``, ``out_last``, ``out_ready``
+     - east
+     - M4
+     - y = 87.936, 88.656 and 89.376
+   * - ``out_data[127:0]``
+     - east
+     - M4
+     - y = 90.096 (bit 0) to 181.248 (bit 127)
+   * - ``rst_n``, ``scan_en``, ``cp_start``, ``cp_halt``, ``cp_busy``,
+       ``cp_error``, ``clk``, ``cp_event``, ``cp_event_code[7:0]``
+     - south
+     - M5
+     - x = 116.208 to 129.312 in this order, ``clk`` at 122.688
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M5
+     - x = 96.288 to 114.096, each ``scan_in[i]`` beside ``scan_out[i]``
+   * - ``scan_in[15:8]``, ``scan_out[15:8]``
+     - south
+     - M5
+     - x = 131.280 to 149.088, in the same way
+   * - ``VDD``
+     - top
+     - M9
+     - 30 straps 1.6 um wide at x = 7.36 + 8k (k = 0 to 29), from y = 2.151
+       to 183.609
+   * - ``VSS``
+     - top
+     - M9
+     - 30 straps 1.6 um wide at x = 3.36 + 8k, over the same height and range
+
+The abstract blocks M1 to M9 over the whole outline apart from the pins, so
+the chip routes no signal across the block.
 
 Ports and budgets
 -----------------
@@ -50,7 +125,8 @@ Every output leaves a flop next to its pin, and every input except
 enables inside the block in the cycle they arrive, and their budget covers
 that path. Each budget is the part of the 1,250 ps period that belongs to the
 chip outside the block, counted from the mean clock arrival at the block's
-registers.
+registers. The budgets are set in the flow constraints
+(``constraints/doha_vpe_flow.sdc``), and the chip must meet them.
 
 .. list-table::
    :header-rows: 1
@@ -77,14 +153,65 @@ registers.
      - south
      - 440 ps
      - 2.5 ns
-   * - ``clk``
-     - south, centre
-     -
-     -
 
 The minimum external delay is 0 on every port. Setup uncertainty is 38 ps and
 hold uncertainty 8 ps. Each port is timed with a ``BUFx2_ASAP7_75t_R``
 driver and a 4 fF load.
+
+The project's constraints find the register nearest the mean clock arrival
+with procedures of the sign-off tool, which you do not have. The hand-off SDC
+needs none of them. Each port delay in it names that register with
+``-reference_pin``, and its header gives the mean arrival at the slow and fast
+corners. A plain delay per port could not stand in for the reference, because
+the arrival differs by corner. ``make views`` reads each written file back on
+its own and stops unless the worst setup and hold slack, overall, from the
+inputs and to the outputs, equal those of the project's constraints at both
+corners.
+
+Timing model
+------------
+
+Each Liberty file holds one cell, ``doha_vpe``, with the port arcs of the
+routed block at one corner. Each corner's model is written in a session of its
+own, so that no corner's clock-to-output reaches another's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - File
+     - Corner
+     - Libraries
+   * - ``doha_vpe_ss.lib``
+     - SS, 0.63 V, 100 C
+     - ASAP7 LVT and RVT, SS
+   * - ``doha_vpe_tt.lib``
+     - TT, 0.70 V, 25 C
+     - ASAP7 LVT and RVT, TT
+   * - ``doha_vpe_ff.lib``
+     - FF, 0.77 V, 0 C
+     - ASAP7 LVT and RVT, FF
+
+The models contain setup and hold checks at every input but ``scan_en``,
+clock-to-output arcs at every output, the clock pin's insertion delay,
+minimum period and pulse width, and pin capacitances and limits. Each
+clock-to-output arc appears twice, and the group with an ``sdf_cond`` holds
+the early times. The models include the 5% on-chip variation of the
+constraints and the 10% derate of the SRAMs.
+
+The models leave out the following:
+
+* The port drivers. The models are written from ``func`` constraints without
+  ``set_driving_cell``, so you add the delay of your own driver.
+* ``shift`` mode. ``scan_en`` is held at 0 and has no arc. Time scan shift
+  with the netlist, the SPEF and ``doha_vpe_shift.sdc``.
+* Paths between registers inside the block, which sign-off covers.
+* Power. The models carry no leakage or switching power, so use the figures
+  under `Power`_.
+
+The ``area`` of the cell is that of its logic cells and macros, not of the
+outline. Take the size from the abstract. Timing through the SRAMs rests
+on their typical-only views, so all three models are estimates there.
 
 Neighbours
 ----------
@@ -92,12 +219,12 @@ Neighbours
 The west budget is the largest because the modem interconnect is far from the
 block. The east budget assumes that the next PE abuts the east edge, with its
 inbound port facing this block's outbound port. Both PEs drive every output
-from a flop, so every path across that boundary starts at a flop. Two of
-them end beyond the first flop of the receiving PE. Here ``out_ready`` drives
-the load enable of the outbound output flops and the FIFO read, and in the
-next PE ``in_valid`` drives the write of its skid buffer. Each block is
-timed alone against a 500 ps outside share, but either side may use up to 712 ps inside. Time the abutted paths
-at chip level with both blocks' views.
+from a flop, so every path across that boundary starts at a flop. Two of them
+end beyond the first flop of the receiving PE. Here ``out_ready`` drives the
+load enable of the outbound output flops and the FIFO read, and in the next PE
+``in_valid`` drives the write of its skid buffer. Each block is timed alone
+against a 500 ps outside share, but either side may use up to 712 ps inside.
+Time the abutted paths at chip level with both blocks' views.
 
 The south pins face the control processor, which runs on ``clk``, since the
 block has no other clock domain. ``cp_event`` is a one-cycle pulse, so the
@@ -106,15 +233,55 @@ control processor must sample it in every cycle.
 Power
 -----
 
-The block has one supply pair, VDD and VSS. Signals use M1 to M7. M8 and M9
-carry the block's power mesh and nothing else, and the M8 and M9 straps are
-the connection points for the chip grid. The block's IR analysis feeds each
-net at points on its M9 straps every 40 um in both directions, with the VDD and
-VSS points offset by 20 um. Feed the block at those points.
+The block has one supply pair, VDD and VSS. Signals use M1 to M7, and M8 and
+M9 carry the block's power mesh and nothing else. The pins of both nets are
+the M9 straps. The block's IR analysis feeds each net at points on those
+straps every 40 um in both directions, with the VDD and VSS points offset by
+20 um:
+
+* VDD at x = 8.16 + 40i um and y = 10 + 40j um, for i = 0 to 5 and j = 0 to 4
+  (30 points)
+* VSS at x = 28.16 + 40i um and y = 30 + 40j um, for i = 0 to 5 and j = 0 to 3
+  (24 points)
 
 The specification's static IR limit is used entirely inside the block,
 measured from ideal sources at those points. Any drop in the chip grid above
 adds to it, so the chip's own budget must be kept apart from the block's.
+
+Power is measured by sign-off at SS, 0.63 V and 100 C, in ``func`` mode at
+800 MHz on the testbench's workload. The activity comes from a simulation
+without cell delays, so glitch power is left out. The SRAM figures rest on
+the macros' views and the specification's estimates, so every total is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure at SS
+     - Signed-off database
+     - ECO database
+   * - Total power, full load
+     - 113.0 mW
+     - not measured yet
+   * - Standard cells, full load
+     - 16.7 mW
+     - not measured yet
+   * - Clock tree, part of the standard cells
+     - 3.1 mW
+     - not measured yet
+   * - SRAM macros, full load
+     - 96.3 mW
+     - not measured yet
+   * - Leakage, part of the total
+     - 2.1 mW
+     - not measured yet
+   * - Standard cells, idle
+     - not measured yet
+     - not measured yet
+   * - Static IR drop, worst rail
+     - 2.88% (18.1 mV)
+     - not measured yet
 
 Clock and reset
 ---------------
@@ -122,9 +289,12 @@ Clock and reset
 ``clk`` enters at the south centre and drives the block's own tree through
 eleven root clock gates. The placer decides where the gates sit, and the
 flow does not yet hold them next to the pin. There is no other clock and no
-asynchronous input.
+asynchronous input. The timing models give the insertion delay of the tree at
+each corner, which the chip's clock tree must balance against its own
+registers.
 
-``rst_n`` is synchronous and active low. Do the following to start a PE:
+``rst_n`` is synchronous and active low, and the chip must deliver it as a
+south port within its 440 ps budget. Do the following to start a PE:
 
 1. Run ``clk`` and hold ``rst_n`` low for at least three cycles.
 2. Release ``rst_n``. ``in_ready`` rises in the cycle after the first edge
@@ -142,6 +312,20 @@ A reset ends any packet in flight on the block's ports. The inbound parser
 then waits for a header and the outbound FIFO is empty, so the rest of a cut
 packet is never sent or taken. The chip's reset scheme must bring the sender
 and the receiver back to a packet boundary.
+
+Write-back rounding
+-------------------
+
+The ECO database adds ``ROUND``, bit 8 of ``WB_CTRL`` (configuration register
+0x02). With the bit set, lane write-back rounds to nearest even and saturates
+to 16 bits instead of truncating. Its reset value is 0, so software that
+never sets it sees the results of the signed-off database bit for bit. In the
+signed-off database the bit is not stored and reads as 0, which lets a
+program tell the two databases apart. *Doha-VPE interface* gives the rule and
+when a write of the bit takes effect (Write-back rounding).
+
+The ports, their timing budgets and the packet formats are the same in both
+databases.
 
 Idle
 ----
@@ -167,3 +351,19 @@ controller.
 * Each chain starts and ends on an ungated flop next to its pin. The netlist
   gives the order and length of each chain.
 * In the RTL, ``scan_out`` is tied to 0. Only the netlist has the chains.
+
+What you supply
+---------------
+
+The chip must provide the following for each PE:
+
+* VDD and VSS at the feed points listed under `Power`_, from a grid whose own
+  drop is budgeted apart from the block's
+* ``clk`` at 800 MHz in operation and 100 MHz in shift, balanced against the
+  block's insertion delay
+* every input within its budget under `Ports and budgets`_, and every output
+  taken within its budget, counted from the mean clock arrival at the block's
+  registers
+* ``rst_n`` low for at least three cycles, synchronous to ``clk``
+* ``scan_en`` held at 0 outside test, and the 16 scan chains connected to the
+  test controller

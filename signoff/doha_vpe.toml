@@ -65,3 +65,12 @@ sources.VSS = [
   ["M9", 28.16, 110.0], ["M9", 68.16, 110.0], ["M9", 108.16, 110.0], ["M9", 148.16, 110.0], ["M9", 188.16, 110.0], ["M9", 228.16, 110.0],
   ["M9", 28.16, 150.0], ["M9", 68.16, 150.0], ["M9", 108.16, 150.0], ["M9", 148.16, 150.0], ["M9", 188.16, 150.0], ["M9", 228.16, 150.0],
 ]
+
+# Committed hand-off abstract and timing models, against those that make views writes
+[[rebuilt]]
+committed = "views/base/doha_vpe.lef"
+built = "build/views/base/doha_vpe.lef"
+
+[[rebuilt]]
+committed = "views/base/doha_vpe_*.lib"
+built = "build/views/base/doha_vpe_*.lib"
