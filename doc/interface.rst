@@ -286,6 +286,69 @@ the store leaves EX, and the events of a program appear in program order. An inb
 of an unknown type sets ``cp_error`` with no event. ``cp_error`` stays high
 until the next accepted ``cp_start`` or a reset.
 
+Clock gating and macro enables
+------------------------------
+
+The clock is gated at the root in eleven branches (*Doha-VPE units*, section
+Clocks), and each SRAM macro has its chip enable high only in a cycle in which
+it is read or written. Neither shows at the ports, but the idle power depends
+on them, so the testbench checks the two states below.
+
+The block is idle while the core is halted (``cp_busy`` = 0), the ports are
+quiet, the last inbound packet is complete and the clock runs. An open bank
+write or instruction load keeps the clock of its bank or of the core running.
+It is stalled while the outbound FIFO is full, a
+``vout`` or ``vouta`` waits in VA, the core waits behind it with the next
+vector instruction in EX, and the inbound port is idle. A closed gate passes no
+rising edge of ``clk``, and a disabled macro has its chip enable low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated clock
+     - Macros on it
+     - Idle
+     - Stalled
+   * - ``clk_lane_lo``, ``clk_lane_hi``
+     - none
+     - closed
+     - open
+   * - ``clk_opnd``
+     - pattern memory
+     - closed, disabled
+     - open, disabled
+   * - ``clk_wb``
+     - none
+     - closed
+     - open
+   * - ``clk_bank[3:0]``
+     - the two macros of each bank
+     - closed, disabled
+     - open, disabled
+   * - ``clk_core``
+     - the four instruction and two data macros
+     - closed, disabled
+     - open, disabled
+   * - ``clk_in``
+     - none
+     - open
+     - open
+   * - ``clk_out``
+     - none
+     - closed
+     - open
+
+The inbound gate stays open in both states while the port can take a beat. In
+a stall the waiting operation keeps the vector and outbound clocks requested
+and the core counts as running, so every gate is open and the saving comes
+from the macros alone.
+
+The idle state holds from the first cycle in which ``cp_busy`` is low, but
+not before the third cycle after the last edge that samples ``rst_n`` low,
+because the reset holds every gate open. An inbound beat delays both states.
+When the last one is transferred at the edge that ends cycle *n*, the idle
+state holds from cycle *n* + 3 and a stall from cycle *n* + 2.
+
 Scalar core
 -----------
 

@@ -106,12 +106,13 @@ and the mutants repeat them many times.
      - review findings R3 and R4
    * - ``stallvr``
      - The outbound FIFO full, with inbound writes to bank 3 while loads from
-       bank 3 wait
-     - review finding S1
+       bank 3 wait, then 32 cycles of the stall with the inbound port idle
+     - review finding S1, macro enables in a stall
    * - ``idle``
      - Halts the core and keeps the ports quiet with the clock running, for a
-       window whose activity gives the idle power
-     - idle target
+       window whose activity gives the idle power and in which no macro is
+       clocked or enabled
+     - idle target, clock gating
 
 The three figures are defined in *Doha-VPE interface*, section Latencies.
 The sign-off command reads them as ``bench_corr_cycles``,
@@ -132,27 +133,39 @@ testbench:
 * mutants of the RTL, which the runs must catch in the numbers that the
   command sets. A survivor is answered with a better test.
 
-Three mutants survive every run. Each changes only when a clock runs or a
-macro is enabled, and no port shows it, because the specification leaves the
-affected state undefined or the order free.
+Some mutants change only when a clock runs or a macro is enabled, and no
+port shows them, because the specification leaves the affected state undefined
+or the order free. The testbench catches them with the states of *Doha-VPE
+interface*, section Clock gating and macro enables. The macro models count the
+cycles in which each macro's chip enable is high and the edges on its clock
+pin, and report them through the package in ``tb/doha_vpe_tb_pkg.svh``. The
+testbench checks the counts over the 2,000 cycles of the ``idle`` run, over the
+last 12 quiet cycles after every case or program that ends with the core
+halted, and over 32 cycles of the stall in ``stallvr``. The models stand in
+every simulation, so these checks run on the RTL, on both netlists and on the
+mutants alike.
+
+The lane gates drive no macro, so only the gate cells show them.
+``tb/doha_vpe_gate_watch.sv`` binds a counter into every ``ICGx1`` cell, which
+the RTL and a flattened netlist both contain. The sign-off command does not let
+the design's testbench reach inside the block, so this file goes into a second
+testbench (``[[extra_bench]]`` in the sign-off configuration) that runs
+``idle`` and ``stallvr`` with ``+gates=11``. Its runs count for coverage and
+mutants, but not at a release.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Mutant
-     - Why no port-level test catches it
+     - What catches it
    * - ``rst`` inverted in the enable of ``u_icg_lane_lo``
-     - Outside reset the gate is always open, which only costs power. During
-       reset the lane flops may miss the reset, but T and ACC are undefined
-       after reset and every program writes them before use.
+     - The gate watch, because ``u_icg_lane_lo`` passes every edge in an idle
+       window. The design's testbench alone misses it.
    * - the enable of ``u_icg_bank1`` stuck at 1
-     - Bank 1 is clocked while idle. Its macros stay disabled by their
-       wrappers, so only power changes.
+     - Both bank 1 macros are clocked in every idle window.
    * - ``read_en`` stuck at 1 in instruction macro 1
-     - The macro reads its held address again every cycle. This differs only
-       when an instruction load writes the very word that a stalled fetch
-       holds, and the specification leaves that order free.
+     - The macro is enabled in every idle window and in the stall.
 
 Give each partial run its own folder under ``build/``, for example:
 

@@ -4,14 +4,15 @@ design = "design.json"
 patience = 3
 
 [vars]
+flow = "build/flow"
 power_run = "test=workload"
 power_from = "full_start_ns"
 power_to = "full_end_ns"
 
 [files]
-synth = "build/flow/synth/doha_vpe.v"
-def = "build/flow/doha_vpe_final.def"
-gds = "build/flow/orfs/results/asap7/doha_vpe/base/6_final.gds"
+synth = "$flow/synth/doha_vpe.v"
+def = "$flow/doha_vpe_final.def"
+gds = "$flow/orfs/results/asap7/doha_vpe/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -38,6 +39,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched after global placement"
+
+# Root clock gates, watched through a bind into the gate cell, which the design's bench may not do
+[[extra_bench]]
+top = "doha_vpe_tb"
+files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeram7_256x32.sv", "tb/models/fakeram7_128x64.sv", "tb/doha_vpe_tb.sv", "tb/doha_vpe_gate_watch.sv"]
+plusargs = ["+test=idle +gates=11", "+test=stallvr +gates=11"]
 
 # Own checks, each shown to fail on a planted fault
 [[fault]]

@@ -1,4 +1,5 @@
 // Doha-VPE top-level testbench
+`include "tb/doha_vpe_tb_pkg.svh"
 
 module doha_vpe_tb;
 
@@ -21,6 +22,12 @@ module doha_vpe_tb;
   localparam int SHUFFLE_ADD_LIMIT = 1;
   localparam int IDLE_CYCLES = 2000;
   localparam int STALL_HOLD_CYCLES = 100;
+  localparam int MACROS = 15;
+  // Wait one cycle more after the last inbound beat than the interface gives for the idle state
+  localparam int SETTLE_CYCLES = 4;
+  localparam int STALL_WATCH_CYCLES = 32;
+  // The inbound gate stays open in an idle block while the port can take a beat
+  localparam string IDLE_OPEN_GATE = "u_icg_in.";
 
   localparam int READY_ONE = 0;
   localparam int READY_ZERO = 1;
@@ -170,6 +177,7 @@ module doha_vpe_tb;
   // Select case options
   logic option_full_rate;
   logic option_hold_output;
+  int gates_expected;
 
   // Report a failure and stop after too many
   task automatic fail(input string message);
@@ -457,6 +465,11 @@ module doha_vpe_tb;
     end
   end
 
+  // Give the macro models their sample point, where every input is settled
+  always @(negedge clk) begin
+    -> doha_vpe_tb_pkg::sample_event;
+  end
+
   // Sample at each rising edge, then drive a fifth of a period later
   initial begin : engine
     forever begin
@@ -503,6 +516,80 @@ module doha_vpe_tb;
         fail($sformatf("%s: inbound beats not taken after %0d cycles (%0d left)", what, limit, inbound_queue.size()));
         finish_bench();
       end
+    end
+  endtask
+
+  // Find a part of an instance name
+  function automatic logic has_text(input string text, input string part);
+    for (int index = 0; index + part.len() <= text.len(); index++) begin
+      if (text.substr(index, index + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Count what the macro models and gate watches see over a window and compare it with the interface
+  task automatic watch_macros(input doha_vpe_tb_pkg::watch_t mode, input int cycles, input string what);
+    int enabled;
+    int clocked;
+    int expected_edges;
+    int failures_before;
+    failures_before = failures;
+    doha_vpe_tb_pkg::clear_counts();
+    doha_vpe_tb_pkg::watch = mode;
+    wait_cycles(cycles);
+    doha_vpe_tb_pkg::watch = doha_vpe_tb_pkg::WATCH_OFF;
+    if (doha_vpe_tb_pkg::samples.size() != MACROS) begin
+      fail($sformatf("%s: %0d macro models reported, expected %0d", what, doha_vpe_tb_pkg::samples.size(), MACROS));
+    end
+    expected_edges = mode == doha_vpe_tb_pkg::WATCH_STALL ? cycles : 0;
+    foreach (doha_vpe_tb_pkg::samples[name]) begin
+      enabled = doha_vpe_tb_pkg::enables.exists(name) ? doha_vpe_tb_pkg::enables[name] : 0;
+      clocked = doha_vpe_tb_pkg::edges.exists(name) ? doha_vpe_tb_pkg::edges[name] : 0;
+      if (doha_vpe_tb_pkg::samples[name] != cycles || enabled != 0 || clocked != expected_edges) begin
+        fail($sformatf("%s: %s enabled in %0d and clocked in %0d of %0d cycles, expected 0 and %0d", what, name, enabled,
+                       clocked, doha_vpe_tb_pkg::samples[name], expected_edges));
+      end
+    end
+
+    // Check the root clock gates where a gate watch is bound
+    if (doha_vpe_tb_pkg::gate_samples.size() != gates_expected) begin
+      fail($sformatf("%s: %0d clock gates watched, expected %0d", what, doha_vpe_tb_pkg::gate_samples.size(), gates_expected));
+    end
+    foreach (doha_vpe_tb_pkg::gate_samples[name]) begin
+      clocked = doha_vpe_tb_pkg::gate_edges.exists(name) ? doha_vpe_tb_pkg::gate_edges[name] : 0;
+      expected_edges = mode == doha_vpe_tb_pkg::WATCH_STALL || has_text(name, IDLE_OPEN_GATE) ? cycles : 0;
+      if (doha_vpe_tb_pkg::gate_samples[name] != cycles || clocked != expected_edges) begin
+        fail($sformatf("%s: %s passed %0d edges in %0d sampled cycles, expected %0d", what, name, clocked,
+                       doha_vpe_tb_pkg::gate_samples[name], expected_edges));
+      end
+    end
+    if (failures == failures_before) begin
+      $display("%s: %0d macros disabled and %0d clocked, %0d clock gates watched, over %0d cycles", what, MACROS,
+               mode == doha_vpe_tb_pkg::WATCH_STALL ? MACROS : 0, gates_expected, cycles);
+    end
+  endtask
+
+  // Wait out the quiet cycles, and check the macros once an idle block has settled
+  task automatic wait_quiet(input string what);
+    if (busy_previous || inbound_busy()) begin
+      wait_cycles(QUIET_CYCLES);
+    end
+    else begin
+      wait_cycles(SETTLE_CYCLES);
+      watch_macros(doha_vpe_tb_pkg::WATCH_IDLE, QUIET_CYCLES - SETTLE_CYCLES, {what, ", idle"});
+    end
+  endtask
+
+  // Check the macros while the full outbound FIFO stalls the program and the inbound port is idle
+  task automatic watch_stall(input string what);
+    int hold_before;
+    wait_cycles(SETTLE_CYCLES);
+    hold_before = out_hold_cycles;
+    watch_macros(doha_vpe_tb_pkg::WATCH_STALL, STALL_WATCH_CYCLES, {what, ", stalled"});
+    if (out_hold_cycles - hold_before != STALL_WATCH_CYCLES || !busy_previous) begin
+      fail($sformatf("%s: the program did not stay stalled behind the outbound port", what));
     end
   endtask
 
@@ -689,6 +776,7 @@ module doha_vpe_tb;
     // Hold the outbound port until the program backs up
     if (option_hold_output) begin
       wait_inbound_idle(CASE_CYCLES, {name, " run phase with the outbound port held"});
+      watch_stall(name);
       while (out_hold_cycles < STALL_HOLD_CYCLES) begin
         next_cycle();
         if (cycle - begin_cycle > CASE_CYCLES) begin
@@ -709,7 +797,7 @@ module doha_vpe_tb;
     if (case_flags[0]) begin
       wait_busy_low(CASE_CYCLES, name);
     end
-    wait_cycles(QUIET_CYCLES);
+    wait_quiet({"case ", name});
     if (error_previous !== case_flags[1]) begin
       fail($sformatf("case %s: cp_error is %b at the end, expected %b", name, error_previous, case_flags[1]));
     end
@@ -922,7 +1010,7 @@ module doha_vpe_tb;
     wait_cycles(QUIET_CYCLES);
     idle_start_ns = edge_ns_previous;
     idle_window = 1'b1;
-    wait_cycles(IDLE_CYCLES);
+    watch_macros(doha_vpe_tb_pkg::WATCH_IDLE, IDLE_CYCLES, "idle window");
     idle_window = 1'b0;
     $display("FIGURE idle_start_ns %0.3f", idle_start_ns);
     $display("FIGURE idle_end_ns %0.3f", edge_ns_previous);
@@ -942,7 +1030,7 @@ module doha_vpe_tb;
     start_program();
     wait_events(200, what);
     wait_busy_low(200, what);
-    wait_cycles(QUIET_CYCLES);
+    wait_quiet(what);
     if (error_previous !== error_expected) begin
       fail($sformatf("%s: cp_error is %b at the end, expected %b", what, error_previous, error_expected));
     end
@@ -1160,7 +1248,7 @@ module doha_vpe_tb;
     halt_request = 1'b1;
     next_cycle();
     wait_busy_low(40, "cp_halt");
-    wait_cycles(QUIET_CYCLES);
+    wait_quiet("cp_halt");
     if (!error_previous) begin
       fail("cp_halt cleared cp_error");
     end
@@ -1186,7 +1274,7 @@ module doha_vpe_tb;
     halt_request = 1'b1;
     next_cycle();
     wait_busy_low(40, "second cp_halt");
-    wait_cycles(QUIET_CYCLES);
+    wait_quiet("second cp_halt");
     compare_mode = COMPARE_OFF;
     $display("control: start while running ignored, halt stops the core, halt wins over start, cp_error kept until a start");
     test_illegal_effects();
@@ -1270,10 +1358,14 @@ module doha_vpe_tb;
     busy_fall_ns = 0.0;
     edge_ns_previous = 0.0;
     idle_window = 1'b0;
+    doha_vpe_tb_pkg::watch = doha_vpe_tb_pkg::WATCH_OFF;
     option_full_rate = 1'b0;
     option_hold_output = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
+    end
+    if (!$value$plusargs("gates=%d", gates_expected)) begin
+      gates_expected = 0;
     end
     $display("test %s", test_name);
 

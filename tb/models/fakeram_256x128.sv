@@ -1,4 +1,6 @@
 // Vector bank macro model
+`include "tb/doha_vpe_tb_pkg.svh"
+
 module fakeram_256x128 (
   output reg [127:0] rd_out,
   input [7:0] addr_in,
@@ -19,6 +21,19 @@ module fakeram_256x128 (
       end else begin
         rd_out <= memory[addr_in];
       end
+    end
+  end
+
+  // Count the cycles and clock edges inside a testbench window
+  always @(doha_vpe_tb_pkg::sample_event) begin
+    if (doha_vpe_tb_pkg::watch != doha_vpe_tb_pkg::WATCH_OFF) begin
+      doha_vpe_tb_pkg::count_sample($sformatf("%m"), ce_in);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (doha_vpe_tb_pkg::watch != doha_vpe_tb_pkg::WATCH_OFF) begin
+      doha_vpe_tb_pkg::count_edge($sformatf("%m"));
     end
   end
 
