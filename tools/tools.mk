@@ -78,3 +78,9 @@ RUN_SIM = $(POPPY) sim -f $(1) --top $(2) -nospecify > $(3) 2>&1; \
 	status=$$?; grep -vE "warning" $(3) | tail -20; \
 	if [ $$status -ne 0 ] || ! grep -qx "BENCH PASS" $(3); then echo "$(2): FAIL"; exit 1; fi; \
 	echo "$(2): PASS"
+
+# Late change: the command that has a routed design take on a new netlist, and the flow's
+# finish steps on the ECO's own variant of the results
+ECO_UPDATE_TCL := tools/eco_update.tcl
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco WORK_HOME=$(abspath $(ECO_BASE))/orfs \
+	FLOORPLAN_DIR=$(abspath $(ECO_BASE))/floorplan SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_DIR))/$(TOP).v
