@@ -30,7 +30,7 @@ include tools/tools.mk
 EQ_LIBS = $(SYNTH_LIBS)
 MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-FLOW_SCRIPTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl
+FLOW_SCRIPTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_post.tcl flow/scan_swap.tcl
 
 .PHONY: all synth floorplan place cts route final gds ci-flow equivalence early check-floorplan clean FORCE \
 	test bench ci xcheck xcheck-rtl xcheck-netlist scan-sim own-checks slvt idle-ratio eco-room clock-report signoff picture views
@@ -90,7 +90,7 @@ place: $(STAMPS)/place.done
 
 # Build the clock tree, route and finish the layout; CI stops at placement
 $(STAMPS)/cts.hash: FORCE | $(STAMPS)/place.done
-	$(call stamp,$(THREADS),$(RESULTS)/3_place.odb flow/cts_setup.tcl flow/cts_repair.tcl flow/config.mk tools/tools.mk)
+	$(call stamp,$(THREADS),$(RESULTS)/3_place.odb flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/config.mk tools/tools.mk)
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 	rm -f $(RESULTS)/4_*
@@ -98,7 +98,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 	touch $@
 
 $(STAMPS)/route.hash: FORCE | $(STAMPS)/cts.done
-	$(call stamp,$(THREADS),$(RESULTS)/4_cts.odb flow/config.mk tools/tools.mk)
+	$(call stamp,$(THREADS),$(RESULTS)/4_cts.odb flow/global_route_setup.tcl flow/global_route_post.tcl flow/config.mk tools/tools.mk)
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash
 	rm -f $(RESULTS)/5_*
@@ -178,34 +178,90 @@ ci:
 	$(MAKE) bench
 	$(MAKE) ci-flow check-floorplan equivalence early
 	$(MAKE) xcheck scan-sim
+	$(MAKE) eco-src
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(SIGNOFF_DIR)/eco_bench
 	@echo "ci: every step passed"
 
-# Hand-off views: GDS, netlist, SPEF, SDC by mode, LEF abstract and Liberty at each corner
-VIEWS := build/views
+# Hand-off views: GDS, netlist, SPEF, SDC by mode, LEF abstract and Liberty at SS, TT and FF.
+# views takes the signed-off database and eco-views the ECO database, each into its own folder
 FINAL_NETLIST := $(BUILD)/$(TOP)_final.v
 FINAL_GDS := $(RESULTS)/6_final.gds
-VIEW_RUN = DB=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/view.sdc SPEF=$(VIEWS)/$(TOP).spef \
-	LEF_OUT=$(VIEWS)/$(TOP).lef $(PNR_RUN) flow/views.tcl
+
+views: VIEW_DIR := build/views/base
+views: VIEW_SRC := .
+views: VIEW_DB := $(RESULTS)/6_final.odb
+views: VIEW_GDS := $(FINAL_GDS)
+views: VIEW_SPEF := $(RESULTS)/6_final.spef
+views: VIEW_NETLIST := $(FINAL_NETLIST)
 views: final
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
-	cp $(FINAL_GDS) $(VIEWS)/$(TOP).gds
-	cp $(FINAL_NETLIST) $(VIEWS)/$(TOP).v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/$(TOP).spef
-	cp constraints/doha_vpe_func.sdc constraints/doha_vpe_shift.sdc constraints/doha_vpe_flow.sdc $(VIEWS)/
-	{ grep -v "^source constraints" constraints/doha_vpe_func.sdc; grep -v set_driving_cell $(FLOW_SDC); } > $(VIEWS)/view.sdc
-	CORNER=slow CORNER_LIBS="$(SYNTH_LIBS)" LIB_OUT=$(VIEWS)/$(TOP)_slow.lib $(VIEW_RUN) > $(VIEWS)/slow.log 2>&1
-	CORNER=typical CORNER_LIBS="$(subst _SS_,_TT_,$(SYNTH_LIBS))" LIB_OUT=$(VIEWS)/$(TOP)_typical.lib $(VIEW_RUN) > $(VIEWS)/typical.log 2>&1
-	CORNER=fast CORNER_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" LIB_OUT=$(VIEWS)/$(TOP)_fast.lib $(VIEW_RUN) > $(VIEWS)/fast.log 2>&1
-	ls -l $(VIEWS)
+
+ECO_VIEW_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/eco
+eco-views: VIEW_DIR := build/views/eco
+eco-views: VIEW_SRC := build/eco/src
+eco-views: VIEW_DB := $(ECO_VIEW_RESULTS)/6_final.odb
+eco-views: VIEW_GDS := $(ECO_VIEW_RESULTS)/6_final.gds
+eco-views: VIEW_SPEF := $(ECO_VIEW_RESULTS)/6_final.spef
+eco-views: VIEW_NETLIST := build/eco/$(TOP)_final.v
+eco-views: eco
+
+VIEW_LAYOUT = DB=$(abspath $(VIEW_DB)) SPEF=$(abspath $(VIEW_SPEF))
+VIEW_SDC_RUN = $(VIEW_LAYOUT) SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" \
+	$(PNR_RUN) $(CURDIR)/flow/write_view_sdc.tcl
+
+# Write a mode's constraints from the database's own checkout, because they source the flow
+# constraints by a relative path. Then read them back alone and compare the slacks
+define view_sdc
+	@echo "views: $(1) constraints from $(VIEW_SRC)/constraints/$(TOP)_$(1).sdc"
+	@cd $(VIEW_SRC) && MODE=$(1) MODE_SDC=constraints/$(TOP)_$(1).sdc SDC_OUT=$(abspath $(VIEW_DIR))/$(TOP)_$(1).sdc \
+	  SLACKS=$(abspath $(VIEW_DIR))/$(1).slacks $(VIEW_SDC_RUN) > $(abspath $(VIEW_DIR))/$(1)_sdc.log 2>&1 \
+	  || { tail -5 $(abspath $(VIEW_DIR))/$(1)_sdc.log; exit 1; }
+	@MODE=$(1) CHECK_SDC=$(VIEW_DIR)/$(TOP)_$(1).sdc SLACKS=$(VIEW_DIR)/$(1).slacks \
+	  $(VIEW_SDC_RUN) > $(VIEW_DIR)/$(1)_check.log 2>&1; \
+	  status=$$?; grep -E "^$(1)" $(VIEW_DIR)/$(1)_check.log; \
+	  if [ $$status -ne 0 ] || grep -E "$(UNMATCHED)" $(VIEW_DIR)/$(1)_check.log; then \
+	    echo "views: $(1) constraints FAIL"; exit 1; fi
+endef
+
+# Write one corner's timing model in a session of its own, so that no other corner leaks into it
+define view_lib
+	@echo "views: $(1) timing model$(if $(3), and abstract)"
+	@CORNER=$(1) CORNER_LIBS="$(2)" VIEW_SDC=$(VIEW_DIR)/liberty.sdc LIB_OUT=$(VIEW_DIR)/$(TOP)_$(1).lib $(3) \
+	  $(VIEW_LAYOUT) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/$(1).log 2>&1 || { tail -5 $(VIEW_DIR)/$(1).log; exit 1; }
+endef
+
+.PHONY: eco-views update-views
+views eco-views:
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR)
+	cp $(VIEW_GDS) $(VIEW_DIR)/$(TOP).gds
+	cp $(VIEW_NETLIST) $(VIEW_DIR)/$(TOP).v
+	cp $(VIEW_SPEF) $(VIEW_DIR)/$(TOP).spef
+	$(call view_sdc,func)
+	$(call view_sdc,shift)
+	grep -v "^set_driving_cell" $(VIEW_DIR)/$(TOP)_func.sdc > $(VIEW_DIR)/liberty.sdc
+	$(call view_lib,ss,$(SYNTH_LIBS),LEF_OUT=$(VIEW_DIR)/$(TOP).lef)
+	$(call view_lib,tt,$(subst _SS_,_TT_,$(SYNTH_LIBS)))
+	$(call view_lib,ff,$(subst _SS_,_FF_,$(SYNTH_LIBS)))
+	ls -l $(VIEW_DIR)
+
+# Copy the signed-off abstract and timing models into views/ for commit
+COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib
+update-views:
+	mkdir -p views/base
+	cp $(addprefix build/views/base/,$(COMMITTED_VIEWS)) views/base/
 
 # Layout picture of the final GDS
 picture: final
-	GDS=$(FINAL_GDS) IMAGE=$(CURDIR)/doc/images/layout.png PLATFORM_DIR=$(PLATFORM_DIR) klayout -zz -r flow/picture.py
+	GDS=$(FINAL_GDS) DEF=$(BUILD)/$(TOP)_final.def IMAGE=$(CURDIR)/doc/images/layout.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  klayout -zz -r flow/picture.py
 
-# Own checks of the final layout
-slvt: final
-	$(PYTHON) scripts/slvt_share.py $(BUILD)/$(TOP)_final.def
+# Own checks of the final layout; the ECO's checks name its layout, sources and sign-off run instead
+CHECK_LAYOUT ?= final
+CHECK_RESULTS ?= $(RESULTS)
+CHECK_DEF ?= $(BUILD)/$(TOP)_final.def
+CHECK_SRC ?= .
+slvt: $(CHECK_LAYOUT)
+	$(PYTHON) scripts/slvt_share.py $(CHECK_DEF)
 
 eco-room: final
 	mkdir -p $(OWN)
@@ -213,17 +269,44 @@ eco-room: final
 	  $(PNR_RUN) flow/report_eco_room.tcl > $(OWN)/eco_room.log 2>&1; \
 	  status=$$?; grep -E "^(write-back|bank channel|FIGURE|PASS|FAIL)" $(OWN)/eco_room.log; exit $$status
 
-clock-report: final
+# Read the mode's constraints in their own checkout, since they source the flow constraints by a relative path
+clock-report: $(CHECK_LAYOUT)
 	mkdir -p $(OWN)
-	DB=$(RESULTS)/6_final.odb SDC=constraints/doha_vpe_func.sdc SPEF=$(RESULTS)/6_final.spef FLOW_HOME=$(FLOW_HOME) \
-	  $(PNR_RUN) flow/report_clocks.tcl > $(OWN)/clocks.log 2>&1; \
+	(cd $(CHECK_SRC) && DB=$(abspath $(CHECK_RESULTS))/6_final.odb SDC=constraints/doha_vpe_func.sdc \
+	  SPEF=$(abspath $(CHECK_RESULTS))/6_final.spef FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_RUN) $(CURDIR)/flow/report_clocks.tcl > $(abspath $(OWN))/clocks.log 2>&1); \
 	  status=$$?; grep -E "latency|skew|^clock gate|FIGURE|PASS|FAIL" $(OWN)/clocks.log; exit $$status
 
+# Clock tree structure: cells by level and size, root gate places, sinks by level
+.PHONY: clock-tree
+clock-tree: final
+	mkdir -p $(OWN)
+	DB=$(RESULTS)/6_final.odb SDC=constraints/doha_vpe_func.sdc SPEF=$(RESULTS)/6_final.spef CORNER_LIBS="$(SYNTH_LIBS)" \
+	  $(PNR_RUN) flow/report_tree.tcl > $(OWN)/tree.log 2>&1 || { tail -5 $(OWN)/tree.log; exit 1; }
+	grep -E "^(level|sinks|clock pin|root gate)" $(OWN)/tree.log
+
+# Congestion map of the global route: demand on M4 and M6 by bin, macros, and overflow
+.PHONY: congestion-map
+congestion-map: route
+	DB=$(RESULTS)/5_1_grt.odb GUIDES=$(BUILD)/5_1_grt.guide DEF=$(BUILD)/$(TOP)_grt.def \
+	  $(PNR_RUN) flow/write_guides.tcl > $(BUILD)/write_guides.log 2>&1
+	$(PYTHON) scripts/congestion_map.py --def $(BUILD)/$(TOP)_grt.def --guides $(BUILD)/5_1_grt.guide \
+	  --congestion $(ORFS_WORK)/reports/asap7/$(TOP)/base/congestion_final.rpt --lef $(MACRO_LEFS) --out $(BUILD)/congestion.png
+
+# Cells added by the layout, and the hold buffers' places and endpoints
+.PHONY: cell-breakdown
+cell-breakdown: final
+	$(PYTHON) scripts/cell_breakdown.py $(SYNTH_DIR)/$(TOP).v $(BUILD)/$(TOP)_final.def --placed $(PLACED_DEF) \
+	  $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef))
+
 SIGNOFF_DIR := build/signoff
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_RUN ?= $(SIGNOFF_DIR)/$(TOP)
+IDLE_RUN ?= $(SIGNOFF_DIR)/idle
 idle-ratio:
-	signoff run signoff/$(TOP).toml --only power -D power_run=test=idle -D power_from=idle_start_ns \
-	  -D power_to=idle_end_ns --out $(SIGNOFF_DIR)/idle
-	$(PYTHON) scripts/idle_ratio.py --full $(SIGNOFF_DIR)/$(TOP)/report.json --idle $(SIGNOFF_DIR)/idle/report.json
+	signoff run $(SIGNOFF_CONFIG) --only power -D power_run=test=idle -D power_from=idle_start_ns \
+	  -D power_to=idle_end_ns --out $(IDLE_RUN)
+	$(PYTHON) scripts/idle_ratio.py --full $(SIGNOFF_RUN)/report.json --idle $(IDLE_RUN)/report.json
 
 own-checks: final
 	status=0; \
@@ -243,3 +326,117 @@ signoff: final views
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# Late change: the patches in eco/ on a copy of the sources, taken as an ECO on the routed database
+ECO_BASE ?= build/flow
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_STAMPS := $(ECO)/stamps
+ECO_SYNTH_DIR := $(ECO)/synth
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb tests constraints design.json
+ECO_RTL_FILES = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
+ECO_SDC := $(ECO_SRC)/$(FLOW_SDC)
+
+.PHONY: eco-src eco-synth eco eco-equivalence eco-signoff eco-own-checks
+
+# Copy the sources and apply each patch in order
+$(ECO_STAMPS)/src.hash: FORCE
+	$(call stamp,$(ECO_COPIED),$(shell find $(ECO_COPIED) -type f | sort) $(ECO_PATCHES))
+
+$(ECO_STAMPS)/src.done: $(ECO_STAMPS)/src.hash
+	@test -n "$(ECO_PATCHES)" || echo "eco-src: no patches in eco/, the copy stays as the signed-off sources"
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco-src: applying $$patch"; \
+	  patch -p1 -d $(ECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || \
+	    { echo "eco-src: $$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+eco-src: $(ECO_STAMPS)/src.done
+
+# Synthesize the patched RTL under the patched flow constraints
+ECO_SYNTH_TARGETS := $(ECO_STAMPS)/synth.hash $(ECO_STAMPS)/synth.done
+$(ECO_SYNTH_TARGETS): private SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_TARGETS): private RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_SYNTH_TARGETS): private FLOW_SDC := $(ECO_SDC)
+
+$(ECO_STAMPS)/synth.hash: FORCE | $(ECO_STAMPS)/src.done
+	$(call stamp,$(SYNTH_ENV),$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC) /opt/signoff/sdc.tcl)
+
+$(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.hash
+	$(RUN_SYNTH)
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log || true
+	touch $@
+
+eco-synth: $(ECO_STAMPS)/synth.done
+
+# Lay the change into the routed database: new netlist, scan, repair, routing, then the flow's fill and finish
+ECO_BASE_RESULTS = $(ECO_BASE)/orfs/results/asap7/$(TOP)/base
+ECO_RESULTS = $(ECO_BASE)/orfs/results/asap7/$(TOP)/eco
+ECO_CHAINS := $(ECO)/scan_chains.txt
+ECO_SCAN_NETLIST := $(ECO)/$(TOP)_scan.v
+ECO_NETLIST := $(ECO)/$(TOP)_final.v
+ECO_DEF := $(ECO)/$(TOP)_final.def
+ECO_SCRIPTS := flow/eco.tcl flow/eco_chains.tcl flow/eco_netlist.tcl flow/scan_swap.tcl $(ECO_UPDATE_TCL)
+ECO_MARGINS := $(shell sed -n 's/^export \(SETUP_SLACK_MARGIN\|HOLD_SLACK_MARGIN\) = /\1=/p' flow/config.mk)
+ECO_ENV = FLOW_HOME=$(FLOW_HOME) DESIGN_HOME=$(CURDIR) TOP=$(TOP) $(ECO_MARGINS) \
+	SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" \
+	ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_RESULTS=$(ECO_RESULTS) ECO_SDC=$(ECO_SDC) \
+	ECO_CHAINS=$(ECO_CHAINS) ECO_NETLIST=$(ECO_SCAN_NETLIST) ECO_UPDATE_TCL=$(ECO_UPDATE_TCL)
+
+# Build the signed-off database first, unless the ECO starts from a copy of it elsewhere
+ECO_BASE_TARGET := $(if $(filter $(BUILD),$(ECO_BASE)),final)
+$(ECO_STAMPS)/layout.hash: FORCE | $(ECO_STAMPS)/synth.done $(ECO_BASE_TARGET)
+	$(call stamp,$(THREADS) $(abspath $(ECO_BASE)),$(ECO_BASE_RESULTS)/6_final.odb $(ECO_SYNTH_DIR)/$(TOP).v \
+	  $(ECO_SDC) $(ECO_SCRIPTS) flow/config.mk tools/tools.mk)
+
+$(ECO_STAMPS)/layout.done: $(ECO_STAMPS)/layout.hash
+	@mkdir -p $(ECO_RESULTS)
+	@cmp -s $< $(ECO_RESULTS)/steps.hash || { echo "eco: new inputs, starting from $(ECO_BASE_RESULTS)/6_final.odb"; \
+	  rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*; cp $< $(ECO_RESULTS)/steps.hash; }
+	@echo "eco: reading the scan chains of the routed database"
+	@DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_CHAINS=$(ECO_CHAINS) \
+	  $(PNR_RUN) -log $(ECO)/chains.log flow/eco_chains.tcl > /dev/null 2>&1 || { tail -5 $(ECO)/chains.log; exit 1; }
+	@echo "eco: swapping and chaining the scan flops of the new netlist"
+	@$(ECO_ENV) CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" NETLIST=$(ECO_SYNTH_DIR)/$(TOP).v SCAN_NETLIST=$(ECO_SCAN_NETLIST) \
+	  $(PNR_RUN) -log $(ECO)/netlist.log flow/eco_netlist.tcl > /dev/null 2>&1 || { tail -5 $(ECO)/netlist.log; exit 1; }
+	@echo "eco: netlist update, placement, scan, repair and routing, log in $(ECO)/eco.log"
+	@$(ECO_ENV) $(PNR_RUN) -log $(ECO)/eco.log flow/eco.tcl > /dev/null 2>&1 || { tail -20 $(ECO)/eco.log; exit 1; }
+	@grep -E "^eco: (step|cells|DRC)|^worst slack|^tns" $(ECO)/eco.log
+	@echo "eco: fill, final report and GDS merge, logs in $(ECO_BASE)/orfs/logs/asap7/$(TOP)/eco"
+	@$(ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds > $(ECO)/finish.log 2>&1 || { tail -20 $(ECO)/finish.log; exit 1; }
+	@DB=$(ECO_RESULTS)/6_final.odb DEF=$(ECO_DEF) NETLIST=$(ECO_NETLIST) \
+	  $(PNR_RUN) flow/export.tcl > $(ECO)/export.log 2>&1 || { tail -5 $(ECO)/export.log; exit 1; }
+	@ls -l $(ECO_RESULTS)/6_final.gds $(ECO_DEF) $(ECO_NETLIST)
+	@touch $@
+
+eco: $(ECO_STAMPS)/layout.done
+$(ECO_NETLIST) $(ECO_DEF): eco
+
+# Equivalence of the ECO netlist with the patched RTL
+eco-equivalence: private EQ_DIR := $(ECO)/eqcheck
+eco-equivalence: private EQ_NETLIST := $(ECO_NETLIST)
+eco-equivalence: private SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-equivalence: private RTL_FILES = $(ECO_RTL_FILES)
+eco-equivalence: eco
+	$(RUN_EQUIVALENCE)
+
+# Sign-off of the ECO database, and the own checks on its netlist and layout
+ECO_SIGNOFF_RUN := $(SIGNOFF_DIR)/$(TOP)_eco
+ECO_OWN := $(ECO)/own
+eco-signoff: eco
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_RUN)
+
+eco-own-checks: eco
+	status=0; \
+	$(MAKE) xcheck OWN=$(ECO_OWN) NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	$(MAKE) scan-sim OWN=$(ECO_OWN) NETLIST=$(ECO_NETLIST) || status=1; \
+	$(MAKE) slvt CHECK_LAYOUT=eco CHECK_DEF=$(ECO_DEF) || status=1; \
+	$(MAKE) idle-ratio SIGNOFF_CONFIG=signoff/$(TOP)_eco.toml SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) \
+	  IDLE_RUN=$(ECO_SIGNOFF_RUN)_idle || status=1; \
+	$(MAKE) clock-report OWN=$(ECO_OWN) CHECK_LAYOUT=eco CHECK_RESULTS=$(ECO_RESULTS) CHECK_SRC=$(ECO_SRC) || status=1; \
+	exit $$status

@@ -26,6 +26,7 @@ export FOOTPRINT_TCL = $(DESIGN_HOME)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/macros.tcl
 export TAPCELL_TCL = $(DESIGN_HOME)/flow/taps.tcl
 export PDN_TCL = $(DESIGN_HOME)/flow/pdn.tcl
+export POST_PDN_TCL = $(DESIGN_HOME)/flow/pdn_post.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/scan_swap.tcl
 
 # Keep rows 0.54 um off the macro sides, so the 15 um pin channels keep rows of 14 um for taps
@@ -34,12 +35,19 @@ export MACRO_ROWS_HALO_Y = 1.08
 
 # Spread the cells, which fill about a fifth of the area between the macros
 export PLACE_DENSITY = 0.40
+
+# Judge crowding by the global router, since the placer's own estimate missed the crossing
+# of the lane band's centre, where the operand selects gather the bank rows
+export GLOBAL_PLACEMENT_ARGS = -routability_use_grt
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/global_place_post.tcl
 export SCAN_CHAINS = 16
 
 # Bound the clock skew, then repair against port budgets counted from the built tree
 export PRE_CTS_TCL = $(DESIGN_HOME)/flow/cts_setup.tcl
-export CTS_ARGS = -max_skew 25
+# Build the tree of LVT buffers, which are a fifth faster than RVT, so that the insertion
+# delay that the 5% derate scales is shorter; their leakage is a few microwatts in all
+CTS_BUFFERS = BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
+export CTS_ARGS = -max_skew 25 -buf_list {$(foreach buffer,$(CTS_BUFFERS),$(buffer)_ASAP7_75t_L)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_HOME)/flow/cts_repair.tcl
 export FLOW_SDC_FILE = $(DESIGN_HOME)/constraints/doha_vpe_flow.sdc
@@ -48,11 +56,15 @@ export FLOW_SDC_FILE = $(DESIGN_HOME)/constraints/doha_vpe_flow.sdc
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_HOME)/flow/global_route_post.tcl
 
 # Prepare the final report
 export PRE_FINAL_REPORT_TCL = $(DESIGN_HOME)/flow/final_setup.tcl
 
 # Set repair margins in ps
-export HOLD_SLACK_MARGIN = 10
+# Sign-off's extraction reads hold about 6 ps tighter at the fast corner than the flow does,
+# so the flow repairs hold to 16 ps
+export HOLD_SLACK_MARGIN = 16
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100

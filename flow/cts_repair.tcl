@@ -1,5 +1,8 @@
 # Doha-VPE timing repair after the clock tree
 
+# Order the scan chains along the clock leaves before hold repair
+source $::env(DESIGN_HOME)/flow/scan_reorder.tcl
+
 # Time the ports from the mean register clock arrival now that the tree stands
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)

@@ -144,20 +144,19 @@ def main():
     bank_y = round(MARGIN + height - bank_height, 4)
     places, row_end = lay_row(BANK_ROW, bank_x, bank_y, sizes, masters, CHANNEL)
 
-    # Centre the pattern macro 14 um below the bank row
-    pattern_width, pattern_height = sizes[masters[PATTERN]]
-    pattern_x = snap(MARGIN + width / 2 - pattern_width / 2, GRID_X)
-    pattern_y = snap(bank_y - EDGE_GAP - pattern_height - GRID_Y / 2, GRID_Y)
-    places.append((PATTERN, pattern_x, pattern_y, "R0"))
-
     # Line the south edge with the instruction macros west and the data macros east of the scalar core slot
     instruction_width = sum(sizes[masters[name]][0] for name, _ in INSTRUCTION) + 2 * CHANNEL
     instruction_x = snap(MARGIN + width / 2 - CORE_SLOT / 2 - instruction_width, GRID_X)
     south, _ = lay_row(INSTRUCTION, instruction_x, MARGIN, sizes, masters, CHANNEL)
     places += south
     data_x = snap_up(MARGIN + width / 2 + CORE_SLOT / 2, GRID_X)
-    south, _ = lay_row(DATA, data_x, MARGIN, sizes, masters, CHANNEL)
+    south, data_end = lay_row(DATA, data_x, MARGIN, sizes, masters, CHANNEL)
     places += south
+
+    # Put the pattern macro east of the data macros, pins west, one channel from them. In the
+    # middle of the lane band it blocked M2 to M4 where every lane's T and A values cross.
+    pattern_x = snap_up(data_end + EDGE_GAP, GRID_X)
+    places.append((PATTERN, pattern_x, MARGIN, "R0"))
 
     # Check edge and neighbour gaps: flush, abutting, or at least 14 um
     boxes = []

@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 # Step from M5 to M8 by vias alone, since M6 and M7 carry signals; the cut pitch keeps V6 and V7 apart.
 # Eight rows of cuts keep each M6 pad 0.6 um tall, within the deck's 0.64 um, and give V6 and V7 the
 # same rows, so that the M7 pad of the V6 array encloses the end cuts of the V7 array by 11 nm
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 
 # Space the M8 to M9 cuts as the deck needs
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
@@ -41,6 +41,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Cross each SRAM's M4 supply pins with M5 straps tied up to the M8 mesh; the grid has no halo,
 # so the core straps run up to each macro and reach the rails beside it
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.84 -pitch 1.92 -offset 0.96
+add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 1.608 -pitch 3.84 -offset 0.96
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
