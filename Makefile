@@ -319,12 +319,21 @@ own-checks: final
 	exit $$status
 
 # Whole sign-off from committed files: layout to GDS, views, the command and the own checks
+# Both levels: the signed-off block and its late change, each through the command and the own checks
 signoff: final views
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
-	signoff run signoff/$(TOP).toml --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco eco-views || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
+
+# The same run with the release bars, under which nothing may be open
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Late change: the patches in eco/ on a copy of the sources, taken as an ECO on the routed database
 ECO_BASE ?= build/flow
@@ -429,7 +438,7 @@ ECO_SIGNOFF_RUN := $(SIGNOFF_DIR)/$(TOP)_eco
 ECO_OWN := $(ECO)/own
 eco-signoff: eco
 	mkdir -p $(SIGNOFF_DIR)
-	signoff run signoff/$(TOP)_eco.toml --out $(ECO_SIGNOFF_RUN)
+	signoff run signoff/$(TOP)_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_RUN)
 
 eco-own-checks: eco
 	status=0; \

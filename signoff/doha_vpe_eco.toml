@@ -1,0 +1,104 @@
+# Doha-VPE late change sign-off configuration
+include = "signoff/doha_vpe_eco.limits.toml"
+design = "design_eco.json"
+patience = 3
+
+[vars]
+flow = "build/flow"
+power_run = "test=workload"
+power_from = "full_start_ns"
+power_to = "full_end_ns"
+
+[files]
+synth = "build/eco/synth/doha_vpe.v"
+def = "build/eco/doha_vpe_final.def"
+gds = "$flow/orfs/results/asap7/doha_vpe/eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["build/eco/src/constraints/doha_vpe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco/src/constraints/doha_vpe_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco/src/tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["build/eco/src/tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["build/eco/src/tb/models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the 16 chains are stitched after global placement; the new flops of the change join the nearest chains in the ECO"
+
+# Root clock gates, watched through a bind into the gate cell, which the design's bench may not do
+[[extra_bench]]
+top = "doha_vpe_tb"
+files = [
+  "build/eco/src/tb/models/fakeram_256x128.sv", "build/eco/src/tb/models/fakeram7_256x32.sv",
+  "build/eco/src/tb/models/fakeram7_128x64.sv", "build/eco/src/tb/doha_vpe_tb.sv", "build/eco/src/tb/doha_vpe_gate_watch.sv",
+]
+plusargs = ["+test=idle +gates=11", "+test=stallvr +gates=11"]
+
+# The change against the signed-off layout
+[frozen]
+start = "$flow/doha_vpe_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = [
+  # Repair buffers in the truncating shifter's fanout and into u_vec.wb_data, whose cones the new
+  # netlist rebuilds
+  "rebuffer2095", "rebuffer2097", "rebuffer2098", "rebuffer2099", "rebuffer2103", "rebuffer2106",
+  "rebuffer2108", "rebuffer3618", "rebuffer3761",
+]
+reason = "the netlist update replaces the write-back cones into u_vec.wb_data, and takes out the buffers that repair had put into them"
+
+
+# Targets of the change, set before its layout from the size of the change in synthesis: the patched
+# RTL synthesizes to 43451 cells against the signed-off 40977, so 2474 cells more
+[[goal]]
+figure = "cells_added"
+# Twice the difference, for the tie cells and inverters of the netlist update and the repair buffers
+max = 5000
+
+[[goal]]
+figure = "cells_moved"
+# None, since every cell of the start is locked while the new ones are legalized
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+# Four times the difference, for the nets whose pins change and the neighbours that the router moves
+max = 10000
+
+[power]
+mode = "func"
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
+# Package feed points on the M9 straps, 40 um apart for each net, VSS 20 um from VDD both ways.
+# The rows start 3 um above the die's south edge, so that each net gets five rows and the south
+# macros have a row of each net within 20 um
+sources.VDD = [
+  ["M9", 8.16, 3.0], ["M9", 48.16, 3.0], ["M9", 88.16, 3.0], ["M9", 128.16, 3.0], ["M9", 168.16, 3.0], ["M9", 208.16, 3.0],
+  ["M9", 8.16, 43.0], ["M9", 48.16, 43.0], ["M9", 88.16, 43.0], ["M9", 128.16, 43.0], ["M9", 168.16, 43.0], ["M9", 208.16, 43.0],
+  ["M9", 8.16, 83.0], ["M9", 48.16, 83.0], ["M9", 88.16, 83.0], ["M9", 128.16, 83.0], ["M9", 168.16, 83.0], ["M9", 208.16, 83.0],
+  ["M9", 8.16, 123.0], ["M9", 48.16, 123.0], ["M9", 88.16, 123.0], ["M9", 128.16, 123.0], ["M9", 168.16, 123.0], ["M9", 208.16, 123.0],
+  ["M9", 8.16, 163.0], ["M9", 48.16, 163.0], ["M9", 88.16, 163.0], ["M9", 128.16, 163.0], ["M9", 168.16, 163.0], ["M9", 208.16, 163.0],
+]
+sources.VSS = [
+  ["M9", 28.16, 23.0], ["M9", 68.16, 23.0], ["M9", 108.16, 23.0], ["M9", 148.16, 23.0], ["M9", 188.16, 23.0], ["M9", 228.16, 23.0],
+  ["M9", 28.16, 63.0], ["M9", 68.16, 63.0], ["M9", 108.16, 63.0], ["M9", 148.16, 63.0], ["M9", 188.16, 63.0], ["M9", 228.16, 63.0],
+  ["M9", 28.16, 103.0], ["M9", 68.16, 103.0], ["M9", 108.16, 103.0], ["M9", 148.16, 103.0], ["M9", 188.16, 103.0], ["M9", 228.16, 103.0],
+  ["M9", 28.16, 143.0], ["M9", 68.16, 143.0], ["M9", 108.16, 143.0], ["M9", 148.16, 143.0], ["M9", 188.16, 143.0], ["M9", 228.16, 143.0],
+  ["M9", 28.16, 183.0], ["M9", 68.16, 183.0], ["M9", 108.16, 183.0], ["M9", 148.16, 183.0], ["M9", 188.16, 183.0], ["M9", 228.16, 183.0],
+]
