@@ -195,12 +195,12 @@ views: VIEW_SPEF := $(RESULTS)/6_final.spef
 views: VIEW_NETLIST := $(FINAL_NETLIST)
 views: final
 
-ECO_VIEW_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/eco
+ECO_VIEW_RESULTS = $(ECO_RESULTS)
 eco-views: VIEW_DIR := build/views/eco
 eco-views: VIEW_SRC := build/eco/src
-eco-views: VIEW_DB := $(ECO_VIEW_RESULTS)/6_final.odb
-eco-views: VIEW_GDS := $(ECO_VIEW_RESULTS)/6_final.gds
-eco-views: VIEW_SPEF := $(ECO_VIEW_RESULTS)/6_final.spef
+eco-views: VIEW_DB = $(ECO_VIEW_RESULTS)/6_final.odb
+eco-views: VIEW_GDS = $(ECO_VIEW_RESULTS)/6_final.gds
+eco-views: VIEW_SPEF = $(ECO_VIEW_RESULTS)/6_final.spef
 eco-views: VIEW_NETLIST := build/eco/$(TOP)_final.v
 eco-views: eco
 
@@ -244,11 +244,12 @@ views eco-views:
 	$(call view_lib,ff,$(subst _SS_,_FF_,$(SYNTH_LIBS)))
 	ls -l $(VIEW_DIR)
 
-# Copy the signed-off abstract and timing models into views/ for commit
+# Copy the abstracts and timing models of both databases into views/ for commit
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib
 update-views:
-	mkdir -p views/base
+	mkdir -p views/base views/eco
 	cp $(addprefix build/views/base/,$(COMMITTED_VIEWS)) views/base/
+	cp $(addprefix build/views/eco/,$(COMMITTED_VIEWS)) views/eco/
 
 # Layout picture of the final GDS
 picture: final

@@ -201,8 +201,13 @@ The macros and the main regions are placed as follows:
 * Lanes 0 to 7 lie below the low macros and lanes 8 to 15 below the high
   macros, in one band across the die, about 15 um of width for each lane. The
   crossbar select of each lane lies in the lane.
-* The pattern macro sits at the centre just below the bank row, between the
-  two halves.
+* The pattern macro sits on the south edge, east of the data macros, with its
+  pins facing them across a 14 um channel. The first layouts had it at the
+  centre of the lane band, where it blocked M2 to M4 exactly where every
+  lane's T and A values cross from one half to the other, and global routing
+  overflowed around it (``runs/closure_routing.rst``). Its 64 pattern bits
+  are registered before the crossbar, so the longer wire to the lanes costs no
+  cycle.
 * The instruction and data macros line the south edge on both sides of the
   scalar core, which sits at the south centre next to the control processor
   pins and the clock pin.
@@ -215,9 +220,28 @@ M4 and M6, with taps on M5, because M5 and M7 run north to south (review
 finding R9). Split evenly, 256 wires at the M4 pitch of 0.048 um take
 12.3 um of the band's height, and 256 wires at the M6 pitch of 0.064 um take
 16.4 um. That is 22% of the M4 tracks and 30% of the M6 tracks in the band.
-The plan keeps the power via stacks out of the bus rows. The grid script
-does not do this yet. Global routing shows the pressure on M6, where most of
-its overflow lies, and detailed routing ends clean (``runs/``).
+Over a macro M6 is the only free east-west layer, so the grid and the
+placement leave it to the buses (review finding R9):
+
+* Each M5-to-M8 via stack has two rows of cuts, so its pads on M6 and M7 are
+  about 0.14 um high. The M5 straps are 0.312 um wide, which gives each stack
+  four columns, as many cuts as the eight-row stacks of the first layouts.
+* Across the lane band's middle half, where the lanes of the two halves
+  exchange their T and A values, only every other M8 row of each net carries
+  stacks, which leaves a stack row every 20 um for each net.
+* Over the upper half of each bank macro, where its write-data and address
+  pins sit, stacks stand only in the top 10 um, and the macro's current
+  reaches the rest of the upper half along its M5 straps.
+* The top 25 um of each bank pin channel is kept free in global placement, so
+  that the write-data multiplexers do not pack at the channel heads and send
+  their outputs across the middle macros at the pins' height.
+
+The global router keeps 25% of the tracks of M2 to M5 and 10% of M6 and M7
+for the detailed router, since M6 and M7 hold no cell pins. At the end of
+the global-route stage the flow routes the repaired netlist once more and
+stops if any gcell edge overflows, so detailed routing always starts from a
+route without overflow. ``runs/closure_routing.rst`` records how the
+overflow fell from 212 to 0.
 
 Macro placement, pin placement, the power grid and the scan chains are
 readable scripts that find objects by query. The floorplan is generated in
@@ -235,9 +259,13 @@ its test enable on ``scan_en``. *Doha-VPE units*, section Clocks, lists the
 gated clocks and their enable requests.
 
 A root gate sees an early clock, which leaves little time for an enable
-decoded at the leaves. The placer decides where the gates sit, and the flow
-does not yet hold them next to the clock pin. Each enable is therefore decoded one cycle
-ahead and registered in an enable flop on the free clock.
+decoded at the leaves. Each enable is therefore decoded one cycle ahead and
+registered in an enable flop on the free clock. The placer puts each gate next
+to its loads, not next to the clock pin, and the tree balances the branches
+above the gates. That leaves every enable over half a period of slack against
+the gate's clock (``make clock-report``), and idle power at SS stays well
+within the specification's 15% of full load (``runs/closure_routing.rst``),
+so the gates are not moved to the pin.
 Every enable is forced high while the reset is asserted, so that the
 synchronous reset reaches every flop behind a gate (review finding R3). A
 reset reaches every flop at the third edge (the reset flop, the enable flop
@@ -250,11 +278,14 @@ reset. ``rst_n`` is registered once at the pin, and the registered copy
 ``rst_n`` straight from the pin, so that no beat is handshaken into logic that
 is being cleared (review finding R4).
 
-Each macro's clock pin hangs on the gated branch of its own unit. The plan
-puts the flops that drive macro pins from nearby on their macro's leaf clock
-net, so that a buffer or two covers the macros' hold requirement of 50 ps
-(review finding R8). The clock tree does not enforce this yet, and hold
-repair covers those paths instead.
+Each macro's clock pin hangs on the gated branch of its own unit. The tree is
+built from LVT buffers, which are a fifth faster than RVT, to keep the
+insertion delay short, since the 5% derate scales it. Once the tree is built,
+the scan chains are reordered along the leaf clock nets, so that a shift path
+rarely joins flops of different leaves and needs no hold buffer. The plan put
+the flops that drive macro pins on their macro's leaf clock net instead
+(review finding R8), but the hold buffers of the first layouts sat mostly on
+scan paths, not at the macros (``runs/closure_routing.rst``).
 
 Timing budget
 -------------
@@ -315,6 +346,8 @@ deck needs.
 
 The block is fed from the package at points on its M9 straps, every 40 um in
 both directions for each net, with the VDD and VSS points offset by 20 um.
+The rows start 3 um (VDD) and 23 um (VSS) above the south edge, so that each
+net has five rows and the south macros have a row of each net within 20 um.
 The IR analysis uses these points as sources and sets each macro's power to
 the specification's estimate at 800 MHz, which is 6 mW for each
 ``fakeram_256x128`` and 2 mW for each ``fakeram7_256x32`` and the
@@ -322,8 +355,9 @@ the specification's estimate at 800 MHz, which is 6 mW for each
 
 The whole 3% static drop belongs to this block, because it is flat and has no
 lower level to share the limit with. Power, IR drop and the idle ratio are
-judged at the typical corner, where 3% of 0.7 V is 21 mV. The slow corner's
-figures are recorded beside them.
+judged at the specification's corner, SS at 0.63 V and 100 C, where 3% is
+18.9 mV. Leakage is higher there and the macros' fixed power is a larger
+current than at the typical corner.
 
 The modem idles three of its four PEs between slots, so the idle power
 matters as much as the full-load power. Idle means the core halted, the ports

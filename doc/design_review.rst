@@ -81,15 +81,17 @@ each row. Its result is in `Results`_.
      - 1,429 macro inputs with a 50 ps hold need hold buffers that the size
        and area budgets leave out.
      - minor
-     - The size budget adds 3,000 to 6,000 cells after layout. Flops that
-       drive macro pins share their macro's leaf clock net.
+     - The size budget adds 3,000 to 6,000 cells after layout. The scan
+       chains are reordered along the clock leaves once the tree stands, since
+       the hold buffers sat mostly on shift paths, not at the macro pins.
      - routed hold at the fast corner, cell count after layout (``runs/``)
    * - R9
      - The T and A buses (512 bits) were planned on M5 to M7, but M5 and M7
        run north to south, which leaves one usable layer.
      - minor
-     - The buses run east to west on M4 and M6 with taps on M5, and the power
-       via stacks stay out of the bus rows.
+     - The buses run east to west on M4 and M6 with taps on M5. Every other
+       M8 row of the grid carries no via stacks across the bus rows, and the
+       stacks have two cut rows.
      - global-route congestion map (``runs/``)
    * - S1
      - With the outbound FIFO full and a ``vouta`` waiting in WB, a load from
@@ -151,13 +153,19 @@ Each row was run on the RTL and layout of the first whole sign-off run
      - Placed setup slack at the slow corner is +96.1 ps, and no path from the
        dispatch flops is among the worst.
    * - R8
-     - Routed hold slack is +10.3 ps at the fast corner. The layout adds
-       7,740 cells to the 41,169 of synthesis (scan port buffers, the clock
-       tree, hold and timing repair), more than the plan's 3,000 to 6,000.
+     - On the signed-off layout of be7849f the layout added 7,312 cells to the
+       40,977 of synthesis, 1,822 of them hold buffers: 1,236 on scan shift
+       paths and 214 on macro inputs. With the chains ordered by clock leaf
+       the hold buffers fell to 756, of which 320 on shift paths and 141 on
+       macro inputs, and the layout adds 6,572 cells, most of them (4,790)
+       buffers of timing repair during placement. That is still above the
+       plan's 3,000 to 6,000 (``runs/closure_routing.rst``, exp15).
    * - R9
-     - Global routing overflowed 523 times, mostly on M6, which carries the
-       buses, and detailed routing ended with no violation. M6 is the layer
-       to watch when the bus band changes.
+     - Global routing of the signed-off layout overflowed on 212 gcell edges,
+       184 on M6. With the pattern macro moved off the lane band, the channel
+       heads kept clear and the via stacks thinned, the final global route
+       has no overflow, and the flow now stops before detailed routing on any
+       overflow (``runs/closure_routing.rst``).
    * - S1
      - ``+test=stallvr`` passes: the FIFO stays full for 242 cycles while
        all 259 bank-3 beats are written, and every load returns its row.

@@ -203,4 +203,6 @@ Vector unit to outbound:
        from a register. ``vpe_vec`` lets a ``vout`` leave VA only while the
        outbound operations past VA are fewer than ``ob_free``.
 
-Configuration to the vector unit: ``cfg_pbase`` (7) and ``cfg_wb_shift`` (5).
+Configuration to the vector unit: ``cfg_pbase`` (7) and ``cfg_wb_shift`` (5),
+and in the ECO database ``cfg_wb_round`` (1), which each lane copies beside
+the shift.

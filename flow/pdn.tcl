@@ -10,7 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 1.848 -pitch 4.32 -offset 1.08
 
 # Repeat each net every 10 um on M8, and every 8 um on M9, so that feed points 40 um apart for each net,
 # with VDD and VSS 20 um apart, all land on their own M9 straps
@@ -22,8 +22,8 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Step from M5 to M8 by vias alone, since M6 and M7 carry signals; the cut pitch keeps V6 and V7 apart.
-# Eight rows of cuts keep each M6 pad 0.6 um tall, within the deck's 0.64 um, and give V6 and V7 the
-# same rows, so that the M7 pad of the V6 array encloses the end cuts of the V7 array by 11 nm
+# Two rows of cuts keep each M6 and M7 pad about 0.14 um tall, so that the stacks under an M8
+# strap take few east-west tracks; the 0.312 um M5 straps give each row four cuts
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 2
 
 # Space the M8 to M9 cuts as the deck needs
@@ -38,8 +38,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Cross each SRAM's M4 supply pins with M5 straps tied up to the M8 mesh; the grid has no halo,
-# so the core straps run up to each macro and reach the rails beside it
+# Cross each SRAM's M4 supply pins with M5 straps tied up to the M8 mesh, every 3.84 um for each
+# net; the grid has no halo, so the core straps run up to each macro and reach the rails beside it
 define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 1.608 -pitch 3.84 -offset 0.96
 add_pdn_connect -grid sram -layers {M4 M5}

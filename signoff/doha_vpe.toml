@@ -58,19 +58,21 @@ workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
-# Package feed points on the M9 straps, 40 um apart for each net, VSS 20 um from VDD both ways
+# Package feed points on the M9 straps, 40 um apart for each net, VDD 20 um from VSS both ways.
+# VSS takes the five rows from 10 um up and VDD the four from 30 um: the other way round, VSS
+# dropped 3.1% at the pattern macro in the die's south-east corner
 sources.VDD = [
-  ["M9", 8.16, 10.0], ["M9", 48.16, 10.0], ["M9", 88.16, 10.0], ["M9", 128.16, 10.0], ["M9", 168.16, 10.0], ["M9", 208.16, 10.0],
-  ["M9", 8.16, 50.0], ["M9", 48.16, 50.0], ["M9", 88.16, 50.0], ["M9", 128.16, 50.0], ["M9", 168.16, 50.0], ["M9", 208.16, 50.0],
-  ["M9", 8.16, 90.0], ["M9", 48.16, 90.0], ["M9", 88.16, 90.0], ["M9", 128.16, 90.0], ["M9", 168.16, 90.0], ["M9", 208.16, 90.0],
-  ["M9", 8.16, 130.0], ["M9", 48.16, 130.0], ["M9", 88.16, 130.0], ["M9", 128.16, 130.0], ["M9", 168.16, 130.0], ["M9", 208.16, 130.0],
-  ["M9", 8.16, 170.0], ["M9", 48.16, 170.0], ["M9", 88.16, 170.0], ["M9", 128.16, 170.0], ["M9", 168.16, 170.0], ["M9", 208.16, 170.0],
+  ["M9", 8.16, 30.0], ["M9", 48.16, 30.0], ["M9", 88.16, 30.0], ["M9", 128.16, 30.0], ["M9", 168.16, 30.0], ["M9", 208.16, 30.0],
+  ["M9", 8.16, 70.0], ["M9", 48.16, 70.0], ["M9", 88.16, 70.0], ["M9", 128.16, 70.0], ["M9", 168.16, 70.0], ["M9", 208.16, 70.0],
+  ["M9", 8.16, 110.0], ["M9", 48.16, 110.0], ["M9", 88.16, 110.0], ["M9", 128.16, 110.0], ["M9", 168.16, 110.0], ["M9", 208.16, 110.0],
+  ["M9", 8.16, 150.0], ["M9", 48.16, 150.0], ["M9", 88.16, 150.0], ["M9", 128.16, 150.0], ["M9", 168.16, 150.0], ["M9", 208.16, 150.0],
 ]
 sources.VSS = [
-  ["M9", 28.16, 30.0], ["M9", 68.16, 30.0], ["M9", 108.16, 30.0], ["M9", 148.16, 30.0], ["M9", 188.16, 30.0], ["M9", 228.16, 30.0],
-  ["M9", 28.16, 70.0], ["M9", 68.16, 70.0], ["M9", 108.16, 70.0], ["M9", 148.16, 70.0], ["M9", 188.16, 70.0], ["M9", 228.16, 70.0],
-  ["M9", 28.16, 110.0], ["M9", 68.16, 110.0], ["M9", 108.16, 110.0], ["M9", 148.16, 110.0], ["M9", 188.16, 110.0], ["M9", 228.16, 110.0],
-  ["M9", 28.16, 150.0], ["M9", 68.16, 150.0], ["M9", 108.16, 150.0], ["M9", 148.16, 150.0], ["M9", 188.16, 150.0], ["M9", 228.16, 150.0],
+  ["M9", 28.16, 10.0], ["M9", 68.16, 10.0], ["M9", 108.16, 10.0], ["M9", 148.16, 10.0], ["M9", 188.16, 10.0], ["M9", 228.16, 10.0],
+  ["M9", 28.16, 50.0], ["M9", 68.16, 50.0], ["M9", 108.16, 50.0], ["M9", 148.16, 50.0], ["M9", 188.16, 50.0], ["M9", 228.16, 50.0],
+  ["M9", 28.16, 90.0], ["M9", 68.16, 90.0], ["M9", 108.16, 90.0], ["M9", 148.16, 90.0], ["M9", 188.16, 90.0], ["M9", 228.16, 90.0],
+  ["M9", 28.16, 130.0], ["M9", 68.16, 130.0], ["M9", 108.16, 130.0], ["M9", 148.16, 130.0], ["M9", 188.16, 130.0], ["M9", 228.16, 130.0],
+  ["M9", 28.16, 170.0], ["M9", 68.16, 170.0], ["M9", 108.16, 170.0], ["M9", 148.16, 170.0], ["M9", 188.16, 170.0], ["M9", 228.16, 170.0],
 ]
 
 # Committed hand-off abstract and timing models, against those that make views writes

@@ -85,20 +85,28 @@ workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
 
-# Package feed points on the M9 straps, 40 um apart for each net, VSS 20 um from VDD both ways.
-# The rows start 3 um above the die's south edge, so that each net gets five rows and the south
-# macros have a row of each net within 20 um
+# Package feed points on the M9 straps, 40 um apart for each net, VDD 20 um from VSS both ways.
+# VSS takes the five rows from 10 um up and VDD the four from 30 um: the other way round, VSS
+# dropped 3.1% at the pattern macro in the die's south-east corner
 sources.VDD = [
-  ["M9", 8.16, 3.0], ["M9", 48.16, 3.0], ["M9", 88.16, 3.0], ["M9", 128.16, 3.0], ["M9", 168.16, 3.0], ["M9", 208.16, 3.0],
-  ["M9", 8.16, 43.0], ["M9", 48.16, 43.0], ["M9", 88.16, 43.0], ["M9", 128.16, 43.0], ["M9", 168.16, 43.0], ["M9", 208.16, 43.0],
-  ["M9", 8.16, 83.0], ["M9", 48.16, 83.0], ["M9", 88.16, 83.0], ["M9", 128.16, 83.0], ["M9", 168.16, 83.0], ["M9", 208.16, 83.0],
-  ["M9", 8.16, 123.0], ["M9", 48.16, 123.0], ["M9", 88.16, 123.0], ["M9", 128.16, 123.0], ["M9", 168.16, 123.0], ["M9", 208.16, 123.0],
-  ["M9", 8.16, 163.0], ["M9", 48.16, 163.0], ["M9", 88.16, 163.0], ["M9", 128.16, 163.0], ["M9", 168.16, 163.0], ["M9", 208.16, 163.0],
+  ["M9", 8.16, 30.0], ["M9", 48.16, 30.0], ["M9", 88.16, 30.0], ["M9", 128.16, 30.0], ["M9", 168.16, 30.0], ["M9", 208.16, 30.0],
+  ["M9", 8.16, 70.0], ["M9", 48.16, 70.0], ["M9", 88.16, 70.0], ["M9", 128.16, 70.0], ["M9", 168.16, 70.0], ["M9", 208.16, 70.0],
+  ["M9", 8.16, 110.0], ["M9", 48.16, 110.0], ["M9", 88.16, 110.0], ["M9", 128.16, 110.0], ["M9", 168.16, 110.0], ["M9", 208.16, 110.0],
+  ["M9", 8.16, 150.0], ["M9", 48.16, 150.0], ["M9", 88.16, 150.0], ["M9", 128.16, 150.0], ["M9", 168.16, 150.0], ["M9", 208.16, 150.0],
 ]
 sources.VSS = [
-  ["M9", 28.16, 23.0], ["M9", 68.16, 23.0], ["M9", 108.16, 23.0], ["M9", 148.16, 23.0], ["M9", 188.16, 23.0], ["M9", 228.16, 23.0],
-  ["M9", 28.16, 63.0], ["M9", 68.16, 63.0], ["M9", 108.16, 63.0], ["M9", 148.16, 63.0], ["M9", 188.16, 63.0], ["M9", 228.16, 63.0],
-  ["M9", 28.16, 103.0], ["M9", 68.16, 103.0], ["M9", 108.16, 103.0], ["M9", 148.16, 103.0], ["M9", 188.16, 103.0], ["M9", 228.16, 103.0],
-  ["M9", 28.16, 143.0], ["M9", 68.16, 143.0], ["M9", 108.16, 143.0], ["M9", 148.16, 143.0], ["M9", 188.16, 143.0], ["M9", 228.16, 143.0],
-  ["M9", 28.16, 183.0], ["M9", 68.16, 183.0], ["M9", 108.16, 183.0], ["M9", 148.16, 183.0], ["M9", 188.16, 183.0], ["M9", 228.16, 183.0],
+  ["M9", 28.16, 10.0], ["M9", 68.16, 10.0], ["M9", 108.16, 10.0], ["M9", 148.16, 10.0], ["M9", 188.16, 10.0], ["M9", 228.16, 10.0],
+  ["M9", 28.16, 50.0], ["M9", 68.16, 50.0], ["M9", 108.16, 50.0], ["M9", 148.16, 50.0], ["M9", 188.16, 50.0], ["M9", 228.16, 50.0],
+  ["M9", 28.16, 90.0], ["M9", 68.16, 90.0], ["M9", 108.16, 90.0], ["M9", 148.16, 90.0], ["M9", 188.16, 90.0], ["M9", 228.16, 90.0],
+  ["M9", 28.16, 130.0], ["M9", 68.16, 130.0], ["M9", 108.16, 130.0], ["M9", 148.16, 130.0], ["M9", 188.16, 130.0], ["M9", 228.16, 130.0],
+  ["M9", 28.16, 170.0], ["M9", 68.16, 170.0], ["M9", 108.16, 170.0], ["M9", 148.16, 170.0], ["M9", 188.16, 170.0], ["M9", 228.16, 170.0],
 ]
+
+# Committed hand-off abstract and timing models of the ECO database, against those that make eco-views writes
+[[rebuilt]]
+committed = "views/eco/doha_vpe.lef"
+built = "build/views/eco/doha_vpe.lef"
+
+[[rebuilt]]
+committed = "views/eco/doha_vpe_*.lib"
+built = "build/views/eco/doha_vpe_*.lib"

@@ -1,0 +1,128 @@
+Closure: global-route overflow, hold buffers and the clock tree
+===============================================================
+
+The signed-off layout of be7849f went into detailed routing from a global
+route with 212 overflowing gcell edges, 184 of them on M6. The global router
+keeps 25% of every layer's tracks for the detailed router. The trial runs
+below each started from the same synthesized netlist (RTL tree 90acc61d1664)
+and ran the flow through global routing in a folder of its own. The congestion
+map (``make congestion-map``) draws the guides' demand on M4 and M6 over the
+macros, with the overflowing gcells in magenta.
+
+.. image:: images/congestion_before.png
+
+Cause
+-----
+
+Three things crowded M6, which over a macro is the only free east-west layer:
+
+* The pattern macro stood in the middle of the lane band and blocked M2 to M4
+  exactly where the lanes of the two halves exchange their T and A values.
+  Overflow ringed it.
+* At the heads of the bank pin channels the placer packed the write-data
+  multiplexers of all eight macros, whose inputs are shared between the low
+  and high halves. Their outputs then crossed the middle macros at the height
+  of the write-data pins: 445 M6 wires crossed the die's centre line in the
+  bank row's upper half against 69 in its lower half.
+* Every M5-to-M8 via stack of the grid took eight rows of cuts, a 0.6 um pad
+  on M6 and M7, under every M8 strap. Over the macros the stacks stood every
+  1.92 um.
+
+Trials
+------
+
+Overflow is the router's final count at a 25% reserve unless the row says
+otherwise. Hold buffers are those of the tree stage and of the global-route
+stage.
+
+==========  =========================================================  ========  =============  ==========
+Run         Change                                                     Overflow  Hold buffers   Latency ps
+==========  =========================================================  ========  =============  ==========
+be7849f     signed-off layout                                          212       742 + 1,080    389-399
+exp1        stacks of four cut rows, SRAM straps every 3.84 um         141       730 + 1,281    360-372
+exp2        exp1, and the macro-pin drivers moved to their pins        188       655 + 1,732    341-354
+exp4        exp1, and the pattern macro abutting the bank row          93        888 + 1,580    403-412
+exp5        exp4, scan chains ordered by clock leaf, LVT tree          120       152 + 479      301-310
+exp6        exp5, channel heads kept clear, upper macro stacks off     113       222 + 312      289-296
+exp7        exp6, and the pattern macro on the south edge              32        221 + 428      271-284
+exp9        exp7, with the upper half of each channel kept clear       32        349 + 486      305-313
+exp11       exp7, with 10% reserve on M6 and M7, route after repair    3         not routed     271-284
+exp15       exp11, stacks of two cut rows, alternate bus rows          0         411 + 332      271-284
+exp17       exp15, with stacks kept over the macros' top 10 um         0         395 + 387      271-284
+exp18       exp17, core M5 straps 0.312 um wide                        0         396 + 301      271-284
+==========  =========================================================  ========  =============  ==========
+
+Moving the macro-pin drivers (exp2) made things worse, because the shared
+inputs of the multiplexers then crossed the macros instead, and it was
+dropped. A partial blockage of 25% density over the channels' upper halves
+(exp8) pushed the tree's buffers aside and raised its skew to 81 ps, and was
+dropped too.
+
+The last overflow sat one track over the reserve at a handful of gcells, in
+rows where the via stacks of an M8 strap block part of M6. Halving the stacks
+to two cut rows, taking every other strap row's stacks out of the bus rows
+(review finding R9) and keeping 10% of M6 and M7 in reserve instead of 25%
+cleared it. M6 and M7 hold no cell pins, and the detailed router finished
+every trial with 0 violations. At the stock 25% reserve the same netlist still
+overflows on 21 edges in a fresh route.
+
+.. image:: images/congestion_after.png
+
+The flow now routes the repaired netlist once more at the end of the
+global-route stage and stops before detailed routing on any overflow
+(``flow/global_route_post.tcl``). The check stopped exp11, exp13, exp14 and
+exp16 with 3, 6, 3 and 1 overflowing edges.
+
+Drop
+----
+
+Taking the stacks off the upper half of the bank macros, and thinning them,
+cost drop. The drop is the sign-off command's static analysis at SS with the
+specification's macro power. Where a net's feed points start 30 um above the
+south edge it has only four rows, and the macros on the south edge sit 20 um
+or more from them.
+
+=========  ===========================================================  ======  ======
+Run        Grid and feed points                                         VDD     VSS
+=========  ===========================================================  ======  ======
+be7849f    signed-off grid; VDD rows from 10 um, VSS from 30 um         1.69%   2.88%
+exp7       no stacks over the macros' upper halves, M5 straps 0.12 um   2.63%   3.92%
+exp15      as exp7 with two-row stacks, macro M5 straps 0.312 um        2.02%   3.35%
+exp17      stacks over the macros' top 10 um; VDD from 3, VSS from 23   3.42%   2.22%
+exp18      core M5 straps 0.312 um as well; VDD from 3, VSS from 23     3.38%   2.17%
+exp18      VDD rows from 10 um, VSS from 30 um                          1.93%   3.11%
+exp18      VDD columns from 32 um, VSS from 12 um                       1.89%   3.34%
+exp18      VSS rows from 10 um (five), VDD from 30 um (four)            2.13%   2.57%
+=========  ===========================================================  ======  ======
+
+Every failing row stood at a macro: at the middle of the bank macros' pin
+edge while their upper halves had no stacks, and at the instruction and
+pattern macros on the south edge for the net whose rows start at 30 um. Most
+of the drop lies in the mesh and the feed points, not at the macros: with VSS
+fed from 30 um up, no part of the die dropped less than 5 mV on VSS. The
+layout of exp18 keeps VSS on the five rows from 10 um, which puts its rows
+next to the pattern macro and the middle of the bank macros.
+
+Hold buffers
+------------
+
+``make cell-breakdown`` traced every hold chain of the signed-off layout: of
+its 1,822 hold buffers, 1,236 sat on scan shift paths, QN to the next flop's
+SI, and 214 on macro inputs. The chains were stitched by place alone, so
+neighbours sat on different leaves and gated branches of the tree. The flow
+now reorders each chain's inner flops along the clock leaves once the tree is
+built (``flow/scan_reorder.tcl``), which cut the leaf changes along the chains
+from 2,146 to 428 and the hold buffers to 756, 320 of them on scan paths
+(exp15). The macro inputs took 141, so the plan's remedy for review finding
+R8, flops at macro pins on their macro's leaf clock net, would have saved
+little and is not built.
+
+Clock tree
+----------
+
+The tree of the signed-off layout had 436 RVT buffers in eight or nine
+levels. Its root gates stood at levels 4 to 7, placed by the placer next to
+their loads, 41 to 214 um from the clock pin, and chains of BUFx2 and BUFx4
+with a fanout of one padded the shorter branches to the latest sink, a bank
+macro at 414 ps. The tree is now built from LVT buffers, which cut the
+builder's latency from 389-399 ps to 271-284 ps for the same netlist (exp7).
