@@ -164,12 +164,13 @@ def check_macros(checker, design, sizes, core, halo, places):
         else:
             checker.check(abs(gap) < 0.01, f"{row[index]} and {row[index + 1]} do not abut back to back")
 
-    # Hold the pattern macro to the centre, just below the bank row
+    # Hold the pattern macro to the south edge, east of the data macros, pins facing them
     centre = (core[0] + core[2]) / 2
     pattern = boxes[PATTERN]
-    checker.check(abs((pattern[0] + pattern[2]) / 2 - centre) < 1.0, "pattern macro is not at the centre")
-    bank_bottom = min(boxes[name][1] for name in BANKS)
-    checker.check(0 <= bank_bottom - pattern[3] <= 20.0, "pattern macro is not just below the bank row")
+    checker.check(abs(pattern[1] - core[1]) < 0.01, "pattern macro is not flush with the south edge")
+    data_east = max(boxes[name][2] for name in DATA)
+    checker.check(EDGE_GAP <= pattern[0] - data_east <= EDGE_GAP + 1.0, "pattern macro is not one channel east of the data macros")
+    checker.check(orient[PATTERN] == "R0", f"pattern macro is {orient[PATTERN]}, its pins do not face west")
 
     # Hold the instruction macros west and the data macros east, on the south edge
     for name in INSTRUCTION + DATA:

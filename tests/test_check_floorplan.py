@@ -162,3 +162,13 @@ def test_gated_chain_end_fails(layout):
     result = run_check(layout, layout / "gated_end.def")
     assert result.returncode == 1
     assert "chain 0 ends on flop0, which is behind a clock gate" in result.stdout
+
+
+def test_pattern_macro_in_lane_band_fails(layout):
+    text = (layout / "good.def").read_text()
+    match = re.search(r"- u_vec\.u_pat\.u_macro fakeram7_128x64 \+ FIXED \( (\d+) (\d+) \)", text)
+    moved = text.replace(match.group(0), match.group(0).replace(f"{match.group(1)} {match.group(2)}", "114480 62640"))
+    (layout / "pattern_in_band.def").write_text(moved)
+    result = run_check(layout, layout / "pattern_in_band.def")
+    assert result.returncode == 1
+    assert "pattern macro is not flush with the south edge" in result.stdout
