@@ -239,9 +239,9 @@ the M9 straps. The block's IR analysis feeds each net at points on those
 straps every 40 um in both directions, with the VDD and VSS points offset by
 20 um:
 
-* VDD at x = 8.16 + 40i um and y = 10 + 40j um, for i = 0 to 5 and j = 0 to 4
+* VSS at x = 28.16 + 40i um and y = 10 + 40j um, for i = 0 to 5 and j = 0 to 4
   (30 points)
-* VSS at x = 28.16 + 40i um and y = 30 + 40j um, for i = 0 to 5 and j = 0 to 3
+* VDD at x = 8.16 + 40i um and y = 30 + 40j um, for i = 0 to 5 and j = 0 to 3
   (24 points)
 
 The specification's static IR limit is used entirely inside the block,
@@ -287,8 +287,8 @@ Clock and reset
 ---------------
 
 ``clk`` enters at the south centre and drives the block's own tree through
-eleven root clock gates. The placer decides where the gates sit, and the
-flow does not yet hold them next to the pin. There is no other clock and no
+eleven root clock gates, which sit next to their loads. There is no other
+clock and no
 asynchronous input. The timing models give the insertion delay of the tree at
 each corner, which the chip's clock tree must balance against its own
 registers.

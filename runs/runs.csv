@@ -20,3 +20,15 @@ wb_shift_copy,2026-12-20,90acc61d1664,eco room,,,,,,,,write-back into 71.2% of t
 wb_bound,2026-12-20,90acc61d1664,eco room,,,,,,,,write-back into 56.9% of the period; densest bank channel 33.6%
 second_signoff,2026-12-20,90acc61d1664,sign-off,20.6,,9.4,,0,48274,7012,whole sign-off; every design check passes; setup binds on the 750 ps write-back bound; drop 2.48%
 release_signoff,2026-12-20,90acc61d1664,sign-off,20.6,,9.4,,0,48274,7012,make signoff from a clean checkout of be7849f; SIGNOFF PASS and every own check passes
+closure_ss,2026-12-20,90acc61d1664,sign-off power,,,,,,,,signed-off layout of be7849f at SS: 113.0 mW (96.3 macros); drop 1.69% VDD and 2.88% VSS; idle 6.64%
+closure_exp1,2026-12-20,90acc61d1664,global route,,,,141,,,,via stacks of four cut rows and SRAM straps every 3.84 um; 127 overflows on M6
+closure_exp2,2026-12-20,90acc61d1664,global route,,,,188,,,,exp1 with the macro-pin drivers moved to their pins; dropped
+closure_exp4,2026-12-20,90acc61d1664,global route,,,,93,,,,exp1 with the pattern macro abutting the bank row
+closure_exp5,2026-12-20,90acc61d1664,global route,,,,120,,,,exp4 with scan chains ordered by clock leaf and an LVT tree; 152 + 479 hold buffers
+closure_exp6,2026-12-20,90acc61d1664,global route,,,,113,,,,exp5 with the channel heads kept clear and no stacks over the macros' upper halves
+closure_exp7,2026-12-20,90acc61d1664,global route,4.5,,,32,,,,exp6 with the pattern macro on the south edge; tree latency 271-284 ps
+closure_exp7,2026-12-20,90acc61d1664,sign-off timing,32.5,,4.0,,,,,sign-off slack; drop 2.63% VDD and 3.92% VSS (fails)
+closure_exp11,2026-12-20,90acc61d1664,global route,,,,3,,,,10% reserve on M6 and M7 and a route after repair; the overflow check stopped the run
+closure_exp15,2026-12-20,90acc61d1664,final,,,,0,0,,,two-row stacks and alternate bus rows; sign-off setup +18.0 ps hold +15.2 ps; drop 2.02% VDD 3.35% VSS (fails)
+closure_exp17,2026-12-20,90acc61d1664,final,,,,0,0,,,stacks kept over the macros' top 10 um; sign-off setup +47.0 ps hold +15.7 ps
+closure_exp18,2026-12-20,90acc61d1664,sign-off timing,44.9,,14.2,0,0,,,core M5 straps 0.312 um; drop 2.13% VDD 2.57% VSS with VSS fed from 10 um up
