@@ -263,25 +263,28 @@ estimate.
      - ECO database
    * - Total power, full load
      - 113.0 mW
-     - not measured yet
+     - 113.4 mW
    * - Standard cells, full load
      - 16.7 mW
-     - not measured yet
+     - 17.1 mW
    * - Clock tree, part of the standard cells
      - 3.1 mW
-     - not measured yet
+     - 3.1 mW
    * - SRAM macros, full load
      - 96.3 mW
-     - not measured yet
+     - 96.3 mW
    * - Leakage, part of the total
      - 2.1 mW
-     - not measured yet
+     - 2.1 mW
    * - Standard cells, idle
-     - not measured yet
-     - not measured yet
-   * - Static IR drop, worst rail
-     - 2.88% (18.1 mV)
-     - not measured yet
+     - 1.09 mW (6.53% of full load)
+     - 1.11 mW (6.46% of full load)
+   * - Static IR drop, VDD and VSS
+     - 2.13% and 2.57%
+     - 2.13% and 2.57%
+
+The figures come from the release run of both databases
+(``runs/release_1_0.rst``).
 
 Clock and reset
 ---------------

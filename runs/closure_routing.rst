@@ -63,8 +63,9 @@ rows where the via stacks of an M8 strap block part of M6. Halving the stacks
 to two cut rows, taking every other strap row's stacks out of the bus rows
 (review finding R9) and keeping 10% of M6 and M7 in reserve instead of 25%
 cleared it. M6 and M7 hold no cell pins, and the detailed router finished
-every trial with 0 violations. At the stock 25% reserve the same netlist still
-overflows on 21 edges in a fresh route.
+every trial with 0 violations. A fresh route of exp10's repaired netlist
+overflowed on 21 edges at the stock 25% reserve, on 1 at 15% and on none at
+10%.
 
 .. image:: images/congestion_after.png
 

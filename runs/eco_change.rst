@@ -1,0 +1,100 @@
+Late change: write-back rounding by ECO
+=======================================
+
+The late change makes lane write-back round to nearest even and saturate
+when ``WB_CTRL`` bit 8 (``ROUND``) is set. It was specified in
+*Doha-VPE interface*, section Write-back rounding, then modelled and given
+its cases and bench run, and only then written as RTL. The signed-off
+design's files stay as they are. ``eco/`` holds three patches: the RTL
+(``vpe_cfg`` stores the bit, each lane keeps a copy beside its shift and
+rounds and saturates), the bench runs with the ECO copies of the cases that
+read ``WB_CTRL`` back, and the constraints. ``make eco`` applies them to a copy
+in ``build/eco/src``, synthesizes the patched RTL and has the routed database
+take on the new netlist.
+
+What changed
+------------
+
+Synthesis of the patched RTL counts 43,451 cells against 40,977, that is
+2,474 more, 17 of them flops (one in ``vpe_cfg`` and one in each lane). The
+constraints patch drops the 750 ps bound that the block kept on the paths
+into the write-back registers, because the new logic fills that room, and
+those paths are timed against the full period.
+
+The ECO stage (``flow/eco.tcl``) runs six steps and saves a database after
+each:
+
+#. The netlist update keeps every cell and wire that still serves. It proved
+   4,328 nets equal, added 3,328 cells and removed 9, all repair buffers of
+   the truncating shifter's fanout and of the write-back data inputs.
+#. New cells are placed with every cell of the start locked.
+#. The 17 new flops become scan flops and join the nearest of the shortest
+   chains, so every chain stays within 411 flops.
+#. Repair of slew and timing, again with the start cells locked.
+#. Incremental global routing and detailed routing, with no violation.
+#. Timing on the flow's extraction.
+
+The flow's fill, final report and GDS merge then run on the ECO's own
+results folder.
+
+Frozen check
+------------
+
+``signoff/doha_vpe_eco.toml`` freezes ports, pins, pin order, outline and
+placement against the signed-off DEF. Its goals were set before the first
+run from the size of the change in synthesis.
+
+==============  ======  =======  ====================================================
+Figure          Goal    Release  Note
+==============  ======  =======  ====================================================
+cells_added     5,000   3,760    twice the synthesis difference, for the ties and
+                                 inverters of the netlist update and repair buffers
+cells_moved     0       0        every start cell is locked while new ones are placed
+nets_rerouted   10,000  6,432    four times the synthesis difference
+cells_removed           9        repair buffers, listed by name under ``except``
+==============  ======  =======  ====================================================
+
+Ports, pins, pin order, outline and placement showed no change
+(``runs/release_1_0.rst``).
+
+Timing, drop and power
+----------------------
+
+All figures come from the release run, at SS unless named.
+
+==========================  ===============  ===============
+Figure                      Signed-off       ECO
+==========================  ===============  ===============
+Synthesized cells           40,962           43,436
+Placed cells                47,001           50,752
+Setup slack                 +44.9 ps         +60.6 ps
+Hold slack, FF              +14.2 ps         +15.3 ps
+Drop, VDD / VSS             2.13% / 2.57%    2.13% / 2.57%
+Power, full load            113.0 mW         113.4 mW
+Standard cells, full load   16.7 mW          17.1 mW
+Idle ratio                  6.53%            6.46%
+Tree latency                291 ps           292 ps
+==========================  ===============  ===============
+
+The write-back paths now carry the rounding logic and are timed against the
+full period; before the change they met the 750 ps bound with 582 ps of
+slack against the period (``make eco-room``). The ECO constraints keep none
+of that bound, because the new logic uses its room. The ECO's incremental
+global route prints no overflow count; its detailed route ended with no
+violation, and sign-off's routing and DRC checks passed.
+
+What failed on the way
+----------------------
+
+* The first sign-off of the ECO configuration failed setup by 472 ps. The
+  functional constraints of the patched copy sourced the flow constraints by
+  a path relative to the project root, so they read the unpatched file with
+  its 750 ps bound. The constraints patch now has the functional mode source
+  the flow constraints beside it.
+* The frozen check's ``except`` list names the cells that the netlist update
+  removes, which depend on the start layout. Against the layout of be7849f
+  the list held 90 cells (82 hold buffers on the write-back data inputs);
+  against the closure layout it holds 9.
+* The bench could not take five new runs, since the design's bench may hold
+  at most 12; the two backpressure seeds share one run in the ECO bench, and
+  all rounding cases play in one run, ``+test=round``.
