@@ -155,11 +155,11 @@ Each row was run on the RTL and layout of the first whole sign-off run
    * - R8
      - On the signed-off layout of be7849f the layout added 7,312 cells to the
        40,977 of synthesis, 1,822 of them hold buffers: 1,236 on scan shift
-       paths and 214 on macro inputs. With the chains ordered by clock leaf
-       the hold buffers fell to 756, of which 320 on shift paths and 141 on
-       macro inputs, and the layout adds 6,572 cells, most of them (4,790)
-       buffers of timing repair during placement. That is still above the
-       plan's 3,000 to 6,000 (``runs/closure_routing.rst``, exp15).
+       paths and 214 on macro inputs. With the chains ordered by clock leaf,
+       the released layout adds 6,039 cells. Of its 701 hold buffers 331 sit
+       on shift paths and 130 on macro inputs, and 4,344 of the added cells
+       are buffers of timing repair, most of them from placement. That is
+       still above the plan's 3,000 to 6,000 (``runs/closure_routing.rst``).
    * - R9
      - Global routing of the signed-off layout overflowed on 212 gcell edges,
        184 on M6. With the pattern macro moved off the lane band, the channel

@@ -114,9 +114,13 @@ neighbours sat on different leaves and gated branches of the tree. The flow
 now reorders each chain's inner flops along the clock leaves once the tree is
 built (``flow/scan_reorder.tcl``), which cut the leaf changes along the chains
 from 2,146 to 428 and the hold buffers to 756, 320 of them on scan paths
-(exp15). The macro inputs took 141, so the plan's remedy for review finding
-R8, flops at macro pins on their macro's leaf clock net, would have saved
-little and is not built.
+(exp15). In the released layout (exp18) the hold buffers number 701: 331 on
+scan paths, 240 on flop data inputs, most of them behind the inbound port,
+and 130 on macro inputs. The macro inputs took so few that the plan's remedy
+for review finding R8, flops at macro pins on their macro's leaf clock net,
+would have saved little, and it is not built. The layout adds 6,039 cells to
+the 40,977 of synthesis, against 7,312 before; 4,344 of them are buffers of
+timing repair, 3,767 of those from placement.
 
 Clock tree
 ----------
@@ -127,3 +131,8 @@ their loads, 41 to 214 um from the clock pin, and chains of BUFx2 and BUFx4
 with a fanout of one padded the shorter branches to the latest sink, a bank
 macro at 414 ps. The tree is now built from LVT buffers, which cut the
 builder's latency from 389-399 ps to 271-284 ps for the same netlist (exp7).
+In the released layout sign-off reads a mean clock arrival of 291 ps at SS,
+against 366 ps before, with 426 buffers. The root gates still stand where
+the placer puts them, at levels 4 to 7 and 34 to 215 um from the clock pin;
+their enables keep at least 639 ps of slack against the gates' clock, and
+idle power at SS is 6.53% of full load, so they were not moved to the pin.

@@ -57,6 +57,13 @@ cells_removed           9        repair buffers, listed by name under ``except``
 Ports, pins, pin order, outline and placement showed no change
 (``runs/release_1_0.rst``).
 
+Equivalence
+-----------
+
+``make eco-equivalence`` proved the ECO netlist equal to the patched RTL
+(``Verdict: EQUIVALENT (exit 0)``, with ``scan_en`` held at 0), and the
+sign-off command's ``equiv`` and ``rtl`` checks passed in the release run.
+
 Timing, drop and power
 ----------------------
 

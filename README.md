@@ -55,9 +55,9 @@ patches in `eco/`. The frozen outline is a core of 241.056 x 181.44 um
 
 Open, and left as they are:
 
-* The layout adds 6,000 to 7,000 cells to synthesis, most of them buffers of
-  timing repair during placement, against the plan's 3,000 to 6,000 (review
-  finding R8 in `doc/design_review.rst`).
+* The layout adds 6,039 cells to synthesis, most of them buffers of timing
+  repair during placement, against the plan's 3,000 to 6,000 (review finding
+  R8 in `doc/design_review.rst`).
 * The global route has no overflow with 10% of M6 and M7 kept back for the
   detailed router; at the router's stock 25% the same netlist overflows on
   about 20 gcell edges (`runs/closure_routing.rst`).
