@@ -322,8 +322,9 @@ Scan
 
 Full scan replaces every flop with ``SDFHx1``, whose only output is QN. The
 flops are stitched into 16 chains of equal length by location after global
-placement. Each chain starts and ends on an ungated flop next to its south
-pin. The scan ports keep their 440 ps budget in ``func`` mode, so the chain
+placement, and once the clock tree stands each chain's inner flops are
+reordered so that neighbours share a leaf clock net where they can. Each chain
+starts and ends on an ungated flop next to its south pin. The scan ports keep their 440 ps budget in ``func`` mode, so the chain
 ends are port registers and must sit on the root branch near the mean clock
 arrival (review finding R5). ``scan_en`` enables shift and opens every root
 clock gate through its test enable. Shift runs at 100 MHz.
