@@ -45,6 +45,19 @@ through 16 chains of at most 411 of the 6,572 flops, the four-state reset
 check on the patched RTL and the ECO netlist, 0% SLVT, idle at 6.46% of full
 load, and every root gate enable, the tightest with 638.8 ps of slack.
 
+Release bars
+------------
+
+``make release`` then ran in the same clone at commit ``ca02f70``, which adds
+the recorded figures and the documents. No stage of the layout redid itself,
+since none of its inputs changed. The command ran with ``--release`` on both
+configurations and compared the figures with ``runs/signoff.csv``::
+
+   SIGNOFF PASS doha_vpe: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS doha_vpe_eco: 31 passed; not applicable: antenna, levels, faults
+
+Every own check passed again on both databases.
+
 Before and after
 ----------------
 

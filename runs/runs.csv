@@ -32,3 +32,6 @@ closure_exp11,2026-12-20,90acc61d1664,global route,,,,3,,,,10% reserve on M6 and
 closure_exp15,2026-12-20,90acc61d1664,final,,,,0,0,,,two-row stacks and alternate bus rows; sign-off setup +18.0 ps hold +15.2 ps; drop 2.02% VDD 3.35% VSS (fails)
 closure_exp17,2026-12-20,90acc61d1664,final,,,,0,0,,,stacks kept over the macros' top 10 um; sign-off setup +47.0 ps hold +15.7 ps
 closure_exp18,2026-12-20,90acc61d1664,sign-off timing,44.9,,14.2,0,0,,,core M5 straps 0.312 um; drop 2.13% VDD 2.57% VSS with VSS fed from 10 um up
+release_1_0,2026-12-20,90acc61d1664,sign-off,44.9,,14.2,0,0,47001,6856,make signoff --record from a clean clone of e4442d7; SIGNOFF PASS; drop 2.13% VDD 2.57% VSS; 113.0 mW; idle 6.53%
+release_1_0_eco,2026-12-20,90acc61d1664,sign-off,60.6,,15.3,,0,50752,7208,ECO of the same run; SIGNOFF PASS; 3760 cells added 9 removed 0 moved 6432 nets rerouted; idle 6.46%
+release_1_0,2026-12-20,90acc61d1664,release,44.9,,14.2,0,0,47001,6856,make release at ca02f70; SIGNOFF PASS on both configurations with the record compared

@@ -44,9 +44,13 @@ estimates.
 
 ## Status
 
-Release 1.0 is commit `RELEASE_COMMIT`. Both databases are signed off: the
-block at the specification's targets, and the late change as an ECO on its
-routed database with outline, pins and macros unchanged. Nothing stands in
+Release 1.0 is commit `ca02f70`. `make release` ran on it from a clean
+checkout and gave SIGNOFF PASS on both configurations under the release bars
+(31 checks each, the record check included), and every own check passed on
+both databases; later commits change documents and records only. Both
+databases are signed off: the block at the specification's targets, and the
+late change as an ECO on its routed database with outline, pins and macros
+unchanged. Nothing stands in
 `signoff/pending`.
 
 The RTL has been frozen since the first sign-off; the late change is kept as
