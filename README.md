@@ -32,7 +32,8 @@ Timing, power and drop are at SS, 0.63 V and 100 C, and hold also at FF.
 | 16 outputs of a 256-tap correlation (`corr_cycles`) | at most 270 cycles | 261 | 261, rounding on and off |
 | Die area of the frozen outline | 45,581 um2 | 45,581 um2 | 45,581 um2 |
 | Outline, pins and macros of the ECO | unchanged | | unchanged (frozen check) |
-| DRC (kit deck), LVS, routing, global-route overflow | none | none | none |
+| DRC (kit deck), LVS, routing | none | none | none |
+| Global-route overflow before detailed routing | none | none | not reported by the ECO's incremental route |
 | Power at full load (of it, SRAM macros) | | 113.0 mW (96.3 mW) | 113.4 mW (96.3 mW) |
 
 The ECO adds 3,760 cells and removes 9, moves none of the
@@ -50,8 +51,7 @@ checkout and gave SIGNOFF PASS on both configurations under the release bars
 both databases; later commits change documents and records only. Both
 databases are signed off: the block at the specification's targets, and the
 late change as an ECO on its routed database with outline, pins and macros
-unchanged. Nothing stands in
-`signoff/pending`.
+unchanged. Nothing stands in `signoff/pending`.
 
 The RTL has been frozen since the first sign-off; the late change is kept as
 patches in `eco/`. The frozen outline is a core of 241.056 x 181.44 um
@@ -63,8 +63,8 @@ Open, and left as they are:
   repair during placement, against the plan's 3,000 to 6,000 (review finding
   R8 in `doc/design_review.rst`).
 * The global route has no overflow with 10% of M6 and M7 kept back for the
-  detailed router; at the router's stock 25% the same netlist overflows on
-  about 20 gcell edges (`runs/closure_routing.rst`).
+  detailed router; at the router's stock 25% a fresh route of a trial
+  netlist overflowed on 21 gcell edges (`runs/closure_routing.rst`).
 * The lane clock gate whose reset term is inverted is caught only by the
   second bench, which binds a watch into the gate cell. At a release only the
   design's bench counts, and it catches 29 of 30 mutants.
