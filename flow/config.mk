@@ -36,9 +36,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 # Spread the cells, which fill about a fifth of the area between the macros
 export PLACE_DENSITY = 0.40
 
-# Judge crowding by the global router, since the placer's own estimate missed the crossing
-# of the lane band's centre, where the operand selects gather the bank rows
-export GLOBAL_PLACEMENT_ARGS = -routability_use_grt
+# Stitch 16 scan chains by location after global placement, then buffer the ports
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/global_place_post.tcl
 export SCAN_CHAINS = 16
 

@@ -35,3 +35,4 @@ closure_exp18,2026-12-20,90acc61d1664,sign-off timing,44.9,,14.2,0,0,,,core M5 s
 release_1_0,2026-12-20,90acc61d1664,sign-off,44.9,,14.2,0,0,47001,6856,make signoff --record from a clean clone of e4442d7; SIGNOFF PASS; drop 2.13% VDD 2.57% VSS; 113.0 mW; idle 6.53%
 release_1_0_eco,2026-12-20,90acc61d1664,sign-off,60.6,,15.3,,0,50752,7208,ECO of the same run; SIGNOFF PASS; 3760 cells added 9 removed 0 moved 6432 nets rerouted; idle 6.46%
 release_1_0,2026-12-20,90acc61d1664,release,44.9,,14.2,0,0,47001,6856,make release at ca02f70; SIGNOFF PASS on both configurations with the record compared
+placement_option_check,2026-12-20,90acc61d1664,final,,,,0,,,,placement without the -routability_use_grt option (the placer's default); placed and final DEF byte-identical to closure_exp18
