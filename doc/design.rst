@@ -240,8 +240,9 @@ The global router keeps 25% of the tracks of M2 to M5 and 10% of M6 and M7
 for the detailed router, since M6 and M7 hold no cell pins. At the end of
 the global-route stage the flow routes the repaired netlist once more and
 stops if any gcell edge overflows, so detailed routing always starts from a
-route without overflow. ``runs/closure_routing.rst`` records how the
-overflow fell from 212 to 0.
+route without overflow. The ECO stage counts the overflow of its incremental
+routes in the same way and stops on any. ``runs/closure_routing.rst`` records
+how the overflow fell from 212 to 0.
 
 Macro placement, pin placement, the power grid and the scan chains are
 readable scripts that find objects by query. The floorplan is generated in

@@ -61,6 +61,26 @@ proc unroute {net} {
   }
 }
 
+# Close an incremental route and count the gcell edges whose routes exceed the adjusted
+# capacity, as the flow's final global route does; the router writes the report only when
+# some edge overflows. Detailed routing starts only from a route without overflow.
+proc end_incremental_route {label} {
+  global results
+  set report $results/5_eco_${label}_congestion.rpt
+  file delete -force $report
+  global_route -end_incremental -congestion_report_file $report -verbose
+  set overflow 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set overflow [regexp -all {violation type} [read $file]]
+    close $file
+  }
+  puts "eco: $label global route overflow on $overflow gcell edges"
+  if {$overflow > 0} {
+    error "eco: the $label global route overflows on $overflow gcell edges; detailed routing needs a route without overflow"
+  }
+}
+
 # Route changed nets on top of the global routes that the layout holds
 if {$done < 5} {
   global_route -start_incremental
@@ -182,7 +202,7 @@ if {$done < 4} {
 
 if {$done < 5} {
   # Route the changed nets globally and in detail
-  global_route -end_incremental
+  end_incremental_route route
   detailed_route -output_drc $results/5_eco_route_drc.rpt
   save_step 5
 }
@@ -199,7 +219,7 @@ if {$done < 6} {
   repair_timing -hold -hold_missed_only -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
   check_placement
-  global_route -end_incremental
+  end_incremental_route timing
   detailed_route -output_drc $results/5_eco_route_drc.rpt
   save_step 6
 }

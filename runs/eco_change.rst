@@ -31,7 +31,8 @@ each:
 #. The 17 new flops become scan flops and join the nearest of the shortest
    chains, so every chain stays within 411 flops.
 #. Repair of slew and timing, again with the start cells locked.
-#. Incremental global routing and detailed routing, with no violation.
+#. Incremental global routing, which stops on any overflowing gcell edge,
+   and detailed routing, with no violation.
 #. Timing on the flow's extraction.
 
 The flow's fill, final report and GDS merge then run on the ECO's own
@@ -86,9 +87,22 @@ Tree latency                291 ps           292 ps
 The write-back paths now carry the rounding logic and are timed against the
 full period; before the change they met the 750 ps bound with 582 ps of
 slack against the period (``make eco-room``). The ECO constraints keep none
-of that bound, because the new logic uses its room. The ECO's incremental
-global route prints no overflow count; its detailed route ended with no
-violation, and sign-off's routing and DRC checks passed.
+of that bound, because the new logic uses its room.
+
+Global route of the ECO
+-----------------------
+
+The release run's incremental global routes printed no overflow count. The
+ECO stage now asks each of its two incremental routes for a congestion
+report, counts the overflowing gcell edges as the flow's last global route
+does, and stops before detailed routing if any edge overflows. A rerun of
+the ECO with that count, on the released layout, found no overflowing edge
+in either route (step 5: 6,060 nets, step 6: 19 nets, under the flow's
+reserve of 25% of M2 to M5 and 10% of M6 and M7) and wrote a DEF
+byte-identical to the release's. The check was seen to stop on a bad input:
+the step 4 database read back into a new session, where the global routes
+held in the database overflow on 54 gcell edges against the reserve, made it
+stop with "overflows on 54 gcell edges".
 
 What failed on the way
 ----------------------

@@ -36,3 +36,4 @@ release_1_0,2026-12-20,90acc61d1664,sign-off,44.9,,14.2,0,0,47001,6856,make sign
 release_1_0_eco,2026-12-20,90acc61d1664,sign-off,60.6,,15.3,,0,50752,7208,ECO of the same run; SIGNOFF PASS; 3760 cells added 9 removed 0 moved 6432 nets rerouted; idle 6.46%
 release_1_0,2026-12-20,90acc61d1664,release,44.9,,14.2,0,0,47001,6856,make release at ca02f70; SIGNOFF PASS on both configurations with the record compared
 placement_option_check,2026-12-20,90acc61d1664,final,,,,0,,,,placement without the -routability_use_grt option (the placer's default); placed and final DEF byte-identical to closure_exp18
+eco_overflow_check,2026-12-20,90acc61d1664,eco route,,,,0,0,,,ECO rerun on the released layout with overflow counted after each incremental route (0 and 0 edges); DEF byte-identical to release_1_0_eco

@@ -33,7 +33,7 @@ Timing, power and drop are at SS, 0.63 V and 100 C, and hold also at FF.
 | Die area of the frozen outline | 45,581 um2 | 45,581 um2 | 45,581 um2 |
 | Outline, pins and macros of the ECO | unchanged | | unchanged (frozen check) |
 | DRC (kit deck), LVS, routing | none | none | none |
-| Global-route overflow before detailed routing | none | none | not reported by the ECO's incremental route |
+| Global-route overflow before detailed routing | none | none | none (both incremental routes; ECO rerun, `runs/eco_change.rst`) |
 | Power at full load (of it, SRAM macros) | | 113.0 mW (96.3 mW) | 113.4 mW (96.3 mW) |
 
 The ECO adds 3,760 cells and removes 9, moves none of the
@@ -48,7 +48,11 @@ estimates.
 Release 1.0 is commit `ca02f70`. `make release` ran on it from a clean
 checkout and gave SIGNOFF PASS on both configurations under the release bars
 (31 checks each, the record check included), and every own check passed on
-both databases; later commits change documents and records only. Both
+both databases. Later commits change documents and records, drop a
+placement option that the placer reads as its default, and add an overflow
+check to the ECO's incremental routes; reruns of the layout and of the ECO
+with those scripts wrote DEFs byte-identical to the release's
+(`runs/runs.csv`: placement_option_check, eco_overflow_check). Both
 databases are signed off: the block at the specification's targets, and the
 late change as an ECO on its routed database with outline, pins and macros
 unchanged. Nothing stands in `signoff/pending`.
@@ -68,8 +72,6 @@ Open, and left as they are:
 * The lane clock gate whose reset term is inverted is caught only by the
   second bench, which binds a watch into the gate cell. At a release only the
   design's bench counts, and it catches 29 of 30 mutants.
-* The ECO's incremental global route prints no overflow count; its detailed
-  route ended with no violation and sign-off's routing and DRC checks passed.
 * Power, drop and timing through the SRAMs rest on typical-only macro views
   and the specification's power estimates.
 
