@@ -104,6 +104,34 @@ fed from 30 um up, no part of the die dropped less than 5 mV on VSS. The
 layout of exp18 keeps VSS on the five rows from 10 um, which puts its rows
 next to the pattern macro and the middle of the bank macros.
 
+Markers of the kit's deck that sign-off does not judge
+------------------------------------------------------
+
+The sign-off DRC check passed on every run here, but the markers that it
+lists in rules which stock blocks also break, and does not judge, rose from
+39,851 (exp15) to 110,280 (exp18, the released layout). Each run read 95 of
+the die's 475 windows, drawn by the command's default seed; whether the two
+draws are the same windows was not checked. Counted by rule from the two runs'
+``drc/violations.txt``, the rise is in three rules that ask a via to be
+exactly as wide as the metal above it:
+
+=============  ======  ======
+Rule           exp15   exp18
+=============  ======  ======
+V2.M3.AUX.2     6,528  52,315
+V4.M5.AUX.2    17,281  36,892
+V6.M7.AUX.2         0   1,384
+other rules    16,042  19,689
+=============  ======  ======
+
+The V2.M3 and V4.M5 markers stand in columns at the x positions of the core
+M5 straps (93.96 and 96.12 um, then every 4.32 um), where the grid joins the
+M2 rails to the straps by stacked vias: their M3 and M4 landing pads take the
+width of the 0.312 um strap, wider than the vias. The core straps were
+widened from 0.12 to 0.312 um between exp15 and exp18 to meet the drop at
+SS (table above). These rules are among the 14 that sign-off leaves unjudged
+for the kit's stock blocks; no change was made for them.
+
 Hold buffers
 ------------
 
