@@ -98,7 +98,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 	touch $@
 
 $(STAMPS)/route.hash: FORCE | $(STAMPS)/cts.done
-	$(call stamp,$(THREADS),$(RESULTS)/4_cts.odb flow/global_route_setup.tcl flow/global_route_post.tcl flow/config.mk tools/tools.mk)
+	$(call stamp,$(THREADS),$(RESULTS)/4_cts.odb flow/global_route_setup.tcl flow/global_route_post.tcl flow/route_markers.tcl flow/config.mk tools/tools.mk)
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash
 	rm -f $(RESULTS)/5_*
@@ -390,7 +390,7 @@ ECO_CHAINS := $(ECO)/scan_chains.txt
 ECO_SCAN_NETLIST := $(ECO)/$(TOP)_scan.v
 ECO_NETLIST := $(ECO)/$(TOP)_final.v
 ECO_DEF := $(ECO)/$(TOP)_final.def
-ECO_SCRIPTS := flow/eco.tcl flow/eco_chains.tcl flow/eco_netlist.tcl flow/scan_swap.tcl $(ECO_UPDATE_TCL)
+ECO_SCRIPTS := flow/eco.tcl flow/route_markers.tcl flow/eco_chains.tcl flow/eco_netlist.tcl flow/scan_swap.tcl $(ECO_UPDATE_TCL)
 ECO_MARGINS := $(shell sed -n 's/^export \(SETUP_SLACK_MARGIN\|HOLD_SLACK_MARGIN\) = /\1=/p' flow/config.mk)
 ECO_ENV = FLOW_HOME=$(FLOW_HOME) DESIGN_HOME=$(CURDIR) TOP=$(TOP) $(ECO_MARGINS) \
 	SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" \

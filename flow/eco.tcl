@@ -61,23 +61,17 @@ proc unroute {net} {
   }
 }
 
-# Close an incremental route and count the gcell edges whose routes exceed the adjusted
-# capacity, as the flow's final global route does; the router writes the report only when
-# some edge overflows. Detailed routing starts only from a route without overflow.
+# Close an incremental route and count the gcell edges that it marks as overflowing, as the
+# flow's final global route does. Detailed routing starts only from a route without overflow.
+source $::env(DESIGN_HOME)/flow/route_markers.tcl
 proc end_incremental_route {label} {
-  global results
-  set report $results/5_eco_${label}_congestion.rpt
-  file delete -force $report
-  global_route -end_incremental -congestion_report_file $report -verbose
-  set overflow 0
-  if {[file exists $report]} {
-    set file [open $report]
-    set overflow [regexp -all {violation type} [read $file]]
-    close $file
-  }
+  global block results
+  clear_route_markers $block
+  global_route -end_incremental -congestion_report_file $results/5_eco_${label}_congestion.rpt -verbose
+  set overflow [route_overflow $block]
   puts "eco: $label global route overflow on $overflow gcell edges"
   if {$overflow > 0} {
-    error "eco: the $label global route overflows on $overflow gcell edges; detailed routing needs a route without overflow"
+    error "eco: the $label global route marked $overflow gcell edges as overflowing; detailed routing needs a route without overflow"
   }
 }
 

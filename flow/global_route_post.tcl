@@ -1,20 +1,20 @@
 # Doha-VPE global route check
 
+source $::env(DESIGN_HOME)/flow/route_markers.tcl
+
 # Route the repaired netlist once more from scratch, so that detailed routing starts from one
 # whole route and not from the incremental patches of repair, then stop on any overflow
+set block [ord::get_db_block]
+clear_route_markers $block
 set report $::env(REPORTS_DIR)/congestion_final.rpt
 file delete -force $report
 global_route -congestion_report_file $report -congestion_iterations 30 -verbose
-set overflow 0
-if {[file exists $report]} {
-  set file [open $report]
-  set overflow [regexp -all {violation type} [read $file]]
-  close $file
-} else {
+set overflow [route_overflow $block]
+if {![file exists $report]} {
   close [open $report w]
 }
 if {$overflow > 0} {
   write_db $::env(RESULTS_DIR)/5_1_grt-failed.odb
-  error "global_route_post: $overflow gcell edges overflow; detailed routing needs a route without overflow"
+  error "global_route_post: the final global route marked $overflow gcell edges as overflowing; detailed routing needs a route without overflow"
 }
 puts "global_route_post: the final global route has no overflow"
