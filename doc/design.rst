@@ -244,6 +244,13 @@ route without overflow. The ECO stage counts the overflow of its incremental
 routes in the same way and stops on any. ``runs/closure_routing.rst`` records
 how the overflow fell from 212 to 0.
 
+The placer keeps none of its own timing repair: buffering and sizing wait
+for the resizing step after placement and for the repair after the clock
+tree, when the cells stand at their places and the clocks are propagated.
+The placer instead swells cells in crowded areas until the routes need 90%
+of the tracks, which leaves room for the buffers that come after it. This
+took the cells that the layout adds from 6,039 to 5,389 (review finding R8).
+
 Macro placement, pin placement, the power grid and the scan chains are
 readable scripts that find objects by query. The floorplan is generated in
 Python from the synthesized area.

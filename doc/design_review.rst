@@ -156,10 +156,11 @@ Each row was run on the RTL and layout of the first whole sign-off run
      - On the signed-off layout of be7849f the layout added 7,312 cells to the
        40,977 of synthesis, 1,822 of them hold buffers: 1,236 on scan shift
        paths and 214 on macro inputs. With the chains ordered by clock leaf,
-       the released layout adds 6,039 cells. Of its 701 hold buffers 331 sit
-       on shift paths and 130 on macro inputs, and 4,344 of the added cells
-       are buffers of timing repair, most of them from placement. That is
-       still above the plan's 3,000 to 6,000 (``runs/closure_routing.rst``).
+       release 1.0 added 6,039 cells, 3,767 of them buffers that the placer's
+       timing-driven passes kept. With the placer keeping none of its repair,
+       the layout adds 5,389 cells, within the plan's 3,000 to 6,000: 595
+       hold buffers (286 on shift paths, 71 on macro inputs), 419 clock tree
+       buffers and 3,376 repair buffers (``runs/closure_routing.rst``).
    * - R9
      - Global routing of the signed-off layout overflowed on 212 gcell edges,
        184 on M6. With the pattern macro moved off the lane band, the channel

@@ -36,6 +36,13 @@ export MACRO_ROWS_HALO_Y = 1.08
 # Spread the cells, which fill about a fifth of the area between the macros
 export PLACE_DENSITY = 0.40
 
+# Keep none of the placer's timing-driven repair. Its passes buffered under ideal clocks while
+# the cells were still far from their final places, and left 3,767 buffers. Without them,
+# resizing and the repair after the clock tree add about 650 fewer cells in all (review finding
+# R8). That repair comes after placement, so the placer swells cells in crowded areas until the
+# routes need 90% of the tracks rather than all of them, which leaves room for its buffers
+export GLOBAL_PLACEMENT_ARGS = -keep_resize_below_overflow 0 -routability_target_rc_metric 0.9
+
 # Stitch 16 scan chains by location after global placement, then buffer the ports
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/global_place_post.tcl
 export SCAN_CHAINS = 16

@@ -142,7 +142,7 @@ neighbours sat on different leaves and gated branches of the tree. The flow
 now reorders each chain's inner flops along the clock leaves once the tree is
 built (``flow/scan_reorder.tcl``), which cut the leaf changes along the chains
 from 2,146 to 428 and the hold buffers to 756, 320 of them on scan paths
-(exp15). In the released layout (exp18) the hold buffers number 701: 331 on
+(exp15). In the layout of release 1.0 (exp18) the hold buffers number 701: 331 on
 scan paths, 240 on flop data inputs, most of them behind the inbound port,
 and 130 on macro inputs. The macro inputs took so few that the plan's remedy
 for review finding R8, flops at macro pins on their macro's leaf clock net,
@@ -159,8 +159,78 @@ their loads, 41 to 214 um from the clock pin, and chains of BUFx2 and BUFx4
 with a fanout of one padded the shorter branches to the latest sink, a bank
 macro at 414 ps. The tree is now built from LVT buffers, which cut the
 builder's latency from 389-399 ps to 271-284 ps for the same netlist (exp7).
-In the released layout sign-off reads a mean clock arrival of 291 ps at SS,
+In the layout of release 1.0 sign-off reads a mean clock arrival of 291 ps at SS,
 against 366 ps before, with 426 buffers. The root gates still stand where
 the placer puts them, at levels 4 to 7 and 34 to 215 um from the clock pin;
 their enables keep at least 639 ps of slack against the gates' clock, and
 idle power at SS is 6.53% of full load, so they were not moved to the pin.
+
+Repair during placement (after release 1.0)
+-------------------------------------------
+
+Release 1.0 still added 6,039 cells, above the plan's 3,000 to 6,000 (review
+finding R8), and 3,767 of them were buffers that the placer's timing-driven
+passes had inserted and kept. Those passes run at a placement overflow of
+about 0.3 and 0.18, under ideal clocks, while the cells are still far from
+their final places. Tracing each repair buffer of the release layout back to
+the first gate that drives its tree showed 397 of the 4,344 on the tree of
+``scan_en`` (6,566 loads, 440 ps port budget) and the rest spread over 2,170
+nets, 1,430 of them with a single buffer. The trials below kept the release
+netlist and floorplan and changed only the placer's options.
+
+=========================  ===================================================  ========  ==============================
+Run (``runs/runs.csv``)    Placer options                                       Overflow  Result
+=========================  ===================================================  ========  ==============================
+placement_keep_resize_0    keep none of its repair                              1         2,380 buffers at resizing, 1,490
+                                                                                          after the tree; -17.9 ps after the
+                                                                                          tree, +13.9 ps at global route
+placement_keep_resize_02   keep its repair at an overflow of 0.2 and below     0         both passes still kept (+6.4%
+                                                                                          area); no gain
+placement_rc_target_09     keep none; swell crowded cells until routes need     0         5,389 cells added, sign-off
+                           90% of the tracks                                              setup +56.5 ps, hold +11.7 ps
+=========================  ===================================================  ========  ==============================
+
+Without the placer's repair, about 4,000 buffers arrive after placement, at
+resizing and after the clock tree, and the placer's crowding estimate does
+not see them. The first trial's final global route overflowed by one track on
+one M4 edge in the lane band's crossbar crowd (143, 87 um). Asking the placer
+to swell cells until the routes need 90% of the tracks left room for them,
+and the final route had no overflow.
+
+The second and third trials also showed a fault in the flow's own overflow
+check: their final routes marked no edge, but the router keeps the markers of
+the stage's earlier routes in the database and wrote those into the final
+route's report (its warning GRT-1279), so the check read one overflow and
+stopped the run. The check now clears the earlier markers before the final
+route and counts the route's own markers. It still stops on a route with
+overflow: with 70% of every layer held back on the third trial's database the
+router reported 87,132 overflowing edges, and the check stopped with "marked
+20000 gcell edges as overflowing", the most markers that the router keeps. The layout of release 1.0 rebuilt
+byte-identical with the corrected check.
+
+The flow keeps the third trial's options (``flow/config.mk``). Against
+release 1.0, sign-off of the same layout read:
+
+============================  ===============  ===============
+Figure                        Release 1.0      Third trial
+============================  ===============  ===============
+Cells added by the layout     6,039            5,389
+Placed cells                  47,001           46,351
+Hold buffers                  701              595
+Clock tree buffers            426              419
+Repair buffers                4,344            1,353 + 2,023
+Cell area, um2                6,856            6,871
+Wire length, mm               592.1            569.1
+Setup slack, SS               +44.9 ps         +56.5 ps
+Hold slack, FF                +14.2 ps         +11.7 ps
+Mean clock arrival, SS        291 ps           279 ps
+Drop, VDD / VSS               2.13% / 2.57%    2.12% / 2.59%
+Power at full load, SS        113.0 mW         113.1 mW
+============================  ===============  ===============
+
+The repair buffers of the third trial are 1,353 of timing repair after the
+tree and 2,023 of design repair at resizing. Of its 595 hold buffers, 286 sit
+on scan shift paths, 238 on flop data inputs and 71 on macro inputs. Hold at
+FF fell by 2.5 ps and stays above the +9.4 ps that the closure kept as its
+floor.
+

@@ -36,4 +36,7 @@ release_1_0,2026-12-20,90acc61d1664,sign-off,44.9,,14.2,0,0,47001,6856,make sign
 release_1_0_eco,2026-12-20,90acc61d1664,sign-off,60.6,,15.3,,0,50752,7208,ECO of the same run; SIGNOFF PASS; 3760 cells added 9 removed 0 moved 6432 nets rerouted; idle 6.46%
 release_1_0,2026-12-20,90acc61d1664,release,44.9,,14.2,0,0,47001,6856,make release at ca02f70; SIGNOFF PASS on both configurations with the record compared
 placement_option_check,2026-12-20,90acc61d1664,final,,,,0,,,,placement without the -routability_use_grt option (the placer's default); placed and final DEF byte-identical to closure_exp18
+placement_keep_resize_0,2026-12-20,90acc61d1664,global route,-17.9,,16.0,1,,,,placement told to keep none of its timing-driven repair; 2380 buffers at resizing and 1490 at the tree instead of 3767 in placement; setup missed after the tree and the overflow check stopped the run
 eco_overflow_check,2026-12-20,90acc61d1664,eco route,,,,0,0,,,ECO rerun on the released layout with overflow counted after each incremental route (0 and 0 edges); DEF byte-identical to release_1_0_eco
+placement_keep_resize_02,2026-12-20,90acc61d1664,global route,,,16.0,0,,,,placer told to keep its repair only at overflow 0.2 and below; it kept both passes (+6.4% area); the final route had no overflow but the check read a stale marker of an earlier route and stopped the run
+placement_rc_target_09,2026-12-20,90acc61d1664,sign-off timing,56.5,,11.7,0,0,46351,6871,placer keeps none of its repair and swells crowded cells to 90% of the tracks; 5389 cells added; drop 2.12% VDD 2.59% VSS; 113.1 mW
