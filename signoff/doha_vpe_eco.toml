@@ -54,12 +54,10 @@ plusargs = ["+test=idle +gates=11", "+test=stallvr +gates=11"]
 start = "$flow/doha_vpe_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = [
-  # Repair buffers in the truncating shifter's fanout and into u_vec.wb_data, whose cones the new
-  # netlist rebuilds
-  "rebuffer2095", "rebuffer2097", "rebuffer2098", "rebuffer2099", "rebuffer2103", "rebuffer2106",
-  "rebuffer2108", "rebuffer3618", "rebuffer3761",
+  # The inverter of lane 15's write-back select, whose cone the new netlist rebuilds
+  "_77577_",
 ]
-reason = "the netlist update replaces the write-back cones into u_vec.wb_data, and takes out the buffers that repair had put into them"
+reason = "the netlist update replaces the write-back value's select cone in lane 15, and with it the synthesized inverter of u_vec.gen_lane[15].u_lane.wb_from_acc that the new netlist no longer holds"
 
 
 # Targets of the change, set before its layout from the size of the change in synthesis: the patched
