@@ -45,8 +45,9 @@ define stamp
 	@if cmp -s $@ $@.new; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-# Synthesis
+# Synthesis; the signed-off block never takes the late change's sources
 $(STAMPS)/synth.hash: FORCE
+	@case "$(RTL_FILES)" in *$(ECO_SRC)/*) echo "synth: the signed-off block names the ECO's sources"; exit 1;; esac
 	$(call stamp,$(SYNTH_ENV),$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC) /opt/signoff/sdc.tcl)
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -151,12 +152,14 @@ $(CELL_MODELS): scripts/cell_models.py
 	@mkdir -p $(OWN)
 	$(PYTHON) scripts/cell_models.py --kit-models $(PLATFORM_DIR)/verilog/stdcell --out $@
 
-# Four-state reset check, on the RTL and on a netlist (the placed one unless NETLIST names another)
+# Four-state reset check, on the RTL and on a netlist (the placed one unless NETLIST names another).
+# The ECO names its sources in XCHECK_RTL, not RTL_FILES, which the synthesis stamp hashes
 NETLIST ?= $(PLACED_NETLIST)
+XCHECK_RTL ?= $(RTL_FILES)
 xcheck: xcheck-rtl xcheck-netlist
 
 xcheck-rtl: $(CELL_MODELS)
-	printf '%s\n' $(CELL_MODELS) $(SIM_MODELS) $(RTL_FILES) tb/reset_xcheck_tb.sv > $(OWN)/xcheck_rtl.f
+	printf '%s\n' $(CELL_MODELS) $(SIM_MODELS) $(XCHECK_RTL) tb/reset_xcheck_tb.sv > $(OWN)/xcheck_rtl.f
 	$(call RUN_SIM,$(OWN)/xcheck_rtl.f,reset_xcheck_tb,$(OWN)/xcheck_rtl.log)
 
 xcheck-netlist: $(CELL_MODELS) $(NETLIST)
@@ -443,7 +446,7 @@ eco-signoff: eco
 
 eco-own-checks: eco
 	status=0; \
-	$(MAKE) xcheck OWN=$(ECO_OWN) NETLIST=$(ECO_NETLIST) RTL_FILES="$(ECO_RTL_FILES)" || status=1; \
+	$(MAKE) xcheck OWN=$(ECO_OWN) NETLIST=$(ECO_NETLIST) XCHECK_RTL="$(ECO_RTL_FILES)" || status=1; \
 	$(MAKE) scan-sim OWN=$(ECO_OWN) NETLIST=$(ECO_NETLIST) || status=1; \
 	$(MAKE) slvt CHECK_LAYOUT=eco CHECK_DEF=$(ECO_DEF) || status=1; \
 	$(MAKE) idle-ratio SIGNOFF_CONFIG=signoff/$(TOP)_eco.toml SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) \
