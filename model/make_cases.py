@@ -1191,6 +1191,15 @@ def case_round_saturation():
     return case
 
 
+def sticky_values(vector, shift):
+    """Ties on even quotients, each broken by one dropped bit below the guard bit, a different
+    bit in each lane. Only that bit tells the value from a tie, which rounds down here."""
+    unit = 1 << shift
+    half = unit >> 1
+    bits = shift - 1
+    return [(2 * ((vector + lane) % 3) - 2) * unit + half + (1 << ((vector + lane) % bits)) for lane in range(16)]
+
+
 def case_round_shift():
     case = Case("eco_roundshift", 13, "rounding at every shift from 0 to 31", eco=True)
     rand = case.random
@@ -1201,6 +1210,11 @@ def case_round_shift():
             program.switch(WB_ROUND | shift)
         program.send(tie_values(rand, shift))
         program.store(tie_values(rand, shift))
+
+    # At shift 31, give every lane a value whose only dropped bit below the guard is bit 0, 1 and
+    # so on to 29, so that each bit of each lane's sticky OR decides one result
+    for vector in range(30):
+        program.send(sticky_values(vector, 31))
     program.send(wide_values(rand, 31))
     program.finish()
     return case

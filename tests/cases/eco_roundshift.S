@@ -408,27 +408,280 @@ phase31:
     vmac.r.s s0, t5, 112
     vsta s1, 240
     vmacz.r.s s0, t4, 128
+    vmac.r.s s0, t5, 144
+    vmac.r.s s0, t5, 160
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 192
+    vmac.r.s s0, t5, 208
+    vmac.r.s s0, t5, 224
+    vouta
+    vmacz.r.s s0, t4, 240
+    li s0, 0xb00
+    vmac.r.s s0, t5, 0
+    vmac.r.s s0, t5, 16
+    vmac.r.s s0, t5, 32
+    vmac.r.s s0, t5, 48
+    vmac.r.s s0, t5, 64
+    vmac.r.s s0, t5, 80
+    vouta
+    vmacz.r.s s0, t4, 96
+    vmac.r.s s0, t5, 112
+    vmac.r.s s0, t5, 128
+    vmac.r.s s0, t5, 144
+    vmac.r.s s0, t5, 160
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 192
+    vouta
+    vmacz.r.s s0, t4, 208
+    vmac.r.s s0, t5, 224
+    vmac.r.s s0, t5, 240
+    li s0, 0xc00
+    vmac.r.s s0, t5, 0
+    vmac.r.s s0, t5, 16
+    vmac.r.s s0, t5, 32
+    vmac.r.s s0, t5, 48
+    vouta
+    vmacz.r.s s0, t4, 64
+    vmac.r.s s0, t5, 80
+    vmac.r.s s0, t5, 96
+    vmac.r.s s0, t5, 112
+    vmac.r.s s0, t5, 128
+    vmac.r.s s0, t5, 144
+    vmac.r.s s0, t5, 160
+    vouta
+    vmacz.r.s s0, t4, 176
+    vmac.r.s s0, t5, 192
+    vmac.r.s s0, t5, 208
+    vmac.r.s s0, t5, 224
+    vmac.r.s s0, t5, 240
+    li s0, 0xd00
+    vmac.r.s s0, t5, 0
+    vmac.r.s s0, t5, 16
+    vouta
+    vmacz.r.s s0, t4, 32
+    vmac.r.s s0, t5, 48
+    vmac.r.s s0, t5, 64
+    vmac.r.s s0, t5, 80
+    vmac.r.s s0, t5, 96
+    vmac.r.s s0, t5, 112
+    vmac.r.s s0, t5, 128
+    vouta
+    vmacz.r.s s0, t4, 144
+    vmac.r.s s0, t5, 160
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 192
+    vmac.r.s s0, t5, 208
+    vmac.r.s s0, t5, 224
+    vmac.r.s s0, t5, 240
+    vouta
+    li s0, 0xe00
+    vmacz.r.s s0, t4, 0
+    vmac.r.s s0, t5, 16
+    vmac.r.s s0, t5, 32
+    vmac.r.s s0, t5, 48
+    vmac.r.s s0, t5, 64
+    vmac.r.s s0, t5, 80
+    vmac.r.s s0, t5, 96
+    vouta
+    vmacz.r.s s0, t4, 112
+    vmac.r.s s0, t5, 128
+    vmac.r.s s0, t5, 144
+    vmac.r.s s0, t5, 160
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 192
+    vmac.r.s s0, t5, 208
+    vouta
+    vmacz.r.s s0, t4, 224
+    vmac.r.s s0, t5, 240
+    li s0, 0xf00
+    vmac.r.s s0, t5, 0
+    vmac.r.s s0, t5, 16
+    vmac.r.s s0, t5, 32
+    vmac.r.s s0, t5, 48
+    vmac.r.s s0, t5, 64
+    vouta
+    vmacz.r.s s0, t4, 80
+    vmac.r.s s0, t5, 96
+    vmac.r.s s0, t5, 112
+    vmac.r.s s0, t5, 128
+    vmac.r.s s0, t5, 144
+    vmac.r.s s0, t5, 160
+    vmac.r.s s0, t5, 176
+    vouta
+    vmacz.r.s s0, t4, 192
+    vmac.r.s s0, t5, 208
+    vmac.r.s s0, t5, 224
+    vmac.r.s s0, t5, 240
+    li s0, 0x1000
+    vmac.r.s s0, t5, 0
+    vmac.r.s s0, t5, 16
+    vmac.r.s s0, t5, 32
+    vouta
+    vmacz.r.s s0, t4, 48
+    vmac.r.s s0, t5, 64
+    vmac.r.s s0, t5, 80
+    vmac.r.s s0, t5, 96
+    vmac.r.s s0, t5, 112
+    vmac.r.s s0, t5, 128
+    vmac.r.s s0, t5, 144
+    vouta
+    vmacz.r.s s0, t4, 160
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 192
+    vmac.r.s s0, t5, 208
+    vmac.r.s s0, t5, 224
+    vmac.r.s s0, t5, 240
+    li s0, 0x1100
+    vmac.r.s s0, t5, 0
+    vouta
+    vmacz.r.s s0, t4, 16
+    vmac.r.s s0, t5, 32
+    vmac.r.s s0, t5, 48
+    vmac.r.s s0, t5, 64
+    vmac.r.s s0, t5, 80
+    vmac.r.s s0, t5, 96
+    vmac.r.s s0, t5, 112
+    vouta
+    vmacz.r.s s0, t4, 128
+    vmac.r.s s0, t5, 144
+    vmac.r.s s0, t5, 160
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 192
+    vmac.r.s s0, t5, 208
+    vmac.r.s s0, t5, 224
+    vouta
+    vmacz.r.s s0, t4, 240
+    li s0, 0x1200
+    vmac.r.s s0, t5, 0
+    vmac.r.s s0, t5, 16
+    vmac.r.s s0, t5, 32
+    vmac.r.s s0, t5, 48
+    vmac.r.s s0, t5, 64
+    vmac.r.s s0, t5, 80
+    vouta
+    vmacz.r.s s0, t4, 96
+    vmac.r.s s0, t5, 112
+    vmac.r.s s0, t5, 128
+    vmac.r.s s0, t5, 144
+    vmac.r.s s0, t5, 160
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 192
+    vouta
+    vmacz.r.s s0, t4, 208
+    vmac.r.s s0, t5, 224
+    vmac.r.s s0, t5, 240
+    li s0, 0x1300
+    vmac.r.s s0, t5, 0
+    vmac.r.s s0, t5, 16
+    vmac.r.s s0, t5, 32
+    vmac.r.s s0, t5, 48
+    vouta
+    vmacz.r.s s0, t4, 64
+    vmac.r.s s0, t5, 80
+    vmac.r.s s0, t5, 96
+    vmac.r.s s0, t5, 112
+    vmac.r.s s0, t5, 128
+    vmac.r.s s0, t5, 144
+    vmac.r.s s0, t5, 160
+    vouta
+    vmacz.r.s s0, t4, 176
+    vmac.r.s s0, t5, 192
+    vmac.r.s s0, t5, 208
+    vmac.r.s s0, t5, 224
+    vmac.r.s s0, t5, 240
+    li s0, 0x1400
+    vmac.r.s s0, t5, 0
+    vmac.r.s s0, t5, 16
+    vouta
+    vmacz.r.s s0, t4, 32
+    vmac.r.s s0, t5, 48
+    vmac.r.s s0, t5, 64
+    vmac.r.s s0, t5, 80
+    vmac.r.s s0, t5, 96
+    vmac.r.s s0, t5, 112
+    vmac.r.s s0, t5, 128
+    vouta
+    vmacz.r.s s0, t4, 144
+    vmac.r.s s0, t5, 160
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 192
+    vmac.r.s s0, t5, 208
+    vmac.r.s s0, t5, 224
+    vmac.r.s s0, t5, 240
+    vouta
+    li s0, 0x1500
+    vmacz.r.s s0, t4, 0
+    vmac.r.s s0, t5, 16
+    vmac.r.s s0, t5, 32
+    vmac.r.s s0, t5, 48
+    vmac.r.s s0, t5, 64
+    vmac.r.s s0, t5, 80
+    vmac.r.s s0, t5, 96
+    vouta
+    vmacz.r.s s0, t4, 112
+    vmac.r.s s0, t5, 128
+    vmac.r.s s0, t5, 144
+    vmac.r.s s0, t5, 160
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 192
+    vmac.r.s s0, t5, 208
+    vouta
+    vmacz.r.s s0, t4, 224
+    vmac.r.s s0, t5, 240
+    li s0, 0x1600
+    vmac.r.s s0, t5, 0
+    vmac.r.s s0, t5, 16
+    vmac.r.s s0, t5, 32
+    vmac.r.s s0, t5, 48
+    vmac.r.s s0, t5, 64
+    vouta
+    vmacz.r.s s0, t4, 80
+    vmac.r.s s0, t5, 96
+    vmac.r.s s0, t5, 112
+    vmac.r.s s0, t5, 128
+    vmac.r.s s0, t5, 144
+    vmac.r.s s0, t5, 160
+    vmac.r.s s0, t5, 176
+    vouta
+    vmacz.r.s s0, t4, 192
+    vmac.r.s s0, t5, 208
+    vmac.r.s s0, t5, 224
+    vmac.r.s s0, t5, 240
+    li s0, 0x1700
+    vmac.r.s s0, t5, 0
+    vmac.r.s s0, t5, 16
+    vmac.r.s s0, t5, 32
+    vouta
+    vmacz.r.s s0, t4, 48
+    vmac.r.s s0, t5, 64
+    vmac.r.s s0, t5, 80
+    vmac.r.s s0, t5, 96
+    vmac.r.s s0, t5, 112
+    vmac.r.s s0, t5, 128
+    vmac.r.s s0, t5, 144
+    vouta
+    vmacz.r.s s0, t4, 160
     li t3, 32
 repeat0:
-    vmac.r.s s0, t5, 144
-    vmac.r.s s0, t5, 144
-    vmac.r.s s0, t5, 144
-    vmac.r.s s0, t5, 144
-    vmac.r.s s0, t5, 144
-    vmac.r.s s0, t5, 144
-    vmac.r.s s0, t5, 144
-    vmac.r.s s0, t5, 144
-    vmac.r.s s0, t5, 144
-    vmac.r.s s0, t5, 144
-    vmac.r.s s0, t5, 144
-    vmac.r.s s0, t5, 144
-    vmac.r.s s0, t5, 144
-    vmac.r.s s0, t5, 144
-    vmac.r.s s0, t5, 144
-    vmac.r.s s0, t5, 144
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 176
+    vmac.r.s s0, t5, 176
     addi t3, t3, -1
     bnez t3, repeat0
-    vmac.r.s s0, t5, 160
+    vmac.r.s s0, t5, 192
     vouta
 # Send the stored rows
     li s1, 0x3000
