@@ -262,10 +262,10 @@ estimate.
      - Signed-off database
      - ECO database
    * - Total power, full load
-     - 113.0 mW
-     - 113.4 mW
+     - 113.1 mW
+     - 113.5 mW
    * - Standard cells, full load
-     - 16.7 mW
+     - 16.8 mW
      - 17.1 mW
    * - Clock tree, part of the standard cells
      - 3.1 mW
@@ -277,14 +277,14 @@ estimate.
      - 2.1 mW
      - 2.1 mW
    * - Standard cells, idle
-     - 1.09 mW (6.53% of full load)
-     - 1.11 mW (6.46% of full load)
+     - 1.12 mW (6.69% of full load)
+     - 1.13 mW (6.58% of full load)
    * - Static IR drop, VDD and VSS
-     - 2.13% and 2.57%
-     - 2.13% and 2.57%
+     - 2.12% and 2.59%
+     - 2.13% and 2.59%
 
 The figures come from the release run of both databases
-(``runs/release_1_0.rst``).
+(``runs/release_1_1.rst``).
 
 Clock and reset
 ---------------

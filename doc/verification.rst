@@ -166,6 +166,12 @@ mutants, but not at a release.
      - Both bank 1 macros are clocked in every idle window.
    * - ``read_en`` stuck at 1 in instruction macro 1
      - The macro is enabled in every idle window and in the stall.
+   * - ECO: bit 25 of lane 1's ACC stuck at 0 in the sticky OR of the
+       rounding
+     - ``eco_roundshift`` at shift 31: in 30 rows, each lane's value is a tie
+       on an even quotient broken by one dropped bit below the guard, bit 0 to
+       29 in turn, so each bit of each lane's sticky OR decides one result.
+       The rounding runs missed it before these rows were added.
 
 Give each partial run its own folder under ``build/``, for example:
 

@@ -232,5 +232,8 @@ The repair buffers of the third trial are 1,353 of timing repair after the
 tree and 2,023 of design repair at resizing. Of its 595 hold buffers, 286 sit
 on scan shift paths, 238 on flop data inputs and 71 on macro inputs. Hold at
 FF fell by 2.5 ps and stays above the +9.4 ps that the closure kept as its
-floor.
+floor. The root gates' enables keep at least 732.3 ps of slack against the
+gates' clock, and idle power at SS is 6.69% of full load. These figures come
+from the recorded run of release 1.1 (``runs/release_1_1.rst``), whose layout
+is byte-identical to the third trial's.
 

@@ -7,19 +7,19 @@ doha_vpe,bench_idle_start_ns,91.875
 doha_vpe,bench_load_acc_cycles,6
 doha_vpe,bench_shuffle_add_cycles,1
 doha_vpe,bench_workload_end_ns,3188.12
-doha_vpe,cell_area_um2,6855.97
+doha_vpe,cell_area_um2,6870.52
 doha_vpe,core_area_um2,43737.2
 doha_vpe,die_area_um2,45581
 doha_vpe,excepted_endpoints,512
 doha_vpe,exceptions,3
-doha_vpe,hold_slack_ns,0.014157
+doha_vpe,hold_slack_ns,0.011655
 doha_vpe,max_delays_ns,0.75
 doha_vpe,period_ns,1.25
-doha_vpe,power_mw,113.009
-doha_vpe,setup_slack_ns,0.044867
+doha_vpe,power_mw,113.078
+doha_vpe,setup_slack_ns,0.05645
 doha_vpe,synth_cells,40962
 doha_vpe,timed_endpoints,28774
-doha_vpe,wire_length_um,592098
+doha_vpe,wire_length_um,569095
 doha_vpe_eco,bench_corr_cycles,261
 doha_vpe_eco,bench_full_end_ns,2219.38
 doha_vpe_eco,bench_full_start_ns,588.125
@@ -28,15 +28,15 @@ doha_vpe_eco,bench_idle_start_ns,91.875
 doha_vpe_eco,bench_load_acc_cycles,6
 doha_vpe_eco,bench_shuffle_add_cycles,1
 doha_vpe_eco,bench_workload_end_ns,3188.12
-doha_vpe_eco,cell_area_um2,7207.78
+doha_vpe_eco,cell_area_um2,7191.37
 doha_vpe_eco,core_area_um2,43737.2
 doha_vpe_eco,die_area_um2,45581
 doha_vpe_eco,excepted_endpoints,0
 doha_vpe_eco,exceptions,2
-doha_vpe_eco,hold_slack_ns,0.015285
+doha_vpe_eco,hold_slack_ns,0.015621
 doha_vpe_eco,period_ns,1.25
-doha_vpe_eco,power_mw,113.428
-doha_vpe_eco,setup_slack_ns,0.060634
+doha_vpe_eco,power_mw,113.472
+doha_vpe_eco,setup_slack_ns,0.04496
 doha_vpe_eco,synth_cells,43436
 doha_vpe_eco,timed_endpoints,28842
-doha_vpe_eco,wire_length_um,620806
+doha_vpe_eco,wire_length_um,599209

@@ -15,29 +15,30 @@ databases: the signed-off block, and the same block with the late change
 ## Targets and results
 
 Figures come from one `make signoff` run from a clean checkout of commit
-`e4442d7` (`runs/release_1_0.rst`), which rebuilt both databases to GDS. The
+`22865f6` (`runs/release_1_1.rst`), which rebuilt both databases to GDS. The
 sign-off command gave SIGNOFF PASS on `signoff/doha_vpe.toml` and SIGNOFF PASS on
 `signoff/doha_vpe_eco.toml`, and every own check passed on both databases.
 Timing, power and drop are at SS, 0.63 V and 100 C, and hold also at FF.
 
 | Target (specification) | Limit | Signed-off block | ECO database |
 |---|---|---|---|
-| Setup at 800 MHz with 5% OCV, both modes | slack >= 0 | +44.9 ps | +60.6 ps |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +14.2 ps (FF) | +15.3 ps (FF) |
+| Setup at 800 MHz with 5% OCV, both modes | slack >= 0 | +56.5 ps | +45.0 ps |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +11.7 ps (FF) | +15.6 ps (FF) |
 | SLVT share of cells | at most 35% | 0% | 0% |
-| Static IR drop per rail, package feed points | at most 3% | 2.57% (VSS), 2.13% (VDD) | 2.57% (VSS), 2.13% (VDD) |
-| Idle standard-cell power against full load | at most 15% | 6.53% | 6.46% |
+| Static IR drop per rail, package feed points | at most 3% | 2.59% (VSS), 2.12% (VDD) | 2.59% (VSS), 2.13% (VDD) |
+| Idle standard-cell power against full load | at most 15% | 6.69% | 6.58% |
 | Shuffle-and-add (`shuffle_add_cycles`) | 1 cycle | 1 | 1 |
 | Vector load to accumulator (`load_acc_cycles`) | at most 7 cycles | 6 | 6 |
 | 16 outputs of a 256-tap correlation (`corr_cycles`) | at most 270 cycles | 261 | 261, rounding on and off |
 | Die area of the frozen outline | 45,581 um2 | 45,581 um2 | 45,581 um2 |
 | Outline, pins and macros of the ECO | unchanged | | unchanged (frozen check) |
 | DRC (kit deck), LVS, routing | none | none | none |
-| Global-route overflow before detailed routing | none | none | none (both incremental routes; ECO rerun, `runs/eco_change.rst`) |
-| Power at full load (of it, SRAM macros) | | 113.0 mW (96.3 mW) | 113.4 mW (96.3 mW) |
+| Global-route overflow before detailed routing | none | none | none (both incremental routes) |
+| Cells added by the layout (plan, review finding R8) | 3,000 to 6,000 | 5,389 | |
+| Power at full load (of it, SRAM macros) | | 113.1 mW (96.3 mW) | 113.5 mW (96.3 mW) |
 
-The ECO adds 3,760 cells and removes 9, moves none of the
-signed-off layout's cells, and reroutes 6,432 nets.
+The ECO adds 3,366 cells and removes one, moves none of the
+signed-off layout's cells, and reroutes 5,676 nets.
 
 Timing through the SRAMs, power and IR drop rest on the macros'
 typical-only views and the specification's SRAM power estimates, so they are
@@ -45,17 +46,21 @@ estimates.
 
 ## Status
 
-Release 1.0 is commit `ca02f70`. `make release` ran on it from a clean
-checkout and gave SIGNOFF PASS on both configurations under the release bars
-(31 checks each, the record check included), and every own check passed on
-both databases. Later commits change documents and records, drop a
-placement option that the placer reads as its default, and add an overflow
-check to the ECO's incremental routes; reruns of the layout and of the ECO
-with those scripts wrote DEFs byte-identical to the release's
-(`runs/runs.csv`: placement_option_check, eco_overflow_check). Both
-databases are signed off: the block at the specification's targets, and the
-late change as an ECO on its routed database with outline, pins and macros
-unchanged. Nothing stands in `signoff/pending`.
+Release 1.1 is cut from the commit that records the run above: `make
+release` runs on it in the same clone, under the release bars and against
+the recorded figures (`runs/release_1_1.rst`). Both databases are signed off: the block at the
+specification's targets, and the late change as an ECO on its routed
+database with outline, pins and macros unchanged. Nothing stands in
+`signoff/pending`.
+
+Release 1.1 has the RTL, constraints and late change of release 1.0
+(commit `ca02f70`, `runs/release_1_0.rst`). Its placer keeps none of its own
+timing repair, which took the cells that the layout adds from 6,039 to 5,389
+and setup slack from +44.9 to +56.5 ps, for hold at FF of +11.7 ps instead of
++14.2 ps. It also corrects the flow's overflow check, which had read stale
+markers, and a Makefile fault that made the ECO's own checks rebuild the
+block from the patched RTL, and adds a rounding test that catches a mutant
+which survived the ECO's bench (`runs/release_1_1.rst`).
 
 The RTL has been frozen since the first sign-off; the late change is kept as
 patches in `eco/`. The frozen outline is a core of 241.056 x 181.44 um
@@ -63,17 +68,19 @@ patches in `eco/`. The frozen outline is a core of 241.056 x 181.44 um
 
 Open, and left as they are:
 
-* The layout adds 6,039 cells to synthesis, most of them buffers of timing
-  repair during placement, against the plan's 3,000 to 6,000 (review finding
-  R8 in `doc/design_review.rst`).
 * The global route has no overflow with 10% of M6 and M7 kept back for the
   detailed router; at the router's stock 25% a fresh route of a trial
   netlist overflowed on 21 gcell edges (`runs/closure_routing.rst`).
 * The lane clock gate whose reset term is inverted is caught only by the
-  second bench, which binds a watch into the gate cell. At a release only the
-  design's bench counts, and it catches 29 of 30 mutants.
+  second bench, which binds a watch into the gate cell; no port shows it.
+  At a release only the design's bench counts, and it catches 29 of 30
+  mutants on each configuration.
 * Power, drop and timing through the SRAMs rest on typical-only macro views
   and the specification's power estimates.
+* The sign-off DRC check passes, but lists 113,049 markers in rules that it
+  does not judge because the kit's stock blocks break them too; most are
+  via-width rules under the widened M5 power straps
+  (`runs/closure_routing.rst`).
 
 ## Using the repository
 
