@@ -88,8 +88,19 @@ trial's ECO netlist, whose DEF is byte-identical to this run's.
 Release bars
 ------------
 
-``make release`` runs in the same clone on the commit that adds the recorded
-figures and this record.
+``make release`` then ran in the same clone at commit ``08980f3``, which adds
+the recorded figures and the documents. No stage of the layout or of the ECO
+redid itself, since none of their inputs changed. The command ran with
+``--release`` on both configurations and compared the figures with
+``runs/signoff.csv``::
+
+   SIGNOFF PASS doha_vpe: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS doha_vpe_eco: 31 passed; not applicable: antenna, levels, faults
+
+Every own check passed again on both databases, with the same figures. At
+the release bars only the design's bench counts for mutants: it caught 29 of
+30 on each configuration, and the survivor is the lane gate's, which only
+the second bench sees (``doc/verification.rst``).
 
 Before and after
 ----------------

@@ -42,3 +42,4 @@ placement_keep_resize_02,2026-12-20,90acc61d1664,global route,,,16.0,0,,,,placer
 placement_rc_target_09,2026-12-20,90acc61d1664,sign-off timing,56.5,,11.7,0,0,46351,6871,placer keeps none of its repair and swells crowded cells to 90% of the tracks; 5389 cells added; drop 2.12% VDD 2.59% VSS; 113.1 mW
 release_1_1,2026-12-20,90acc61d1664,sign-off,56.5,,11.7,0,0,46351,6871,make signoff --record from a clean clone of 22865f6; SIGNOFF PASS; drop 2.12% VDD 2.59% VSS; 113.1 mW; idle 6.69%; 5389 cells added by the layout
 release_1_1_eco,2026-12-20,90acc61d1664,sign-off,45.0,,15.6,0,0,49716,7191,ECO of the same run; SIGNOFF PASS; 3366 cells added 1 removed 0 moved 5676 nets rerouted; no overflow in either incremental route; idle 6.58%
+release_1_1,2026-12-20,90acc61d1664,release,56.5,,11.7,0,0,46351,6871,make release at 08980f3; SIGNOFF PASS on both configurations with the record compared

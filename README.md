@@ -46,9 +46,11 @@ estimates.
 
 ## Status
 
-Release 1.1 is cut from the commit that records the run above: `make
-release` runs on it in the same clone, under the release bars and against
-the recorded figures (`runs/release_1_1.rst`). Both databases are signed off: the block at the
+Release 1.1 is commit `08980f3`. `make release` ran on it in the clone of
+the recorded run and gave SIGNOFF PASS on both configurations under the
+release bars (31 checks each, the record check included), and every own
+check passed on both databases; later commits change documents only. Both
+databases are signed off: the block at the
 specification's targets, and the late change as an ECO on its routed
 database with outline, pins and macros unchanged. Nothing stands in
 `signoff/pending`.
