@@ -200,13 +200,14 @@ and the final route had no overflow.
 The second and third trials also showed a fault in the flow's own overflow
 check: their final routes marked no edge, but the router keeps the markers of
 the stage's earlier routes in the database and wrote those into the final
-route's report (its warning GRT-1279), so the check read one overflow and
-stopped the run. The check now clears the earlier markers before the final
-route and counts the route's own markers. It still stops on a route with
-overflow: with 70% of every layer held back on the third trial's database the
-router reported 87,132 overflowing edges, and the check stopped with "marked
-20000 gcell edges as overflowing", the most markers that the router keeps. The layout of release 1.0 rebuilt
-byte-identical with the corrected check.
+route's report, as the router's own warning said, so the check read one
+overflow and stopped the run. The check now clears the earlier markers before
+the final route and counts the route's own markers. It still stops on a route
+with overflow: with 70% of every layer held back on the third trial's
+database the router reported 87,132 overflowing edges, and the check stopped
+with "marked 20000 gcell edges as overflowing", the most markers that the
+router keeps. The layout of release 1.0 rebuilt byte-identical with the
+corrected check.
 
 The flow keeps the third trial's options (``flow/config.mk``). Against
 release 1.0, sign-off of the same layout read:

@@ -66,11 +66,8 @@ scalar core's memory result (``u_core.mem_rd[4]`` to ``mem_result[0]``) and
 the instruction macros' address pins are the worst, each with about 75 ps to
 spare.
 
-The tree has 463 buffers, a latency of 372 to 382 ps and 9.9 ps of skew:
-
-.. code-block:: text
-
-   [INFO CTS-0901]  Latency 372.0 - 382.0 ps, skew 9.9 ps, largest slew at a register 37.8 ps
+The tree has 463 buffers, a latency of 372 to 382 ps and 9.9 ps of skew, and
+the largest slew at a register is 37.8 ps (the tree step's report).
 
 Global routing used 21% of the resources with an overflow of 544, of which
 475 on M6, which carries the T and A buses. Detailed routing ended with no
@@ -97,7 +94,7 @@ Power grid
 
 The flow's drop estimate at the slow corner read 1.53% on VDD and 4.10% on
 VSS, and the grid step warned that the rails beside the pattern macro had no
-via (PDN-0257). The next run (SRAM grid without a halo) mends that.
+via. The next run (SRAM grid without a halo) mends that.
 
 Not checked
 -----------

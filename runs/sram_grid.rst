@@ -3,12 +3,9 @@ SRAM grid without a halo
 
 In the first layout the SRAM grid kept the core's M5 straps 0.54 um and
 1.08 um off each macro, the same as the rows. The rails of the row just under
-the pattern macro then had no strap above them:
-
-.. code-block:: text
-
-   [WARNING PDN-0257] Rails beside macro u_vec.u_pat.u_macro have no via up over
-   two pitches of the straps: VSS (111.3000, 61.5510) - (132.7800, 61.5690) on M2
+the pattern macro then had no strap above them: the grid step warned that
+the VSS rail on M2 from (111.30, 61.55) to (132.78, 61.57) um, beside
+``u_vec.u_pat.u_macro``, had no via up over two pitches of the straps.
 
 The SRAM grid now has no halo, so the core straps run up to each macro edge.
 The warning went, and the flow's drop estimate fell below the specification's

@@ -6,7 +6,7 @@ operations to 16 lanes, each with a 16x16 multiplier, a 40-bit accumulator
 and a 16-bit ALU, which read four vector memory banks through a shuffle
 crossbar. Samples and programs arrive on a 128-bit valid/ready port on the
 west edge and results leave on the east edge. The block is built flat in
-ASAP7 at 800 MHz around 15 SRAM macros. Release 1.0 hands over two
+ASAP7 at 800 MHz around 15 SRAM macros. Release 1.1 hands over two
 databases: the signed-off block, and the same block with the late change
 (write-back rounding, `WB_CTRL` bit 8) taken as an ECO.
 
