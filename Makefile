@@ -430,7 +430,7 @@ eco: $(ECO_STAMPS)/layout.done
 $(ECO_NETLIST) $(ECO_DEF): eco
 
 # Equivalence of the ECO netlist with the patched RTL
-eco-equivalence: private EQ_DIR := $(ECO)/eqcheck
+eco-equivalence: private EQ_DIR := $(ECO)/equivalence
 eco-equivalence: private EQ_NETLIST := $(ECO_NETLIST)
 eco-equivalence: private SYNTH_DIR := $(ECO_SYNTH_DIR)
 eco-equivalence: private RTL_FILES = $(ECO_RTL_FILES)
