@@ -69,8 +69,8 @@ Equivalence
 ``make eco-equivalence`` proved the ECO netlist equal to the patched RTL
 (equivalent, exit status 0, with ``scan_en`` held at 0), and the
 sign-off command's ``equiv`` and ``rtl`` checks passed in the release runs.
-For release 1.1 the proof ran on the trial's ECO netlist, whose DEF is
-byte-identical to the release run's.
+For release 1.1 the proof ran in the clone of the release run, on its own
+ECO netlist (``runs/release_1_1.rst``).
 
 Timing, drop and power
 ----------------------

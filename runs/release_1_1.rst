@@ -82,8 +82,9 @@ flops, the four-state reset check on the patched RTL and the ECO netlist,
 0% SLVT, idle at 6.58% of full load (1.128 mW against 17.143 mW of standard
 cells), and every root gate enable, the tightest with 731.8 ps of slack.
 ``make eco-equivalence`` proved the ECO netlist equal to the patched RTL
-(equivalent, exit status 0, with ``scan_en`` held at 0); it ran on the
-trial's ECO netlist, whose DEF is byte-identical to this run's.
+(equivalent, exit status 0, with ``scan_en`` held at 0), on the trial's ECO
+netlist first and, after the release run below, on this clone's own at commit
+``48667c2``, with no stage redone.
 
 Release bars
 ------------

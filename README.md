@@ -49,7 +49,9 @@ estimates.
 Release 1.1 is commit `08980f3`. `make release` ran on it in the clone of
 the recorded run and gave SIGNOFF PASS on both configurations under the
 release bars (31 checks each, the record check included), and every own
-check passed on both databases; later commits change documents only. Both
+check passed on both databases. Later commits change documents and the
+name of the ECO's equivalence folder, and `make eco-equivalence` then proved
+the release clone's ECO netlist equal to the patched RTL. Both
 databases are signed off: the block at the
 specification's targets, and the late change as an ECO on its routed
 database with outline, pins and macros unchanged. Nothing stands in
