@@ -238,3 +238,8 @@ gates' clock, and idle power at SS is 6.69% of full load. These figures come
 from the recorded run of release 1.1 (``runs/release_1_1.rst``), whose layout
 is byte-identical to the third trial's.
 
+The layout still needs the 10% reserve on M6 and M7: a fresh global route of
+release 1.1's repaired netlist (its global-route database) with 25% kept
+back on every layer overflowed on 36 gcell edges, where the trial netlist of
+exp10 had overflowed on 21.
+

@@ -73,8 +73,9 @@ patches in `eco/`. The frozen outline is a core of 241.056 x 181.44 um
 Open, and left as they are:
 
 * The global route has no overflow with 10% of M6 and M7 kept back for the
-  detailed router; at the router's stock 25% a fresh route of a trial
-  netlist overflowed on 21 gcell edges (`runs/closure_routing.rst`).
+  detailed router; at the router's stock 25% a fresh route of the release
+  1.1 netlist overflows on 36 gcell edges, and one of a closure trial's
+  netlist did on 21 (`runs/closure_routing.rst`).
 * The lane clock gate whose reset term is inverted is caught only by the
   second bench, which binds a watch into the gate cell; no port shows it.
   At a release only the design's bench counts, and it catches 29 of 30
