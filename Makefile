@@ -312,6 +312,25 @@ idle-ratio:
 	  -D power_to=idle_end_ns --out $(IDLE_RUN)
 	$(PYTHON) scripts/idle_ratio.py --full $(SIGNOFF_RUN)/report.json --idle $(IDLE_RUN)/report.json
 
+# Power, drop and idle share at the typical corner, for the run records beside the SS figures
+TT_RUN ?= $(SIGNOFF_DIR)/$(TOP)_tt
+.PHONY: power-tt eco-power-tt
+power-tt:
+	rm -rf $(TT_RUN)
+	mkdir -p $(TT_RUN)
+	limits=$$(sed -n 's/^include = "\(.*\)"$$/\1/p' $(SIGNOFF_CONFIG)); \
+	  test -f "$$limits" || { echo "power-tt: $(SIGNOFF_CONFIG) includes no limits file"; exit 1; }; \
+	  sed 's/^corner = "SS"$$/corner = "TT"/' "$$limits" > $(TT_RUN)/limits.toml
+	@grep -qx 'corner = "TT"' $(TT_RUN)/limits.toml || { echo "power-tt: no SS power corner to replace"; exit 1; }
+	sed 's|^include = .*|include = "$(CURDIR)/$(TT_RUN)/limits.toml"|' $(SIGNOFF_CONFIG) > $(TT_RUN)/config.toml
+	signoff run $(TT_RUN)/config.toml --only power,ir --out $(TT_RUN)/full
+	signoff run $(TT_RUN)/config.toml --only power -D power_run=test=idle -D power_from=idle_start_ns \
+	  -D power_to=idle_end_ns --out $(TT_RUN)/idle
+	$(PYTHON) scripts/idle_ratio.py --full $(TT_RUN)/full/report.json --idle $(TT_RUN)/idle/report.json
+
+eco-power-tt: eco
+	$(MAKE) power-tt SIGNOFF_CONFIG=signoff/$(TOP)_eco.toml TT_RUN=$(SIGNOFF_DIR)/$(TOP)_eco_tt
+
 own-checks: final
 	status=0; \
 	$(MAKE) xcheck NETLIST=$(FINAL_NETLIST) || status=1; \
