@@ -114,19 +114,27 @@ Placed cells                 47,001          46,351          50,752          49,
 Setup slack, SS              +44.9 ps        +56.5 ps        +60.6 ps        +45.0 ps
 Hold slack, FF               +14.2 ps        +11.7 ps        +15.3 ps        +15.6 ps
 Power at SS (macros)         113.0 (96.3)    113.1 (96.3)    113.4 (96.3)    113.5 (96.3)
-Power at TT                  117.2 mW        117.2 mW        not run         not run
+Power at TT                  117.2 mW        117.2 mW        not run         117.7 mW
 Drop at SS, VDD / VSS        2.13 / 2.57%    2.12 / 2.59%    2.13 / 2.57%    2.13 / 2.59%
-Drop at TT, worst rail       2.11%           2.13%           not run         not run
+Drop at TT, worst rail       2.11%           2.13%           not run         2.14%
 Idle ratio at SS             6.53%           6.69%           6.46%           6.58%
-Idle ratio at TT             5.44%           5.50%           not run         not run
+Idle ratio at TT             5.44%           5.50%           not run         5.39%
 Mean clock arrival at SS     291 ps          279 ps          292 ps          280 ps
 Wire length                  592.1 mm        569.1 mm
 Cells added by the ECO                                       3,760           3,366
 Nets rerouted by the ECO                                     6,432           5,676
 ===========================  ==============  ==============  ==============  ==============
 
-The TT figures of both releases come from a trial configuration with the
+The TT figures of release 1.0 come from a trial configuration with the
 power corner set to TT, run on the same layout, which was not committed.
+Those of release 1.1 were measured again by ``make power-tt`` and ``make
+eco-power-tt`` at commit ``53c18a9``, on the databases of the release clone.
+These targets copy the locked limits with the power corner set to TT into
+``build/signoff/`` and run the sign-off command's power and drop checks on
+the workload and its power check on the idle window. The block gave the
+trial's figures again (117.2 mW, drop 1.73% on VDD and 2.13% on VSS, idle
+5.50%). The ECO database gave 117.7 mW, a drop of 1.74% and 2.14%, and idle
+5.39%.
 
 The worst setup path of release 1.1 runs in lane 4 from ACC back into ACC,
 +56.5 ps in the block (from ``acc_clear``) and +45.0 ps in the ECO database

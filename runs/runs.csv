@@ -43,3 +43,5 @@ placement_rc_target_09,2026-12-20,90acc61d1664,sign-off timing,56.5,,11.7,0,0,46
 release_1_1,2026-12-20,90acc61d1664,sign-off,56.5,,11.7,0,0,46351,6871,make signoff --record from a clean clone of 22865f6; SIGNOFF PASS; drop 2.12% VDD 2.59% VSS; 113.1 mW; idle 6.69%; 5389 cells added by the layout
 release_1_1_eco,2026-12-20,90acc61d1664,sign-off,45.0,,15.6,0,0,49716,7191,ECO of the same run; SIGNOFF PASS; 3366 cells added 1 removed 0 moved 5676 nets rerouted; no overflow in either incremental route; idle 6.58%
 release_1_1,2026-12-20,90acc61d1664,release,56.5,,11.7,0,0,46351,6871,make release at 08980f3; SIGNOFF PASS on both configurations with the record compared
+release_1_1_tt,2026-12-21,90acc61d1664,power at TT,,,,,,46351,6871,make power-tt at 53c18a9 on the release clone's block; 117.2 mW; drop 1.73% VDD 2.13% VSS; idle 5.50%
+release_1_1_eco_tt,2026-12-21,90acc61d1664,power at TT,,,,,,49716,7191,make eco-power-tt at 53c18a9 on the release clone's ECO database; 117.7 mW; drop 1.74% VDD 2.14% VSS; idle 5.39%

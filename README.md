@@ -44,6 +44,11 @@ Timing through the SRAMs, power and IR drop rest on the macros'
 typical-only views and the specification's SRAM power estimates, so they are
 estimates.
 
+At TT, 0.70 V and 25 C (`make power-tt` and `make eco-power-tt` on the
+release clone's databases), the block draws 117.2 mW, drops 2.13% on its worst
+rail and idles at 5.50% of full load. The ECO database draws 117.7 mW,
+drops 2.14% and idles at 5.39% (`runs/release_1_1.rst`).
+
 ## Status
 
 Release 1.1 is commit `08980f3`. `make release` ran on it in the clone of
@@ -102,6 +107,7 @@ their versions and steps.
 | `make views`, `make eco-views` | hand-off views of each database in `build/views/base` and `build/views/eco` |
 | `make signoff` | both databases to GDS, their views, the sign-off command on both configurations and the own checks on both |
 | `make release` | `make signoff` under the release bars |
+| `make power-tt`, `make eco-power-tt` | power, drop and idle share of each database at TT, for the run records |
 
 Make `build/` a link to a folder outside the checkout before a long run.
 
