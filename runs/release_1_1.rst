@@ -136,6 +136,12 @@ trial's figures again (117.2 mW, drop 1.73% on VDD and 2.13% on VSS, idle
 5.50%). The ECO database gave 117.7 mW, a drop of 1.74% and 2.14%, and idle
 5.39%.
 
+Leakage hardly moves between the corners (2.10 mW at SS and 1.95 mW at TT,
+at full load in the block), because 1.93 mW of it comes from the macros'
+views, which have one typical corner. The standard cells' own leakage,
+summed from the power check's instance table, is 0.161 mW at SS against
+0.0148 mW at TT, 11 times as much.
+
 The worst setup path of release 1.1 runs in lane 4 from ACC back into ACC,
 +56.5 ps in the block (from ``acc_clear``) and +45.0 ps in the ECO database
 (from ``acc_q[1]``), whose ACC flops also drive the rounding logic. In release
