@@ -425,3 +425,76 @@ makes its database. The ECO is a patch in ``eco/`` that the build applies to a
 copy of the RTL, and a script on the routed database. The outline, pins and
 macros are unchanged, and the ECO database has its own sign-off configuration
 with the same limits.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade, ``doha_vpe_1ghz``, fits the same slots of the chip as the
+800 MHz block and runs its functional clock at 1.0 ns. It is the 800 MHz
+block's RTL with the late change built in, since every later build of the PE
+must round, and with the structural changes that its timing reports call for.
+Its function is that of the late change's RTL, with ``ROUND`` in ``WB_CTRL``.
+The 800 MHz block and its ECO database stay as released and are still built
+and signed off from the same checkout.
+
+==========================  =================================================
+Item                        1 GHz grade
+==========================  =================================================
+Function                    the 800 MHz RTL with the three late-change patches
+                            (RTL, testbench, and the constraints that drop the
+                            750 ps write-back bound), plus structural changes
+                            called for by timing reports, and no change of
+                            function
+Cycle figures               ``corr_cycles`` at most 270 with the inbound port
+                            at full rate, ``load_acc_cycles`` at most 7,
+                            ``shuffle_add_cycles`` 1
+Clocks and modes            ``clk``, ``func`` at 1.0 ns and ``shift`` at 10 ns
+                            on 16 chains, setup uncertainty 38 ps and hold
+                            uncertainty 8 ps, 5% OCV, setup at SS and hold at
+                            SS, TT and FF
+Port budgets                as at 800 MHz in ps from the mean clock arrival:
+                            560 ps on ``in_*``, 500 ps on ``out_*``, 440 ps on
+                            the south edge
+Outline and pins            die 245.376 x 185.76 um, with the pins, their
+                            order, the M9 strap positions and the package
+                            feed points as released
+SLVT, drop, idle            at most 35% SLVT cells, at most 3% static drop per
+                            rail at SS, idle at most 15% of full-load
+                            standard-cell power at SS
+Routing                     signals on M1 to M7, M8 and M9 for power, no
+                            global-route overflow before detailed routing
+==========================  =================================================
+
+Every testbench run, the power workload and the idle window run at 1 GHz, so
+power, drop and the idle share are judged at 1.0 ns.
+
+With the same budgets outside, the time left inside the block shrinks by the
+250 ps that the period loses.
+
+===============================  =====  ==============  =====================
+Ports                            Edge   Outside budget  Left inside the block
+===============================  =====  ==============  =====================
+``in_*``                         west   560 ps          402 ps
+``out_*``                        east   500 ps          462 ps
+``cp_*``, ``rst_n``, ``scan_*``  south  440 ps          522 ps
+===============================  =====  ==============  =====================
+
+``in_valid`` into the skid buffer's write enables and ``out_ready`` into the
+outbound load enables therefore have 402 ps and 462 ps, and neither may be
+registered (review finding R2).
+
+The macros draw more power at the higher clock. The drop estimate scales
+their power with frequency, to 7.5 mW for each ``fakeram_256x128`` and 2.5 mW
+for each ``fakeram7_256x32`` and the ``fakeram7_128x64``, or 77.5 mW for the
+15 macros. The released grid would drop about 3.24% (2.59% times 1.25). The
+feed points and the M9 strap positions stay, so the grade widens the M8 and
+M9 straps about their centres at the same pitch.
+
+The 750 ps bound on the write-back registers and the write-back room check
+belonged to the 800 MHz block's ECO. The grade drops both and times WB, with
+the rounding, against the full 1.0 ns.
+
+The grade's own sources are kept as patches in ``grade_1ghz/``, which the
+build applies after the late change's patches to a copy of the sources
+(``make grade-src``). Its flow settings are ``flow/config_1ghz.mk``, which
+includes the 800 MHz settings and changes only what the grade needs.
