@@ -31,7 +31,8 @@ RUN_SYNTH = mkdir -p $(SYNTH_DIR) && rm -rf $(SYNTH_DIR)/stages && \
 
 # Place and route: the stock flow on laypnr, one stage at a time
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_HOME=$(CURDIR) \
+	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) DESIGN_HOME=$(CURDIR) \
+	SDC_FILE=$(abspath $(FLOW_SDC)) FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) \
 	WORK_HOME=$(CURDIR)/$(ORFS_WORK) FLOORPLAN_DIR=$(CURDIR)/$(FLOORPLAN_DIR) \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/$(TOP).v \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) OR_SEED=1 \
