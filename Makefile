@@ -5,9 +5,12 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := constraints/doha_vpe_flow.sdc
+FLOW_CONFIG := flow/config.mk
+FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
 
 # Core outline in um, frozen at RTL freeze
 FROZEN_CORE := 241.056 181.44
+FLOORPLAN_ARGS :=
 
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
@@ -30,7 +33,7 @@ include tools/tools.mk
 EQ_LIBS = $(SYNTH_LIBS)
 MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
-FLOW_SCRIPTS := flow/config.mk flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_post.tcl flow/scan_swap.tcl
+FLOW_SCRIPTS := $(FLOW_CONFIGS) flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_post.tcl flow/scan_swap.tcl
 
 .PHONY: all synth floorplan place cts route final gds ci-flow equivalence early check-floorplan clean FORCE \
 	test bench ci xcheck xcheck-rtl xcheck-netlist scan-sim own-checks slvt idle-ratio eco-room clock-report signoff picture views
@@ -60,11 +63,11 @@ synth: $(STAMPS)/synth.done
 
 # Floorplan the outline, pins, macros, taps, grid and scan flops
 $(STAMPS)/floorplan.hash: FORCE | $(STAMPS)/synth.done
-	$(call stamp,$(THREADS) $(FROZEN_CORE),$(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) flow/floorplan.py $(FLOW_SCRIPTS) tools/tools.mk)
+	$(call stamp,$(THREADS) $(FROZEN_CORE) $(FLOORPLAN_ARGS),$(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) flow/floorplan.py $(FLOW_SCRIPTS) tools/tools.mk)
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_DIR)/$(TOP).v --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --frozen-core $(FROZEN_CORE) \
+	  --frozen-core $(FROZEN_CORE) $(FLOORPLAN_ARGS) \
 	  --out-dir $(FLOORPLAN_DIR)
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_*
 	mkdir -p $(RESULTS)
@@ -78,7 +81,7 @@ floorplan: $(STAMPS)/floorplan.done
 
 # Place through global placement, stitch the scan chains, legalize
 $(STAMPS)/place.hash: FORCE | $(STAMPS)/floorplan.done
-	$(call stamp,$(THREADS),$(RESULTS)/2_floorplan.odb flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/config.mk tools/tools.mk)
+	$(call stamp,$(THREADS),$(RESULTS)/2_floorplan.odb flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl $(FLOW_CONFIGS) tools/tools.mk)
 
 $(STAMPS)/place.done: $(STAMPS)/place.hash
 	rm -f $(RESULTS)/3_*
@@ -91,7 +94,7 @@ place: $(STAMPS)/place.done
 
 # Build the clock tree, route and finish the layout; CI stops at placement
 $(STAMPS)/cts.hash: FORCE | $(STAMPS)/place.done
-	$(call stamp,$(THREADS),$(RESULTS)/3_place.odb flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/config.mk tools/tools.mk)
+	$(call stamp,$(THREADS),$(RESULTS)/3_place.odb flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(FLOW_CONFIGS) tools/tools.mk)
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 	rm -f $(RESULTS)/4_*
@@ -99,7 +102,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 	touch $@
 
 $(STAMPS)/route.hash: FORCE | $(STAMPS)/cts.done
-	$(call stamp,$(THREADS),$(RESULTS)/4_cts.odb flow/global_route_setup.tcl flow/global_route_post.tcl flow/route_markers.tcl flow/config.mk tools/tools.mk)
+	$(call stamp,$(THREADS),$(RESULTS)/4_cts.odb flow/global_route_setup.tcl flow/global_route_post.tcl flow/route_markers.tcl $(FLOW_CONFIGS) tools/tools.mk)
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash
 	rm -f $(RESULTS)/5_*
@@ -107,7 +110,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 	touch $@
 
 $(STAMPS)/final.hash: FORCE | $(STAMPS)/route.done
-	$(call stamp,$(THREADS),$(RESULTS)/5_route.odb flow/final_setup.tcl flow/config.mk tools/tools.mk)
+	$(call stamp,$(THREADS),$(RESULTS)/5_route.odb flow/final_setup.tcl $(FLOW_CONFIGS) tools/tools.mk)
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash
 	rm -f $(RESULTS)/6_*
@@ -183,6 +186,8 @@ ci:
 	$(MAKE) xcheck scan-sim
 	$(MAKE) eco-src
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(SIGNOFF_DIR)/eco_bench
+	$(MAKE) grade-src
+	signoff run signoff/$(TOP)_1ghz.toml --only lock,design,bench --out $(SIGNOFF_DIR)/grade_bench
 	@echo "ci: every step passed"
 
 # Hand-off views: GDS, netlist, SPEF, SDC by mode, LEF abstract and Liberty at SS, TT and FF.
@@ -233,7 +238,7 @@ define view_lib
 endef
 
 .PHONY: eco-views update-views
-views eco-views:
+views eco-views grade-views:
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
 	cp $(VIEW_GDS) $(VIEW_DIR)/$(TOP).gds
@@ -341,8 +346,8 @@ own-checks: final
 	$(MAKE) clock-report || status=1; \
 	exit $$status
 
-# Whole sign-off from committed files: layout to GDS, views, the command and the own checks
-# Both levels: the signed-off block and its late change, each through the command and the own checks
+# Whole sign-off from committed files: layout to GDS, views, the command and the own checks, for the
+# 800 MHz block, its late change and the 1 GHz grade in turn
 signoff: final views
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
@@ -351,6 +356,9 @@ signoff: final views
 	$(MAKE) eco eco-views || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) grade-final grade-views || status=1; \
+	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) grade-own-checks || status=1; \
 	exit $$status
 
 # The same run with the release bars, under which nothing may be open
@@ -471,4 +479,93 @@ eco-own-checks: eco
 	$(MAKE) idle-ratio SIGNOFF_CONFIG=signoff/$(TOP)_eco.toml SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) \
 	  IDLE_RUN=$(ECO_SIGNOFF_RUN)_idle || status=1; \
 	$(MAKE) clock-report OWN=$(ECO_OWN) CHECK_LAYOUT=eco CHECK_RESULTS=$(ECO_RESULTS) CHECK_SRC=$(ECO_SRC) || status=1; \
+	exit $$status
+
+# 1 GHz grade: the late change's patches and then the grade's own on a copy of the sources, laid out
+# afresh by the same flow under the grade's settings, in its own build folder
+GRADE ?= build/grade
+GRADE_SRC := $(GRADE)/src
+GRADE_STAMPS := $(GRADE)/stamps
+GRADE_BUILD := $(GRADE)/flow
+GRADE_PATCHES := $(ECO_PATCHES) $(sort $(wildcard grade_1ghz/*.patch))
+GRADE_CONFIG := flow/config_1ghz.mk
+GRADE_RESULTS := $(GRADE_BUILD)/orfs/results/asap7/$(TOP)/base
+GRADE_NETLIST := $(GRADE_BUILD)/$(TOP)_final.v
+GRADE_DEF := $(GRADE_BUILD)/$(TOP)_final.def
+GRADE_SIGNOFF_RUN := $(SIGNOFF_DIR)/$(TOP)_1ghz
+GRADE_OWN := $(GRADE)/own
+# The grade keeps the released outline, so its larger netlist may fill the core up to 50%
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FLOW_CONFIG=$(GRADE_CONFIG) FLOORPLAN_ARGS="--max-utilization 0.50" \
+	FLOW_SDC=$(GRADE_SRC)/$(FLOW_SDC) RTL_FILES="$$(echo $(GRADE_SRC)/rtl/*.sv)" OWN=$(GRADE_OWN)
+
+.PHONY: grade-src grade-synth grade-place grade-final grade-check-floorplan grade-equivalence grade-early \
+	grade-views grade-signoff grade-own-checks grade-cell-breakdown grade-picture
+
+# Copy the sources and apply the late change's patches, then the grade's, each in order
+$(GRADE_STAMPS)/src.hash: FORCE
+	$(call stamp,$(ECO_COPIED),$(shell find $(ECO_COPIED) -type f | sort) $(GRADE_PATCHES))
+
+$(GRADE_STAMPS)/src.done: $(GRADE_STAMPS)/src.hash
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r $(ECO_COPIED) $(GRADE_SRC)/
+	@for patch in $(GRADE_PATCHES); do \
+	  echo "grade-src: applying $$patch"; \
+	  patch -p1 -d $(GRADE_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || \
+	    { echo "grade-src: $$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+grade-src: $(GRADE_STAMPS)/src.done
+
+# Run a stage of the flow on the grade's copy
+grade-synth: grade-src
+	$(GRADE_MAKE) synth
+
+grade-place: grade-src
+	$(GRADE_MAKE) place
+
+grade-final: grade-src
+	$(GRADE_MAKE) final
+
+grade-check-floorplan: grade-src
+	$(GRADE_MAKE) check-floorplan
+
+grade-equivalence: grade-src
+	$(GRADE_MAKE) equivalence EQ_NETLIST=$(GRADE_NETLIST)
+
+grade-early: grade-src
+	$(GRADE_MAKE) place
+	signoff run signoff/$(TOP)_1ghz.toml --early $(GRADE_BUILD)/$(TOP)_placed.def --out $(SIGNOFF_DIR)/early_1ghz
+
+grade-cell-breakdown: grade-src
+	$(GRADE_MAKE) cell-breakdown
+
+grade-picture: grade-src
+	$(GRADE_MAKE) final
+	GDS=$(GRADE_RESULTS)/6_final.gds DEF=$(GRADE_DEF) IMAGE=$(CURDIR)/doc/images/layout_1ghz.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  klayout -zz -r flow/picture.py
+
+grade-views: VIEW_DIR := build/views/grade
+grade-views: VIEW_SRC := $(GRADE_SRC)
+grade-views: VIEW_DB := $(GRADE_RESULTS)/6_final.odb
+grade-views: VIEW_GDS := $(GRADE_RESULTS)/6_final.gds
+grade-views: VIEW_SPEF := $(GRADE_RESULTS)/6_final.spef
+grade-views: VIEW_NETLIST := $(GRADE_NETLIST)
+grade-views: grade-final
+
+grade-signoff: grade-final
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$(TOP)_1ghz.toml $(SIGNOFF_FLAGS) --out $(GRADE_SIGNOFF_RUN)
+
+grade-own-checks: grade-final
+	status=0; \
+	$(MAKE) xcheck OWN=$(GRADE_OWN) NETLIST=$(GRADE_NETLIST) XCHECK_RTL="$$(echo $(GRADE_SRC)/rtl/*.sv)" || status=1; \
+	$(MAKE) scan-sim OWN=$(GRADE_OWN) NETLIST=$(GRADE_NETLIST) || status=1; \
+	$(MAKE) slvt CHECK_LAYOUT=grade-final CHECK_DEF=$(GRADE_DEF) || status=1; \
+	$(MAKE) idle-ratio SIGNOFF_CONFIG=signoff/$(TOP)_1ghz.toml SIGNOFF_RUN=$(GRADE_SIGNOFF_RUN) \
+	  IDLE_RUN=$(GRADE_SIGNOFF_RUN)_idle || status=1; \
+	$(MAKE) clock-report OWN=$(GRADE_OWN) CHECK_LAYOUT=grade-final CHECK_RESULTS=$(GRADE_RESULTS) CHECK_SRC=$(GRADE_SRC) || status=1; \
+	$(MAKE) grade-check-floorplan || status=1; \
+	$(MAKE) grade-cell-breakdown || status=1; \
 	exit $$status

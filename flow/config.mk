@@ -26,6 +26,8 @@ export FOOTPRINT_TCL = $(DESIGN_HOME)/flow/pins.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_HOME)/flow/macros.tcl
 export TAPCELL_TCL = $(DESIGN_HOME)/flow/taps.tcl
 export PDN_TCL = $(DESIGN_HOME)/flow/pdn.tcl
+export PDN_M8_WIDTH ?= 1.6
+export PDN_M9_WIDTH ?= 1.6
 export POST_PDN_TCL = $(DESIGN_HOME)/flow/pdn_post.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_HOME)/flow/scan_swap.tcl
 

@@ -89,6 +89,8 @@ def main():
     parser.add_argument("--out-dir", required=True)
     parser.add_argument("--frozen-core", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="the core frozen at RTL freeze; the synthesized area must still fit it")
+    parser.add_argument("--max-utilization", type=float,
+                        help="with --frozen-core, the highest utilization allowed in place of the derived core's")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
@@ -130,7 +132,11 @@ def main():
     if args.frozen_core:
         derived = (width, height)
         width, height = args.frozen_core
-        if width * height < 0.98 * derived[0] * derived[1]:
+        utilization = (cell_area + macro_area) / (width * height)
+        if args.max_utilization:
+            if utilization > args.max_utilization:
+                raise SystemExit(f"floorplan: utilization {utilization:.3f} in the frozen core is above {args.max_utilization}")
+        elif width * height < 0.98 * derived[0] * derived[1]:
             raise SystemExit(f"floorplan: the frozen core {width} x {height} um is too small for the derived {derived[0]} x {derived[1]} um")
         print(f"floorplan: frozen core kept, derived core {derived[0]} x {derived[1]} um")
     print(f"floorplan: cells {len(instances)}, cell area {cell_area:.0f} um2 with scan, "

@@ -1,0 +1,8 @@
+# Doha-VPE 1 GHz grade flow settings
+
+include $(DESIGN_HOME)/flow/config.mk
+
+# Widen the M8 and M9 straps at their pitch to the widest that the technology allows (2 um),
+# since the drop grows with the clock
+export PDN_M8_WIDTH = 2.0
+export PDN_M9_WIDTH = 2.0
