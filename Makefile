@@ -538,6 +538,19 @@ grade-early: grade-src
 	$(GRADE_MAKE) place
 	signoff run signoff/$(TOP)_1ghz.toml --early $(GRADE_BUILD)/$(TOP)_placed.def --out $(SIGNOFF_DIR)/early_1ghz
 
+# Setup slack by path group: at placement after a repair in the session alone, or on the final
+# layout with the parasitics of a sign-off run (GROUPS_SPEF)
+GROUPS_SPEF ?=
+.PHONY: grade-groups
+grade-groups: grade-src
+	$(GRADE_MAKE) place
+	cd $(GRADE_SRC) && DB=$(abspath $(if $(GROUPS_SPEF),$(GRADE_RESULTS)/6_final.odb,$(GRADE_RESULTS)/3_place.odb)) \
+	  SPEF=$(if $(GROUPS_SPEF),$(abspath $(GROUPS_SPEF))) REPAIR=$(if $(GROUPS_SPEF),0,1) \
+	  SDC=constraints/$(TOP)_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_RUN) $(CURDIR)/flow/report_groups.tcl > $(abspath $(GRADE))/groups.log 2>&1 \
+	  || { tail -5 $(abspath $(GRADE))/groups.log; exit 1; }
+	grep -E "^(group|port|worst|tns)" $(GRADE)/groups.log
+
 grade-cell-breakdown: grade-src
 	$(GRADE_MAKE) cell-breakdown
 

@@ -6,3 +6,7 @@ include $(DESIGN_HOME)/flow/config.mk
 # since the drop grows with the clock
 export PDN_M8_WIDTH = 2.0
 export PDN_M9_WIDTH = 2.0
+
+# Keep the via stacks of every other M8 row over the bank macros' upper halves, where VSS
+# dropped most with none there
+export PDN_MACRO_STACKS = alternate

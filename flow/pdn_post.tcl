@@ -36,33 +36,51 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Find the M8 strap rows of each net over the bus rows, the lane band's middle half where the
-# lanes of the two halves exchange their T and A values, and pick every other row of each net
-set width [expr {[$core xMax] - [$core xMin]}]
-set bus_rows [list [expr {[$core xMin] + $width / 4}] $band_bottom [expr {[$core xMax] - $width / 4}] $band_top]
-set regions $macro_tops
-set dropped 0
-lassign $bus_rows x0 y0 x1 y1
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} continue
-  set rows {}
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        if {$y > $y0 && $y < $y1} { lappend rows [list [$box yMin] [$box yMax]] }
+# Return the M8 strap rows of each net whose centre lies inside a region, every other row of
+# each net, VDD and VSS in turn
+proc alternate_rows {block region} {
+  lassign $region x0 y0 x1 y1
+  set picked {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    set rows {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq "M8"} {
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          if {$y > $y0 && $y < $y1} { lappend rows [list [$box yMin] [$box yMax]] }
+        }
       }
     }
-  }
-  set index [expr {[$net getSigType] eq "POWER" ? 1 : 0}]
-  foreach row [lsort -unique -integer -index 0 $rows] {
-    if {$index % 2 == 0} {
-      lappend regions [list $x0 [lindex $row 0] $x1 [lindex $row 1]]
-      incr dropped
+    set index [expr {[$net getSigType] eq "POWER" ? 1 : 0}]
+    foreach row [lsort -unique -integer -index 0 $rows] {
+      if {$index % 2 == 0} {
+        lappend picked [list $x0 [lindex $row 0] $x1 [lindex $row 1]]
+      }
+      incr index
     }
-    incr index
+  }
+  return $picked
+}
+
+# Find the M8 strap rows over the bus rows, the lane band's middle half where the lanes of the
+# two halves exchange their T and A values, and pick every other row of each net
+set width [expr {[$core xMax] - [$core xMin]}]
+set bus_rows [list [expr {[$core xMin] + $width / 4}] $band_bottom [expr {[$core xMax] - $width / 4}] $band_top]
+set bus_regions [alternate_rows $block $bus_rows]
+set dropped [llength $bus_regions]
+
+# Over the bank macros' upper halves, take every stack off, or with PDN_MACRO_STACKS set to
+# alternate only those of every other M8 row of each net
+set regions {}
+foreach macro_top $macro_tops {
+  if {[info exists ::env(PDN_MACRO_STACKS)] && $::env(PDN_MACRO_STACKS) eq "alternate"} {
+    lappend regions {*}[alternate_rows $block $macro_top]
+  } else {
+    lappend regions $macro_top
   }
 }
+lappend regions {*}$bus_regions
 
 # Take the M5 to M8 via stacks off the bank macros' upper halves and off those rows (review
 # finding R9). Over a macro M6 is the only free east-west layer, and the write data and address

@@ -10,8 +10,17 @@ foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {
 }
 read_db $::env(DB)
 source $platform/setRC.tcl
-read_sdc $::env(SDC)
-estimate_parasitics -placement
+
+# Time a routed layout by its extracted parasitics and built tree, a placed one by estimates
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(SPEF)
+} else {
+  read_sdc $::env(SDC)
+  estimate_parasitics -placement
+}
 
 # Repair setup in this session only, as the flow does once the tree stands, so that the groups
 # are judged on sized cells; nothing is written back
