@@ -252,12 +252,13 @@ views eco-views grade-views:
 	$(call view_lib,ff,$(subst _SS_,_FF_,$(SYNTH_LIBS)))
 	ls -l $(VIEW_DIR)
 
-# Copy the abstracts and timing models of both databases into views/ for commit
+# Copy the abstracts and timing models of the three databases into views/ for commit
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib
 update-views:
-	mkdir -p views/base views/eco
+	mkdir -p views/base views/eco views/grade
 	cp $(addprefix build/views/base/,$(COMMITTED_VIEWS)) views/base/
 	cp $(addprefix build/views/eco/,$(COMMITTED_VIEWS)) views/eco/
+	cp $(addprefix build/views/grade/,$(COMMITTED_VIEWS)) views/grade/
 
 # Layout picture of the final GDS
 picture: final
