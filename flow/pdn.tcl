@@ -13,14 +13,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.312 -spacing 1.848 -pitch 4.32 -offset 1.08
 
 # Repeat each net every 10 um on M8, and every 8 um on M9, so that feed points 40 um apart for each net,
-# with VDD and VSS 20 um apart, all land on their own M9 straps. A wider strap keeps its center, so
-# the feed points stay on it
+# with VDD and VSS 20 um apart, all land on their own M9 straps. The offset places each strap's
+# centre, so a wider strap keeps the centre and the feed points stay on it
 set m8_width $::env(PDN_M8_WIDTH)
 set m9_width $::env(PDN_M9_WIDTH)
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {5.0 - $m8_width}] -pitch 10.0 \
-  -offset [expr {3.3 - $m8_width / 2.0}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {4.0 - $m9_width}] -pitch 8.0 \
-  -offset [expr {2.8 - $m9_width / 2.0}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {5.0 - $m8_width}] -pitch 10.0 -offset 2.5
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {4.0 - $m9_width}] -pitch 8.0 -offset 2.0
 
 # Join the rails to the M5 straps
 add_pdn_connect -grid core -layers {M1 M2}
