@@ -173,3 +173,102 @@ Each row was run on the RTL and layout of the first whole sign-off run
    * - S2
      - ``+test=imemload`` passes: the running program's results are unchanged
        while instructions are loaded into words it does not execute.
+
+1 GHz grade
+-----------
+
+The plan of the 1 GHz grade was reviewed against a fresh sign-off of release
+1.1 with the clock at 1.0 ns. Each finding below came with its failing case.
+The results are those of the grade's trials and of its sign-off
+(``runs/grade_1ghz.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Release 1.1's layout at 1.0 ns fails about 1,140 endpoints outside
+       write-back in six groups: the lane ACC loop (-194 ps), the scalar core
+       into the instruction macros, ``mem_result`` and ``pc_id`` (-180 ps),
+       VX into T (-162 ps), the outbound data flops (-115 ps), VM1 into the
+       carry-save registers (-100 ps), and the bank macro pins and gate-enable
+       flops (-37 to -63 ps). The ACC adder is a ripple of full adders.
+     - serious
+     - The grade is synthesized for 1.0 ns and laid out afresh. The ACC loop
+       adds through a parallel-prefix adder
+       (``grade_1ghz/0002-rtl-acc-prefix-adder.patch``), in the same cycle.
+       Each idea is judged at placement, every endpoint at +50 ps or more,
+       before it is routed.
+     - ``make grade-groups`` on each trial's placement and on the routed
+       layout; sign-off ``slack``
+   * - G2
+     - ``out_ready`` reaches the outbound load enables in 577 ps against the
+       462 ps left inside, and ``in_valid`` the skid buffer's write enables
+       in 465 ps against 402 ps. A registered copy of either is ruled out
+       (R2).
+     - serious
+     - Both stay unregistered, with the enable select as their only logic.
+       The flow's repair buffers their fan-out along the pin span, and both
+       inputs are judged with the groups.
+     - ``make grade-groups`` (the ``out_ready`` and ``in_valid`` rows);
+       sign-off ``slack``; bench ``+test=backpressure``
+   * - G3
+     - The 750 ps bound on the write-back registers and the room check for
+       the late change would fail at 1.0 ns (the room check at 66% of the
+       period before rounding).
+     - moderate
+     - The grade takes the late change's constraints patch, which drops the
+       bound, and its own checks leave out the room check. WB is timed with
+       the rounding against the full period.
+     - sign-off ``exceptions`` and ``slack``; the ``write_back`` group
+   * - G4
+     - The released grid at 1.0 ns would drop about 3.24% (2.59% times
+       1.25), with the feed points and M9 strap positions fixed.
+     - serious
+     - The M8 and M9 straps widen from 1.6 to 2 um about their released
+       centres, and every other M8 row keeps its via stacks over the bank
+       macros' upper halves.
+     - sign-off ``ir``; the grade's abstract against the released one for
+       the strap centres
+   * - G5
+     - Power, drop and idle judged at the 800 MHz period would understate the
+       grade's.
+     - moderate
+     - The grade's design description gives ``clk`` at 1.0 ns, so every
+       bench run, the power workload and the idle window run at 1 GHz.
+     - sign-off ``power`` (``period/clk``); ``make idle-ratio``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Id
+     - Result
+   * - G1
+     - The first placement at 1.0 ns, on the grade's own synthesis, judged
+       +49.2 ps at ACC and +49.6 ps at write-back, and its sign-off timing
+       passed at +23.0 ps with the ACC loop worst. With the prefix adder the
+       sign-off of that trial passed at +42.2 ps. The signed-off layout's
+       placement judged at least +51.1 ps in every group, and its sign-off
+       passed at +40.2 ps. No other group called for a change of structure.
+   * - G2
+     - On the signed-off layout, ``out_ready`` paths pass with +62.3 ps and
+       ``in_valid`` paths with +40.2 ps at SS (``in_valid`` into
+       ``in_ready`` is the block's worst path). ``+test=backpressure``
+       passes at 1 GHz.
+   * - G3
+     - The grade's flow constraints have no bound on the write-back
+       registers. The ``write_back`` group has +52.8 ps on the routed layout.
+   * - G4
+     - The drop fell from 2.65% to 2.32% on VDD and from 3.23% to 2.58% on
+       VSS. Every M9 strap centre of the grade's abstract equals the
+       released one.
+   * - G5
+     - The power report states that the workload runs ``clk`` at 1 ns, the
+       period that ``func`` signs off. Power is 141.6 mW and the idle share
+       is 6.07%.

@@ -8,7 +8,8 @@ results to the next PE on its east edge, and talks to the control processor on
 its south edge. The pins and their behaviour are specified in *Doha-VPE
 interface*, and the block's own design in *Doha-VPE design*.
 
-The block is handed off as two databases. The signed-off database comes
+The block is handed off as two databases at 800 MHz, and a third at 1 GHz
+for the same slots (`1 GHz grade`_). The signed-off database comes
 first. The ECO database follows with the late change, which adds rounding and
 saturation to the lane write-back under a new configuration bit, and a record
 of the change. Both have the same outline, pins and macros, so a chip
@@ -329,6 +330,41 @@ when a write of the bit takes effect (Write-back rounding).
 
 The ports, their timing budgets and the packet formats are the same in both
 databases.
+
+1 GHz grade
+-----------
+
+The 1 GHz grade, ``doha_vpe_1ghz``, is a third database for the same slots.
+It takes the place of the 800 MHz block in the chip floorplan unchanged, and
+you integrate it as described above, with these differences.
+
+=========================  ============================  ============================
+Item                       800 MHz block and its ECO     1 GHz grade
+=========================  ============================  ============================
+``func`` period            1.25 ns                       1.0 ns
+Time left inside after     652, 712 and 772 ps           402, 462 and 522 ps
+the west, east and south
+budgets
+``ROUND`` (``WB_CTRL``     not stored in the block,      stored, reset value 0
+bit 8)                     stored in the ECO database
+Power at full load, SS     113.1 and 113.5 mW            141.6 mW
+SRAM power estimate        6 and 2 mW a macro            7.5 and 2.5 mW a macro
+Static drop, SS            2.59% (VSS)                   2.58% (VSS)
+M8 and M9 straps           1.6 um                        2 um, same centres
+=========================  ============================  ============================
+
+The outline, the pins and their order, the budgets outside the block in ps,
+the M9 strap centres, the package feed points, the packet formats and the
+register map are those of release 1.1. Rounding is part of the grade's
+function, so the grade behaves as the ECO database, and software that never
+sets ``ROUND`` sees the 800 MHz block's results bit for bit. The chip must
+supply ``clk`` at 1 GHz in operation, and the grade's timing models give its
+insertion delay and port arcs at that period.
+
+``make grade-views`` writes the grade's views into ``build/views/grade``
+after ``make grade-final`` has built it, by the same recipe as the other two
+databases. Its abstract and timing models are committed under
+``views/grade``.
 
 Idle
 ----

@@ -52,6 +52,11 @@ Hierarchy
      - ``rtl/vpe_sram_*.sv``
      - macro wrappers, which own the chip enable
 
+The 1 GHz grade adds ``vpe_prefix_adder`` (``rtl/vpe_prefix_adder.sv`` in
+its patched copy), a 40-bit Kogge-Stone adder through which each lane adds
+the merged sum and carry into ACC. The 800 MHz block leaves that adder to
+synthesis.
+
 Behavioural models of the three macros (``fakeram_256x128``,
 ``fakeram7_256x32``, ``fakeram7_128x64``) are in ``tb/models/`` for
 simulation only. Each reads in the cycle after the edge that samples

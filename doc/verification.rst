@@ -311,3 +311,19 @@ On the frozen RTL, the patched testbench fails ``round``, ``isa``,
 ``packets`` and ``reset``, and passes the other eight runs. Run alone, every
 case with ``ROUND`` set fails on truncated lanes, and ``eco_roundclear``
 passes.
+
+1 GHz grade
+-----------
+
+The grade runs the late change's testbench and cases unchanged, since they
+were locked with release 1.1, on its own patched copy (``make grade-src``).
+Its design description gives ``clk`` at 1.0 ns, so the sign-off command runs
+every bench run at that period. All twelve runs pass on the grade's RTL, with
+``corr_cycles`` 261, ``load_acc_cycles`` 6 and ``shuffle_add_cycles`` 1, as at
+800 MHz. The mutants are drawn from the grade's RTL, the prefix adder
+included, and the bench catches 30 of 30, 29 of them by the design's own
+bench alone. The adder was also compared with a plain 40-bit addition on
+100,000 random and carry-chain operand pairs in a throwaway simulation, which
+is not part of the repository. The gate-level runs, the four-state reset
+check and the scan shift check run on the grade's netlists as on the other
+two databases.

@@ -45,3 +45,9 @@ release_1_1_eco,2026-12-20,90acc61d1664,sign-off,45.0,,15.6,0,0,49716,7191,ECO o
 release_1_1,2026-12-20,90acc61d1664,release,56.5,,11.7,0,0,46351,6871,make release at 08980f3; SIGNOFF PASS on both configurations with the record compared
 release_1_1_tt,2026-12-21,90acc61d1664,power at TT,,,,,,46351,6871,make power-tt at 53c18a9 on the release clone's block; 117.2 mW; drop 1.73% VDD 2.13% VSS; idle 5.50%
 release_1_1_eco_tt,2026-12-21,90acc61d1664,power at TT,,,,,,49716,7191,make eco-power-tt at 53c18a9 on the release clone's ECO database; 117.7 mW; drop 1.74% VDD 2.14% VSS; idle 5.39%
+grade_t1,2026-12-21,ffb4746ad1e0,sign-off timing and power,23.0,,12.4,0,,,,1 GHz grade on the late change's RTL; placement judged +49.2 ps; ACC loop worst at sign-off; drop 2.65% VDD 3.23% VSS (fails); 141.2 mW; idle 6.37%
+grade_t2,2026-12-21,3a0b7a4bac59,sign-off timing,42.2,,15.7,0,,53622,,parallel-prefix ACC adder; placement judged +54.7 ps
+grade_m8_width,2026-12-21,3a0b7a4bac59,floorplan,,,,,,,,M8 straps of 3.6 um stopped the grid: PDN-0107 maximum width 2 um
+grade_t3,2026-12-21,3a0b7a4bac59,global route,,,,2,,,,M8 and M9 straps of 2 um (centres moved 0.2 um); 2 overflowing gcell edges and the flow stopped; placement judged +46.9 ps afterwards
+grade_t4,2026-12-21,3a0b7a4bac59,sign-off timing and power,47.9,,14.4,0,,,,stacks on every other M8 row over the bank macros' upper halves; placement judged +73.5 ps; drop 2.32% VDD 2.53% VSS; 141.6 mW; strap centres 0.2 um off
+grade_t5,2026-12-21,3a0b7a4bac59,sign-off,40.2,,15.2,0,0,53640,7537,commit ac2e16b; every check passed but record; placement judged +51.1 ps; drop 2.32% VDD 2.58% VSS; 141.6 mW; idle 6.07%; 5978 cells added
