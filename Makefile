@@ -337,6 +337,10 @@ power-tt:
 eco-power-tt: eco
 	$(MAKE) power-tt SIGNOFF_CONFIG=signoff/$(TOP)_eco.toml TT_RUN=$(SIGNOFF_DIR)/$(TOP)_eco_tt
 
+.PHONY: grade-power-tt
+grade-power-tt: grade-final
+	$(MAKE) power-tt SIGNOFF_CONFIG=signoff/$(TOP)_1ghz.toml TT_RUN=$(SIGNOFF_DIR)/$(TOP)_1ghz_tt
+
 own-checks: final
 	status=0; \
 	$(MAKE) xcheck NETLIST=$(FINAL_NETLIST) || status=1; \

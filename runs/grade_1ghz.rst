@@ -168,8 +168,11 @@ The layout adds 5,978 cells to t5's synthesized netlist: 712 hold buffers,
 timing repair, 1,858 design-repair buffers at placement, 309 port buffers
 and 321 tie cells (``make grade-cell-breakdown``).
 
+At TT, 0.70 V and 25 C (``make grade-power-tt`` on t5), the grade draws
+147.1 mW, drops 1.89% on VDD and 2.14% on VSS, and idles at 5.05% of full
+load.
+
 Not run
 -------
 
-t3's sign-off, and the power and drop of t2, were not run. The grade's power
-at TT was not run.
+t3's sign-off, and the power and drop of t2, were not run.

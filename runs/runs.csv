@@ -51,3 +51,4 @@ grade_m8_width,2026-12-21,3a0b7a4bac59,floorplan,,,,,,,,M8 straps of 3.6 um stop
 grade_t3,2026-12-21,3a0b7a4bac59,global route,,,,2,,,,M8 and M9 straps of 2 um (centres moved 0.2 um); 2 overflowing gcell edges and the flow stopped; placement judged +46.9 ps afterwards
 grade_t4,2026-12-21,3a0b7a4bac59,sign-off timing and power,47.9,,14.4,0,,,,stacks on every other M8 row over the bank macros' upper halves; placement judged +73.5 ps; drop 2.32% VDD 2.53% VSS; 141.6 mW; strap centres 0.2 um off
 grade_t5,2026-12-21,3a0b7a4bac59,sign-off,40.2,,15.2,0,0,53640,7537,commit ac2e16b; every check passed but record; placement judged +51.1 ps; drop 2.32% VDD 2.58% VSS; 141.6 mW; idle 6.07%; 5978 cells added
+grade_t5_tt,2026-12-21,3a0b7a4bac59,power at TT,,,,,,53640,7537,make grade-power-tt on t5; 147.1 mW; drop 1.89% VDD 2.14% VSS; idle 5.05%
