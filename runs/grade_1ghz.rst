@@ -140,6 +140,28 @@ grade-picture`` draws. The bench catches 30 of 30 mutants, 29 of them by the des
 alone. The frozen check finds the ports, pins, pin order and outline of
 release 1.1's routed block unchanged.
 
+Recorded run
+------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran from a fresh clone of commit
+``ac2e16b`` with ``build/`` linked to an empty folder. It rebuilt the three
+databases to GDS, wrote their views, and ran the sign-off command and the own
+checks on each. The block's and the ECO's final DEFs were byte-identical to
+release 1.1's, and the grade's to t5's, so the flow changes for the grade
+move none of release 1.1's figures. The command gave::
+
+   SIGNOFF PASS doha_vpe: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS doha_vpe_eco: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS doha_vpe_1ghz: 30 passed; not applicable: antenna, levels, faults, record
+
+Every own check passed on the three databases. On the grade: the four-state
+reset check on its RTL and final netlist, scan shift through 16 chains, 0%
+SLVT, idle at 6.07%, every root gate enable (the tightest at +428.9 ps), the
+floorplan and scan check (16 chains of 410 to 411 flops, 47.3% placed
+utilization) and 5,978 cells added, each of a known kind. ``--record`` wrote
+the grade's figures to ``runs/signoff.csv`` beside those of the other two,
+which did not change.
+
 Drop, idle and threshold voltage
 --------------------------------
 

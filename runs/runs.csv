@@ -52,3 +52,4 @@ grade_t3,2026-12-21,3a0b7a4bac59,global route,,,,2,,,,M8 and M9 straps of 2 um (
 grade_t4,2026-12-21,3a0b7a4bac59,sign-off timing and power,47.9,,14.4,0,,,,stacks on every other M8 row over the bank macros' upper halves; placement judged +73.5 ps; drop 2.32% VDD 2.53% VSS; 141.6 mW; strap centres 0.2 um off
 grade_t5,2026-12-21,3a0b7a4bac59,sign-off,40.2,,15.2,0,0,53640,7537,commit ac2e16b; every check passed but record; placement judged +51.1 ps; drop 2.32% VDD 2.58% VSS; 141.6 mW; idle 6.07%; 5978 cells added
 grade_t5_tt,2026-12-21,3a0b7a4bac59,power at TT,,,,,,53640,7537,make grade-power-tt on t5; 147.1 mW; drop 1.89% VDD 2.14% VSS; idle 5.05%
+grade_record,2026-12-21,3a0b7a4bac59,sign-off,40.2,,15.2,0,0,53640,7537,make signoff --record from a clean clone of ac2e16b; SIGNOFF PASS on the three configurations; grade DEF byte-identical to grade_t5; block and ECO DEFs byte-identical to release 1.1
