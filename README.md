@@ -6,39 +6,48 @@ operations to 16 lanes, each with a 16x16 multiplier, a 40-bit accumulator
 and a 16-bit ALU, which read four vector memory banks through a shuffle
 crossbar. Samples and programs arrive on a 128-bit valid/ready port on the
 west edge and results leave on the east edge. The block is built flat in
-ASAP7 at 800 MHz around 15 SRAM macros. Release 1.1 hands over two
-databases: the signed-off block, and the same block with the late change
-(write-back rounding, `WB_CTRL` bit 8) taken as an ECO.
+ASAP7 at 800 MHz around 15 SRAM macros. Release 2.0 hands over three
+databases: the signed-off block, the same block with the late change
+(write-back rounding, `WB_CTRL` bit 8) taken as an ECO, and the 1 GHz grade,
+which carries the late change in its RTL and fits the same slots.
 
 ![Routed layout: bank macros along the north edge, lanes and crossbar in the middle band, scalar core, instruction, data and pattern macros on the south edge](doc/images/layout.png)
 
 ## Targets and results
 
-Figures come from one `make signoff` run from a clean checkout of commit
-`22865f6` (`runs/release_1_1.rst`), which rebuilt both databases to GDS. The
-sign-off command gave SIGNOFF PASS on `signoff/doha_vpe.toml` and SIGNOFF PASS on
-`signoff/doha_vpe_eco.toml`, and every own check passed on both databases.
-Timing, power and drop are at SS, 0.63 V and 100 C, and hold also at FF.
+The 800 MHz figures come from one `make signoff` run from a clean checkout of
+commit `22865f6` (`runs/release_1_1.rst`), which rebuilt both 800 MHz
+databases to GDS. The grade's figures come from one `make signoff` run from a
+clean checkout of commit `ac2e16b` (`runs/grade_1ghz.rst`), which rebuilt all
+three databases. It made the block's final DEF byte for byte as release 1.1
+has it, and gave SIGNOFF PASS on `signoff/doha_vpe.toml`,
+`signoff/doha_vpe_eco.toml` and `signoff/doha_vpe_1ghz.toml`, and every own
+check passed on the three databases. Timing, power and drop are at SS, 0.63 V
+and 100 C, and hold also at FF.
 
-| Target (specification) | Limit | Signed-off block | ECO database |
-|---|---|---|---|
-| Setup at 800 MHz with 5% OCV, both modes | slack >= 0 | +56.5 ps | +45.0 ps |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +11.7 ps (FF) | +15.6 ps (FF) |
-| SLVT share of cells | at most 35% | 0% | 0% |
-| Static IR drop per rail, package feed points | at most 3% | 2.59% (VSS), 2.12% (VDD) | 2.59% (VSS), 2.13% (VDD) |
-| Idle standard-cell power against full load | at most 15% | 6.69% | 6.58% |
-| Shuffle-and-add (`shuffle_add_cycles`) | 1 cycle | 1 | 1 |
-| Vector load to accumulator (`load_acc_cycles`) | at most 7 cycles | 6 | 6 |
-| 16 outputs of a 256-tap correlation (`corr_cycles`) | at most 270 cycles | 261 | 261, rounding on and off |
-| Die area of the frozen outline | 45,581 um2 | 45,581 um2 | 45,581 um2 |
-| Outline, pins and macros of the ECO | unchanged | | unchanged (frozen check) |
-| DRC (kit deck), LVS, routing | none | none | none |
-| Global-route overflow before detailed routing | none | none | none (both incremental routes) |
-| Cells added by the layout (plan, review finding R8) | 3,000 to 6,000 | 5,389 | |
-| Power at full load (of it, SRAM macros) | | 113.1 mW (96.3 mW) | 113.5 mW (96.3 mW) |
+| Target (specification) | Limit | Signed-off block | ECO database | 1 GHz grade |
+|---|---|---|---|---|
+| Setup with 5% OCV, both modes | slack >= 0 | +56.5 ps at 800 MHz | +45.0 ps at 800 MHz | +40.2 ps at 1 GHz |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +11.7 ps (FF) | +15.6 ps (FF) | +15.2 ps (FF) |
+| SLVT share of cells | at most 35% | 0% | 0% | 0% |
+| Static IR drop per rail, package feed points | at most 3% | 2.59% (VSS), 2.12% (VDD) | 2.59% (VSS), 2.13% (VDD) | 2.58% (VSS), 2.32% (VDD) |
+| Idle standard-cell power against full load | at most 15% | 6.69% | 6.58% | 6.07% |
+| Shuffle-and-add (`shuffle_add_cycles`) | 1 cycle | 1 | 1 | 1 |
+| Vector load to accumulator (`load_acc_cycles`) | at most 7 cycles | 6 | 6 | 6 |
+| 16 outputs of a 256-tap correlation (`corr_cycles`) | at most 270 cycles | 261 | 261, rounding on and off | 261, rounding on and off |
+| Die area of the frozen outline | 45,581 um2 | 45,581 um2 | 45,581 um2 | 45,581 um2 |
+| Outline and pins against release 1.1's block | unchanged | | unchanged, macros too (frozen check) | unchanged (frozen check) |
+| DRC (kit deck), LVS, routing | none | none | none | none |
+| Global-route overflow before detailed routing | none | none | none (both incremental routes) | none |
+| Cells added by the layout (plan, review finding R8) | 3,000 to 6,000 | 5,389 | | 5,978 |
+| Power at full load (of it, SRAM macros) | | 113.1 mW (96.3 mW) | 113.5 mW (96.3 mW) | 141.6 mW (120.0 mW) |
 
 The ECO adds 3,366 cells and removes one, moves none of the
-signed-off layout's cells, and reroutes 5,676 nets.
+signed-off layout's cells, and reroutes 5,676 nets. The grade is laid out
+afresh in the released outline, with its pins, pin order, M9 strap centres
+and package feed points as released, and its M8 and M9 straps widened from
+1.6 to 2 um. Its bench, power workload and idle window run at 1 GHz, and its
+SRAM power estimates are scaled to 1 GHz.
 
 Timing through the SRAMs, power and IR drop rest on the macros'
 typical-only views and the specification's SRAM power estimates, so they are
@@ -47,32 +56,35 @@ estimates.
 At TT, 0.70 V and 25 C (`make power-tt` and `make eco-power-tt` on the
 release clone's databases), the block draws 117.2 mW, drops 2.13% on its worst
 rail and idles at 5.50% of full load. The ECO database draws 117.7 mW,
-drops 2.14% and idles at 5.39% (`runs/release_1_1.rst`).
+drops 2.14% and idles at 5.39% (`runs/release_1_1.rst`). The grade draws
+147.1 mW at 1 GHz, drops 2.14% and idles at 5.05% (`make grade-power-tt` at
+commit `ac2e16b`, `runs/grade_1ghz.rst`).
 
 ## Status
 
-Release 1.1 is commit `08980f3`. `make release` ran on it in the clone of
-the recorded run and gave SIGNOFF PASS on both configurations under the
-release bars (31 checks each, the record check included), and every own
-check passed on both databases. Later commits change documents and the
-name of the ECO's equivalence folder, and `make eco-equivalence` then proved
-the release clone's ECO netlist equal to the patched RTL. Both
-databases are signed off: the block at the
-specification's targets, and the late change as an ECO on its routed
-database with outline, pins and macros unchanged. Nothing stands in
-`signoff/pending`.
+Release 2.0 is the commit on which `make release` runs after the recorded
+run of `ac2e16b`; this section names it once that run has passed. All three
+databases are signed off: the block at the specification's targets, the late change as an
+ECO on its routed database with outline, pins and macros unchanged, and the
+1 GHz grade at the grade's targets (`doc/design.rst`, section 1 GHz grade).
+Nothing stands in `signoff/pending`.
 
-Release 1.1 has the RTL, constraints and late change of release 1.0
-(commit `ca02f70`, `runs/release_1_0.rst`). Its placer keeps none of its own
-timing repair, which took the cells that the layout adds from 6,039 to 5,389
-and setup slack from +44.9 to +56.5 ps, for hold at FF of +11.7 ps instead of
-+14.2 ps. It also corrects the flow's overflow check, which had read stale
-markers, and a Makefile fault that made the ECO's own checks rebuild the
-block from the patched RTL, and adds a rounding test that catches a mutant
-which survived the ECO's bench (`runs/release_1_1.rst`).
+The 800 MHz block and its ECO are those of release 1.1 (commit `08980f3`),
+which followed release 1.0 (commit `ca02f70`, `runs/release_1_0.rst`).
+Release 1.1's placer keeps none of its own timing repair, which took the
+cells that the layout adds from 6,039 to 5,389 and setup slack from +44.9 to
++56.5 ps (`runs/release_1_1.rst`). Release 2.0 rebuilds both byte for byte:
+its flow changes take effect only under the grade's settings.
 
-The RTL has been frozen since the first sign-off; the late change is kept as
-patches in `eco/`. The frozen outline is a core of 241.056 x 181.44 um
+The grade is the late change's RTL with one structural change, a
+parallel-prefix adder in each lane's accumulate, which its first sign-off
+timing called for (`grade_1ghz/README.rst`). Its trials and the slack of each
+path group from the first placement to sign-off are in
+`runs/grade_1ghz.rst`.
+
+The RTL of the 800 MHz block has been frozen since its first sign-off; the
+late change is kept as patches in `eco/`, and the grade's own changes as
+patches in `grade_1ghz/`. The frozen outline is a core of 241.056 x 181.44 um
 (43,737 um2) in a die of 245.376 x 185.76 um (45,581 um2).
 
 Open, and left as they are:
@@ -80,17 +92,18 @@ Open, and left as they are:
 * The global route has no overflow with 10% of M6 and M7 kept back for the
   detailed router; at the router's stock 25% a fresh route of the release
   1.1 netlist overflows on 36 gcell edges, and one of a closure trial's
-  netlist did on 21 (`runs/closure_routing.rst`).
+  netlist did on 21 (`runs/closure_routing.rst`). The grade uses the same
+  reserve.
 * The lane clock gate whose reset term is inverted is caught only by the
   second bench, which binds a watch into the gate cell; no port shows it.
   At a release only the design's bench counts, and it catches 29 of 30
   mutants on each configuration.
 * Power, drop and timing through the SRAMs rest on typical-only macro views
   and the specification's power estimates.
-* The sign-off DRC check passes, but lists 113,049 markers in rules that it
-  does not judge because the kit's stock blocks break them too; most are
-  via-width rules under the widened M5 power straps
-  (`runs/closure_routing.rst`).
+* The sign-off DRC check passes, but lists markers in rules that it does not
+  judge because the kit's stock blocks break them too; on the 800 MHz block
+  there are 113,049, most of them via-width rules under the widened M5 power
+  straps (`runs/closure_routing.rst`).
 
 ## Using the repository
 
@@ -101,13 +114,15 @@ their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and script tests, the function sign-off (bench, coverage, mutants), the flow through global placement with its checks, equivalence, early sign-off, the floorplan and scan check, the reset and scan simulations, and the late change's patched copy with its lock, design and bench checks |
+| `make ci` | the test command: model and script tests, the function sign-off (bench, coverage, mutants), the flow through global placement with its checks, equivalence, early sign-off, the floorplan and scan check, the reset and scan simulations, and the patched copies of the late change and of the 1 GHz grade with their lock, design and bench checks |
 | `make final` | synthesis to GDS of the signed-off block; each stage redoes itself when its inputs' content changes |
 | `make eco` | the late change: patched copy, synthesis and the ECO on the routed database |
-| `make views`, `make eco-views` | hand-off views of each database in `build/views/base` and `build/views/eco` |
-| `make signoff` | both databases to GDS, their views, the sign-off command on both configurations and the own checks on both |
+| `make grade-final` | the 1 GHz grade: patched copy, synthesis to GDS in `build/grade` |
+| `make grade-groups` | setup slack of the grade by path group, at placement or (with `GROUPS_SPEF`) on the routed layout |
+| `make views`, `make eco-views`, `make grade-views` | hand-off views of each database in `build/views/base`, `build/views/eco` and `build/views/grade` |
+| `make signoff` | the three databases to GDS, their views, the sign-off command on the three configurations and the own checks on each |
 | `make release` | `make signoff` under the release bars |
-| `make power-tt`, `make eco-power-tt` | power, drop and idle share of each database at TT, for the run records |
+| `make power-tt`, `make eco-power-tt`, `make grade-power-tt` | power, drop and idle share of each database at TT, for the run records |
 
 Make `build/` a link to a folder outside the checkout before a long run.
 
@@ -116,8 +131,9 @@ Make `build/` a link to a folder outside the checkout before a long run.
 - `doc/design.rst`: the specification, with floorplan, clocking and budgets
 - `doc/interface.rst`: ports, packets, registers, instructions and latencies
 - `doc/units.rst`: the RTL units and the signals between them
-- `doc/integration.rst`: notes for chip integration, for both databases
+- `doc/integration.rst`: notes for chip integration, for the three databases
 - `doc/verification.rst`: the reference model, the bench and the checks
 - `doc/design_review.rst`: the review of the plan and what covers each finding
 - `eco/README.rst`: the late change's patches
+- `grade_1ghz/README.rst`: the 1 GHz grade's patches
 - `runs/`: the table of runs and a record of each run that decided something
