@@ -162,6 +162,16 @@ utilization) and 5,978 cells added, each of a known kind. ``--record`` wrote
 the grade's figures to ``runs/signoff.csv`` beside those of the other two,
 which did not change.
 
+Release run
+-----------
+
+The clone of the recorded run was then brought to commit ``7571b6c`` and
+``make release`` ran in it. Only the grade's synthesis redid itself, because
+the adder patch's comment had changed, and it wrote the same netlist byte for
+byte, so no later stage ran again. The command gave ``SIGNOFF PASS`` under the
+release bars on the three configurations, with 31 checks passed on each (the
+record check included), and every own check passed again.
+
 Drop, idle and threshold voltage
 --------------------------------
 

@@ -53,3 +53,4 @@ grade_t4,2026-12-21,3a0b7a4bac59,sign-off timing and power,47.9,,14.4,0,,,,stack
 grade_t5,2026-12-21,3a0b7a4bac59,sign-off,40.2,,15.2,0,0,53640,7537,commit ac2e16b; every check passed but record; placement judged +51.1 ps; drop 2.32% VDD 2.58% VSS; 141.6 mW; idle 6.07%; 5978 cells added
 grade_t5_tt,2026-12-21,3a0b7a4bac59,power at TT,,,,,,53640,7537,make grade-power-tt on t5; 147.1 mW; drop 1.89% VDD 2.14% VSS; idle 5.05%
 grade_record,2026-12-21,3a0b7a4bac59,sign-off,40.2,,15.2,0,0,53640,7537,make signoff --record from a clean clone of ac2e16b; SIGNOFF PASS on the three configurations; grade DEF byte-identical to grade_t5; block and ECO DEFs byte-identical to release 1.1
+release_2_0,2026-12-21,5ae74b24f46c,release,40.2,,15.2,0,0,53640,7537,make release at 7571b6c; SIGNOFF PASS under the release bars on the block; the ECO and the 1 GHz grade with the record compared; figures as grade_record

@@ -62,9 +62,13 @@ commit `ac2e16b`, `runs/grade_1ghz.rst`).
 
 ## Status
 
-Release 2.0 is the commit on which `make release` runs after the recorded
-run of `ac2e16b`; this section names it once that run has passed. All three
-databases are signed off: the block at the specification's targets, the late change as an
+Release 2.0 is commit `7571b6c`. `make release` ran on it in the clone of
+the recorded run and gave SIGNOFF PASS on the three configurations under the
+release bars (31 checks each, the record check included), and every own
+check passed on the three databases. Between `ac2e16b` and `7571b6c` only
+documents, a make target for the grade's TT power, and the wording of the
+grade's adder patch changed; the grade's synthesized netlist stayed byte for
+byte the same. All three databases are signed off: the block at the specification's targets, the late change as an
 ECO on its routed database with outline, pins and macros unchanged, and the
 1 GHz grade at the grade's targets (`doc/design.rst`, section 1 GHz grade).
 Nothing stands in `signoff/pending`.
