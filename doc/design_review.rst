@@ -213,7 +213,7 @@ The results are those of the grade's trials and of its sign-off
        (R2).
      - serious
      - Both stay unregistered, with the enable select as their only logic.
-       The flow's repair buffers their fan-out along the pin span, and both
+       The flow's repair buffers their fan-out, and both
        inputs are judged with the groups.
      - ``make grade-groups`` (the ``out_ready`` and ``in_valid`` rows);
        sign-off ``slack``; bench ``+test=backpressure``
