@@ -587,3 +587,29 @@ grade-own-checks: grade-final
 	$(MAKE) grade-check-floorplan || status=1; \
 	$(MAKE) grade-cell-breakdown || status=1; \
 	exit $$status
+
+# Metal-only change on the 1 GHz grade with spares: the grade's patches and then the change's own
+# on a copy of the sources, laid onto the grade's routed database by reconnecting spare cells
+MECO ?= build/meco
+MECO_SRC := $(MECO)/src
+MECO_STAMPS := $(MECO)/stamps
+MECO_PATCHES := $(GRADE_PATCHES) $(sort $(wildcard meco/*.patch))
+
+.PHONY: meco-src
+
+# Copy the sources and apply the grade's patches, then the change's, each in order
+$(MECO_STAMPS)/src.hash: FORCE
+	$(call stamp,$(ECO_COPIED),$(shell find $(ECO_COPIED) -type f | sort) $(MECO_PATCHES))
+
+$(MECO_STAMPS)/src.done: $(MECO_STAMPS)/src.hash
+	rm -rf $(MECO_SRC)
+	mkdir -p $(MECO_SRC)
+	cp -r $(ECO_COPIED) $(MECO_SRC)/
+	@for patch in $(MECO_PATCHES); do \
+	  echo "meco-src: applying $$patch"; \
+	  patch -p1 -d $(MECO_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || \
+	    { echo "meco-src: $$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+meco-src: $(MECO_STAMPS)/src.done
