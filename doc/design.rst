@@ -498,3 +498,71 @@ The grade's own sources are kept as patches in ``grade_1ghz/``, which the
 build applies after the late change's patches to a copy of the sources
 (``make grade-src``). Its flow settings are ``flow/config_1ghz.mk``, which
 includes the 800 MHz settings and changes only what the grade needs.
+
+Spare cells
+-----------
+
+The 1 GHz grade is the PE that later chips build, so its base layers carry
+spare cells, and a change after masks can be made on them in the metal layers
+alone. The spare plan is generic. It is fixed from the layout alone, before
+any change is known, and it holds for every build of the grade.
+
+==========================  =================================================
+Item                        Rule
+==========================  =================================================
+Grid                        clusters on a staggered grid over the core, 30 um
+                            between columns and 15 um between rows, every
+                            other row shifted by 15 um, so that a point of
+                            the standard-cell area is at most 15 um
+                            (Manhattan) from a grid point and the lane band's
+                            three rows hold a cluster every 15 um along x, one
+                            for each lane's width
+Places                      a grid point inside a macro or its row halo, in a
+                            macro channel (a gap of less than 20 um between
+                            two macros, over the length that they face) or
+                            within 1 um of an M5 to M8 power via stack is
+                            dropped; the others take two adjacent rows next to
+                            the point, clear of tap cells
+Count                       50 to 75 clusters, about 2% of the grade's cells
+Mix per cluster             ``INVx1`` (2), ``INVx2``, ``BUFx2`` (2),
+                            ``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``,
+                            ``AND2x2`` (2), ``OR2x2`` (2), ``AOI22x1``,
+                            ``OAI22x1``, ``XOR2x1``, ``XOR2x2``, two
+                            ``SDFHx1`` scan flops as the chains use, and one
+                            ``TIELOx1``, all RVT: 21 cells
+Tie-off                     every spare input, the flops' ``D``, ``SI``,
+                            ``SE`` and ``CLK`` included, to the cluster's tie
+                            cell, and every output open, so spares draw no
+                            clock power
+Names                       ``spare_`` followed by the cluster number and the
+                            cell's kind
+Care                        placed and fixed before global placement; the tie
+                            nets and every spare but the flops are
+                            dont_touch, so that no repair resizes, swaps,
+                            buffers or removes them, and the flops keep no
+                            dont_touch, which would stop clock-tree synthesis
+Scan                        stitching and chain reordering skip the
+                            ``spare_`` flops, so the chains keep 16 x 410 to
+                            411 flops; the scan and floorplan checks count
+                            spare flops apart and fail on any other flop that
+                            no chain holds
+==========================  =================================================
+
+A spare flop that a change uses is stitched into a chain by metal, between two
+neighbours of the chain, and its scan enable moves from the tie net to
+``scan_en``.
+
+The layout's cell figures count spares apart from the cells that the flow
+adds, by kind.
+
+The grade with spares is laid out again under the grade's own rule: every
+endpoint has at least +50 ps at placement (``make grade-groups``), both
+handshake inputs meet their budgets, and detailed routing starts only from a
+global route without overflow. Its outline, pins and pin order stay those of
+release 1.1.
+
+Before the base layers are released, the grade's netlist is searched for one
+net in each lane that carries the write-back's saturate select (the select of
+the lane's 16 write-back multiplexers, review finding E4). A change that needs
+the select then taps that net rather than rebuilding it from ACC, which would
+take more than a thousand spares.
