@@ -517,12 +517,13 @@ Grid                        clusters on a staggered grid over the core, 30 um
                             (Manhattan) from a grid point and the lane band's
                             three rows hold a cluster every 15 um along x, one
                             for each lane's width
-Places                      a grid point inside a macro or its row halo, in a
-                            macro channel (a gap of less than 20 um between
-                            two macros, over the length that they face) or
-                            within 1 um of an M5 to M8 power via stack is
+Places                      a grid point inside a macro or its row halo, or in
+                            a macro channel (a gap of less than 20 um between
+                            two macros, over the length that they face), is
                             dropped; the others take two adjacent rows next to
-                            the point, clear of tap cells
+                            the point, clear of tap cells, and in the bus rows
+                            (the lane band's middle half) clear by 1 um of the
+                            M8 straps that carry via stacks
 Count                       50 to 75 clusters, about 2% of the grade's cells
 Mix per cluster             ``INVx1`` (2), ``INVx2``, ``BUFx2`` (2),
                             ``NAND2x1``, ``NAND2x2``, ``NOR2x1``, ``NOR2x2``,
