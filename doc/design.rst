@@ -510,13 +510,13 @@ any change is known, and it holds for every build of the grade.
 ==========================  =================================================
 Item                        Rule
 ==========================  =================================================
-Grid                        clusters on a staggered grid over the core, 30 um
-                            between columns and 15 um between rows, every
-                            other row shifted by 15 um, so that a point of
-                            the standard-cell area is at most 15 um
+Grid                        clusters on a staggered grid over the core, 27 um
+                            between columns and 13.5 um between rows, every
+                            other row shifted by 13.5 um, so that a point of
+                            the standard-cell area is at most 13.5 um
                             (Manhattan) from a grid point and the lane band's
-                            three rows hold a cluster every 15 um along x, one
-                            for each lane's width
+                            rows hold a cluster every 13.5 um along x, at
+                            least one within each lane's 15 um
 Places                      a grid point inside a macro or its row halo, or in
                             a macro channel (a gap of less than 20 um between
                             two macros, over the length that they face), is

@@ -48,6 +48,7 @@ export GLOBAL_PLACEMENT_ARGS = -keep_resize_below_overflow 0 -routability_target
 # Stitch 16 scan chains by location after global placement, then buffer the ports
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_HOME)/flow/global_place_post.tcl
 export SCAN_CHAINS = 16
+export SPARE_PREFIX = spare_
 
 # Bound the clock skew, then repair against port budgets counted from the built tree
 export PRE_CTS_TCL = $(DESIGN_HOME)/flow/cts_setup.tcl

@@ -13,10 +13,11 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
-# Find the scan flops, and mark those on the free clock
+# Find the scan flops but the spares, and mark those on the free clock
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[string match "$::env(SPARE_PREFIX)*" [$inst getName]]} continue
   set ungated [expr {[[$inst findITerm CLK] getNet] eq $clock_net}]
   lappend flops [list $inst {*}[centre [$inst getBBox]] $ungated]
 }

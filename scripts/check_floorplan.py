@@ -249,7 +249,7 @@ def reach(design, net, flops):
     return inputs, pins
 
 
-def check_chains(checker, design):
+def check_chains(checker, design, spare_prefix, spread):
     clock_net = design.net_of.get(("PIN", "clk"))
     flops = {name for name, (master, _) in design.components.items() if master.startswith("SDFH")}
     seen = set()
@@ -286,8 +286,14 @@ def check_chains(checker, design):
     checker.check(len(lengths) == CHAINS, f"{len(lengths)} of {CHAINS} chains traced")
     if lengths:
         print(f"check_floorplan: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {len(seen)} of {len(flops)} scan flops")
-        checker.check(max(lengths) - min(lengths) <= 1, f"chain lengths {min(lengths)} to {max(lengths)} are not balanced")
-    checker.check(seen == flops, f"{len(flops - seen)} scan flops are on no chain")
+        checker.check(max(lengths) - min(lengths) <= spread, f"chain lengths {min(lengths)} to {max(lengths)} are not balanced")
+
+    # Spare flops off the chains are counted apart; any other flop off them fails
+    spares = {name for name in flops - seen if name.startswith(spare_prefix)}
+    chained_spares = {name for name in seen if name.startswith(spare_prefix)}
+    print(f"check_floorplan: {len(spares)} spare flops off the chains, {len(chained_spares)} spare flops on them")
+    missing = sorted(flops - seen - spares)
+    checker.check(not missing, f"{len(missing)} scan flops are on no chain ({', '.join(missing[:3])})")
 
 
 def check_settings(checker, settings, outline):
@@ -311,6 +317,8 @@ def main():
     parser.add_argument("--config", required=True, help="flow settings")
     parser.add_argument("--outline", required=True, help="generated outline settings")
     parser.add_argument("--macro-places", required=True, help="generated macro places")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells")
+    parser.add_argument("--spread", type=int, default=1, help="most flops by which two chains may differ")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
 
@@ -328,7 +336,7 @@ def main():
     check_utilization(checker, start, sizes, core)
     check_macros(checker, design, sizes, core, halo, read_places(args.macro_places))
     check_pins(checker, design)
-    check_chains(checker, design)
+    check_chains(checker, design, args.spare_prefix, args.spread)
 
     for fault in checker.faults:
         print(f"check_floorplan: FAIL {fault}")

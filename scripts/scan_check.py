@@ -5,10 +5,19 @@ import re
 import sys
 
 
-def count_scan_flops(netlist):
-    pattern = re.compile(r"^\s*SDFH\w+_ASAP7_75t_\w+\s+\S+\s*\(")
-    with open(netlist) as handle:
-        return sum(1 for line in handle if pattern.match(line))
+def count_scan_flops(netlist, spare_prefix):
+    """Scan flops of the netlist, and the spare flops whose scan input is still tied off."""
+    text = open(netlist).read()
+    flops, spares = 0, 0
+    for match in re.finditer(r"^\s*SDFH\w+_ASAP7_75t_\w+\s+(\S+)\s*\((.*?)\);", text, re.M | re.S):
+        name = match.group(1).lstrip("\\")
+        scan_input = re.search(r"\.SI\(([^)]*)\)", match.group(2))
+        tied = scan_input is not None and re.fullmatch(re.escape(spare_prefix) + r"\d+_tie", scan_input.group(1).strip())
+        if name.startswith(spare_prefix) and tied:
+            spares += 1
+        else:
+            flops += 1
+    return flops, spares
 
 
 def main():
@@ -16,6 +25,8 @@ def main():
     parser.add_argument("--log", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--spare-prefix", default="spare_")
+    parser.add_argument("--spread", type=int, default=1)
     args = parser.parse_args()
 
     # Read the chain lengths and the simulator's verdict
@@ -35,12 +46,12 @@ def main():
     missing = [chain for chain in range(args.chains) if chain not in lengths]
     if missing:
         failures.append(f"no length for chains {missing}")
-    flops = count_scan_flops(args.netlist)
+    flops, spares = count_scan_flops(args.netlist, args.spare_prefix)
     total = sum(lengths.values())
-    print(f"chains {len(lengths)}, flops shifted {total}, scan flops in the netlist {flops}")
+    print(f"chains {len(lengths)}, flops shifted {total}, scan flops in the netlist {flops}, spare flops off the chains {spares}")
     if flops == 0 or total != flops:
         failures.append(f"{total} flops shifted through, {flops} scan flops in the netlist")
-    if lengths and max(lengths.values()) - min(lengths.values()) > 1:
+    if lengths and max(lengths.values()) - min(lengths.values()) > args.spread:
         failures.append(f"chains from {min(lengths.values())} to {max(lengths.values())} flops are not balanced")
 
     if lengths:

@@ -172,3 +172,27 @@ def test_pattern_macro_in_lane_band_fails(layout):
     result = run_check(layout, layout / "pattern_in_band.def")
     assert result.returncode == 1
     assert "pattern macro is not flush with the south edge" in result.stdout
+
+
+def add_flop(text, name):
+    """A scan flop placed in the band, on the clock, with its scan input on a tie net of its own."""
+    component = f"- {name} SDFHx1_ASAP7_75t_R + FIXED ( 60000 50000 ) N ;\nEND COMPONENTS"
+    count = int(re.search(r"COMPONENTS (\d+) ;", text).group(1))
+    text = text.replace("END COMPONENTS", component).replace(f"COMPONENTS {count} ;", f"COMPONENTS {count + 1} ;")
+    return text.replace("END NETS", f"- {name}_tie ( {name} SI ) ( {name} D ) ;\nEND NETS")
+
+
+def test_spare_flop_off_the_chains_passes(layout):
+    text = add_flop((layout / "good.def").read_text(), "spare_00_sdfhx1_0")
+    (layout / "spare_flop.def").write_text(text)
+    result = run_check(layout, layout / "spare_flop.def")
+    assert result.returncode == 0
+    assert "1 spare flops off the chains" in result.stdout
+
+
+def test_other_flop_off_the_chains_fails(layout):
+    text = add_flop((layout / "good.def").read_text(), "u_vec.lost_q_reg")
+    (layout / "lost_flop.def").write_text(text)
+    result = run_check(layout, layout / "lost_flop.def")
+    assert result.returncode == 1
+    assert "1 scan flops are on no chain (u_vec.lost_q_reg)" in result.stdout

@@ -44,3 +44,31 @@ def test_unbalanced_chains_fail(tmp_path):
     log, netlist = write_case(tmp_path, [5, 3, 1, 1], "BENCH PASS", 10)
     result = run(log, netlist, 4)
     assert result.returncode == 1
+
+
+def add_spare_flop(netlist, name, scan_input):
+    text = netlist.read_text().replace("endmodule", f"  SDFHx1_ASAP7_75t_R {name} (.QN(), .SI({scan_input}));\nendmodule")
+    netlist.write_text(text)
+
+
+def test_tied_spare_flop_is_counted_apart(tmp_path):
+    log, netlist = write_case(tmp_path, [3, 3, 2, 2], "BENCH PASS", 10)
+    add_spare_flop(netlist, "spare_07_sdfhx1_1", "spare_07_tie")
+    result = run(log, netlist, 4)
+    assert result.returncode == 0, result.stdout
+    assert "spare flops off the chains 1" in result.stdout
+
+
+def test_other_tied_flop_fails(tmp_path):
+    log, netlist = write_case(tmp_path, [3, 3, 2, 2], "BENCH PASS", 10)
+    add_spare_flop(netlist, "u_cfg.lost_q", "spare_07_tie")
+    result = run(log, netlist, 4)
+    assert result.returncode == 1
+    assert "11 scan flops in the netlist" in result.stdout
+
+
+def test_used_spare_flop_must_shift(tmp_path):
+    log, netlist = write_case(tmp_path, [3, 3, 2, 2], "BENCH PASS", 10)
+    add_spare_flop(netlist, "spare_07_sdfhx1_1", "u9_qn")
+    result = run(log, netlist, 4)
+    assert result.returncode == 1
