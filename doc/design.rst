@@ -530,7 +530,7 @@ Mix per cluster             ``INVx1`` (2), ``INVx2``, ``BUFx2`` (2),
                             ``AND2x2`` (2), ``OR2x2`` (2), ``AOI22x1``,
                             ``OAI22x1``, ``XOR2x1``, ``XOR2x2``, two
                             ``SDFHx1`` scan flops as the chains use, and one
-                            ``TIELOx1``, all RVT: 21 cells
+                            ``TIELOx1``, all RVT: 20 cells
 Tie-off                     every spare input, the flops' ``D``, ``SI``,
                             ``SE`` and ``CLK`` included, to the cluster's tie
                             cell, and every output open, so spares draw no
