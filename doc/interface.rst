@@ -244,6 +244,11 @@ A write takes effect at most four cycles after its beat is taken.
      - [8]
      - ``ROUND``: write-back rounds to nearest even and saturates (ECO
        database only, see `Write-back rounding`_)
+   * - 0x03
+     - ``WB_STATUS``
+     - [0]
+     - ``SAT``: a write-back from ACC has saturated since the last clear
+       (metal-only database only, see `Write-back status`_)
    * - 0x04 to 0x07
      - ``ARG0`` to ``ARG3``
      - [31:0]
@@ -594,6 +599,51 @@ after its beat is taken, software that switches ``ROUND`` between two blocks
 either sends the packet while the core is halted, or lets at least six cycles
 pass after the beat before the block's first write-back from ACC.
 
+Write-back status
+~~~~~~~~~~~~~~~~~
+
+The metal-only database (configuration ``doha_vpe_1ghz_meco``, release 2.1)
+adds ``WB_STATUS`` at address 0x03, so that software can learn whether
+rounding has saturated a result. You read it with a word load of byte address
+0x110C. Bit 0 is ``SAT``, and the other 31 bits read 0. The 800 MHz block,
+its ECO database and the 1 GHz grade do not have the register, and a read of
+0x03 gives 0 on them.
+
+``SAT`` is set by a ``vsta`` or ``vouta`` with ``ROUND`` set whose
+write-back saturates in at least one lane, whichever lane it is. A lane
+saturates when *q* of step 1 under `Write-back rounding`_ is below -32768,
+or the result of step 2 is above 32767. Note that a *q* of -32769 that rounds
+up to -32768 counts as saturated, although the value written is the same.
+
+Only such a write-back sets ``SAT``. It stays as it is after:
+
+* a write-back with ``ROUND`` clear, whatever ACC holds
+* ``vmva`` of an ACC that is out of range, and an ACC out of range that no
+  ``vsta`` or ``vouta`` writes back
+* ``vst`` and ``vout``, which write T while ACC may be out of range
+
+``SAT`` stays set until a configuration write to 0x03 with bit 0 set clears
+it. The other bits of that value are ignored, and a write with bit 0 clear
+changes nothing. Reset clears ``SAT``, and no write-back that is in flight
+when the reset begins sets it afterwards. The register runs on the clock of
+the configuration registers, so a clear sent while the core is halted lands
+as well. Software that clears ``SAT`` between two programs should send the
+clear while the core is halted. When a clear and a write-back that sets
+``SAT`` take effect in the same cycle, ``SAT`` is set.
+
+A write-back that leaves VM2 at the end of cycle *t* sets ``SAT`` at the end
+of cycle *t* + 1, its WB cycle, so a read in cycle *t* + 2 or later gives 1.
+A load reads the configuration registers in the cycle after its EX. In
+program order this gives an exact count. A word load of 0x110C that is the
+sixth instruction after the ``vsta`` or ``vouta`` reads ``SAT`` = 1, and a
+load that is the fifth reads the value from before the write-back. The count
+holds when the instructions between them leave EX one a cycle, with no taken
+branch or jump and no stall among them. A ``vouta`` or ``vsta`` that waits in
+VA, for example a ``vouta`` held by a full outbound FIFO, does not change the
+count, because the instruction behind it waits in EX for as long. Any other
+stall or taken branch between the two lets an earlier instruction see
+``SAT``.
+
 Rotations
 ~~~~~~~~~
 
@@ -694,7 +744,9 @@ Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A configuration write while the core runs takes effect from the next cycle.
-The program sees either value, depending on timing.
+The program sees either value, depending on timing. A clear of ``WB_STATUS``
+that meets a write-back which sets ``SAT`` is resolved as `Write-back status`_
+gives.
 
 Outbound port
 ~~~~~~~~~~~~~

@@ -477,3 +477,265 @@ def test_round_cases_reject_wrong_rounding(wrong):
               if not case_matches_files(name, write_back)]
     print("%s is caught by %s" % (wrong.__name__, ", ".join(caught)))
     assert caught
+
+
+# WB_STATUS of the metal-only database
+
+@pytest.mark.parametrize("value, shift, saturates", [
+    (32767, 0, False),
+    (32768, 0, True),
+    (-32768, 0, False),
+    (-32769, 0, True),
+    (65533, 1, False),
+    (65534, 1, False),
+    (65535, 1, True),
+    (-65535, 1, False),
+    (-65536, 1, False),
+    (-65537, 1, True),
+    (-65538, 1, True),
+    (524280, 4, True),
+    (524279, 4, False),
+    (524296, 4, True),
+    (-524296, 4, True),
+    ((1 << 39) - 1, 31, False),
+    ((1 << 39) - 1, 23, True),
+    (-(1 << 39), 24, False),
+])
+def test_saturation_at_the_edges_of_the_range(value, shift, saturates):
+    acc = value & ((1 << 40) - 1)
+    assert vpe_model.write_back_saturates(acc, shift, True) == saturates
+    assert not vpe_model.write_back_saturates(acc, shift, False)
+
+
+def clamped_by_value(acc, shift, rounding):
+    """Saturation judged by the written value alone, which misses a quotient of -32769 rounded up."""
+    if not rounding:
+        return False
+    value = signed(acc, 40)
+    return reference_rounding(value, shift) != round(Fraction(value, 1 << shift))
+
+
+def check_saturation(function):
+    rand = random.Random(22)
+    seen = set()
+    for shift in range(32):
+        unit = 1 << shift
+        values = [rand.randrange(-(1 << 39), 1 << 39) for _ in range(100)]
+        values += [limit * unit + offset for limit in (32767, 32768, -32768, -32769)
+                   for offset in (0, 1, unit >> 1, (unit >> 1) + 1, unit - 1)]
+        for value in values:
+            if not -(1 << 39) <= value < (1 << 39):
+                continue
+            acc = value & ((1 << 40) - 1)
+            saturates = function(acc, shift, True)
+            result = signed(write_back_value(acc, shift, True), 16)
+            quotient = value >> shift
+
+            # Saturation writes a limit, anything else the rounded value within the range
+            if saturates:
+                assert result in (32767, -32768), (value, shift)
+            else:
+                assert result == reference_rounding(value, shift) == round(Fraction(value, 1 << shift)), (value, shift)
+            assert saturates == (quotient < -32768 or round(Fraction(value, 1 << shift)) > 32767), (value, shift)
+            assert not function(acc, shift, False)
+            seen.add(saturates)
+    assert seen == {False, True}
+
+
+def test_saturation_matches_the_rounded_quotient_at_every_shift():
+    check_saturation(vpe_model.write_back_saturates)
+
+
+def test_saturation_check_rejects_a_judgement_by_value():
+    with pytest.raises(AssertionError):
+        check_saturation(clamped_by_value)
+
+
+def wb_status_program(body, load=(), run=(), wb_ctrl=0x100, model_class=None):
+    """Run a program on the metal-only database with operand rows in bank 0 and the identity pattern."""
+    rows = [[0x4000 if lane == 3 else 0x0100 for lane in range(16)],
+            [0xC000 if lane == 12 else 0xFF00 for lane in range(16)],
+            [0x0100] * 16,
+            [0x3FFF, 0x4000] + [0] * 14]
+    beats = asm.bank_write(0, 0, rows) + asm.config_write(0x01, 0) + asm.pattern_load(0, asm.rotations())
+    beats += asm.config_write(0x02, wb_ctrl)
+    source = (
+        "    .equ STATUS, 0x110C\n"
+        "    li s7, STATUS\n"
+        "    li t4, 4\n"
+        "    li t5, -4\n"
+        "    li s1, 0x1000\n"
+        + body +
+        "    ecall\n"
+    )
+    return run_program(source, load=beats + list(load), run=run,
+                       model_class=model_class or (lambda: Vpe(wb_status=True)))
+
+
+FIVE_NOPS = "    nop\n" * 5
+
+
+@pytest.mark.parametrize("operation", ["vsta s1, 0", "vouta"])
+def test_saturating_write_back_sets_sat(operation):
+    model = wb_status_program(
+        "    lw a0, 0(s7)\n"
+        "    vmacz.r.s x0, t4, 0x00\n"
+        "    %s\n" % operation
+        + FIVE_NOPS +
+        "    lw a1, 0(s7)\n"
+    )
+    assert model.regs[10] == 0
+    assert model.regs[11] == 1
+    assert model.read_config(0x03) == 1
+
+
+@pytest.mark.parametrize("row, scalar, wb_ctrl", [
+    (0x00, "t4", 0x000),
+    (0x10, "t4", 0x000),
+    (0x00, "t4", 0x104),
+    (0x20, "t4", 0x100),
+    (0x30, "t5", 0x101),
+])
+def test_write_back_without_saturation_leaves_sat_clear(row, scalar, wb_ctrl):
+    model = wb_status_program(
+        "    vmacz.r.s x0, %s, 0x%02x\n" % (scalar, row)
+        + "    vsta s1, 0\n"
+        "    vouta\n"
+        + FIVE_NOPS +
+        "    lw a1, 0(s7)\n",
+        wb_ctrl=wb_ctrl,
+    )
+    assert model.regs[11] == 0
+
+
+@pytest.mark.parametrize("scalar, expected", [("t4", 0x7FFF), ("t5", 0x8000)])
+def test_rounding_to_the_limit_sets_sat(scalar, expected):
+    # Row 3 lane 1 is 0x4000: times 4 at shift 1 gives 32768, times -4 gives a quotient of -32768,
+    # and lane 0 (0x3FFF) times 4 gives 32766 and times -4 a quotient of -32766
+    model = wb_status_program(
+        "    vmacz.r.s x0, %s, 0x30\n" % scalar
+        + "    vouta\n"
+        + FIVE_NOPS +
+        "    lw a1, 0(s7)\n",
+        wb_ctrl=0x101,
+    )
+    assert [(model.out_beats[0][1] >> (16 * lane)) & 0xFFFF for lane in range(2)][1] == expected
+    assert model.regs[11] == (1 if scalar == "t4" else 0)
+
+
+def check_accumulator_alone(model_class):
+    # Lane 3 of ACC is out of range, read by vmva and written back only through T
+    model = wb_status_program(
+        "    vmacz.r.s x0, t4, 0x00\n"
+        "    vmva a0, 3\n"
+        "    vbcast.r.s x0, t4, 0\n"
+        "    vst s1, 0\n"
+        "    vout\n"
+        + FIVE_NOPS +
+        "    lw a1, 0(s7)\n",
+        model_class=model_class,
+    )
+    assert signed(model.acc[3], 40) == 0x10000
+    assert model.regs[10] == 0x10000
+    assert model.regs[11] == 0
+
+
+def test_accumulator_alone_leaves_sat_clear():
+    check_accumulator_alone(lambda: Vpe(wb_status=True))
+
+
+CLEAR_WRITES = [
+    ([(0x03, 0xFFFFFFFE)], 1),
+    ([(0x07, 0xFFFFFFFF), (0x02, 0x101), (0x02, 0x100)], 1),
+    ([(0x03, 0x00000001)], 0),
+    ([(0x03, 0xFFFFFFFE), (0x03, 0xFFFFFFFF)], 0),
+]
+
+
+def check_clear(model_class, writes, sat):
+    # Set SAT, halt, write the registers, then read WB_STATUS and WB_CTRL from a second program
+    model = wb_status_program(
+        "    vmacz.r.s x0, t4, 0x10\n"
+        "    vsta s1, 0\n"
+        "    ecall\n"
+        ".org 0x200\n"
+        "    li s7, STATUS\n"
+        "    lw a1, 0(s7)\n"
+        "    lw a2, -4(s7)\n",
+        model_class=model_class,
+    )
+    assert model.read_config(0x03) == 1
+    for address, value in writes + [(0x00, 0x200)]:
+        for beat in asm.config_write(address, value):
+            model.inbound(*beat)
+    model.run()
+    assert model.regs[11] == sat
+    assert model.regs[12] == 0x100
+
+
+@pytest.mark.parametrize("writes, sat", CLEAR_WRITES)
+def test_clear_needs_bit_zero_of_a_write_to_wb_status(writes, sat):
+    check_clear(lambda: Vpe(wb_status=True), writes, sat)
+
+
+class SatFromAccumulatorVpe(Vpe):
+    """A model that sets SAT from ACC and ROUND after every vector operation, with no write-back."""
+
+    def vector(self, inst, opcode):
+        super().vector(inst, opcode)
+        shift = self.config[0x02] & 0x1F
+        rounding = bool(self.config[0x02] & 0x100)
+        if any(x is not None and vpe_model.write_back_saturates(x, shift, rounding) for x in self.acc):
+            self.sat = 1
+
+
+class ClearOnAnyWriteVpe(Vpe):
+    """A model in which every write to WB_STATUS clears SAT, whatever bit 0 holds."""
+
+    def write_config(self, address, value):
+        super().write_config(address, value | 1 if address == 0x03 else value)
+
+
+def check_every_clear(model_class):
+    for writes, sat in CLEAR_WRITES:
+        check_clear(model_class, writes, sat)
+
+
+@pytest.mark.parametrize("model_class, check", [
+    (SatFromAccumulatorVpe, check_accumulator_alone),
+    (ClearOnAnyWriteVpe, check_every_clear),
+])
+def test_wb_status_checks_reject_wrong_models(model_class, check):
+    with pytest.raises(AssertionError):
+        check(lambda: model_class(wb_status=True))
+
+
+def test_load_within_five_instructions_depends_on_timing():
+    with pytest.raises(vpe_model.ModelError):
+        wb_status_program(
+            "    vmacz.r.s x0, t4, 0x00\n"
+            "    vouta\n"
+            + "    nop\n" * 4
+            + "    lw a1, 0(s7)\n"
+        )
+
+
+@pytest.mark.parametrize("eco", [False, True])
+def test_other_databases_read_zero_at_wb_status(eco):
+    model = wb_status_program(
+        "    vmacz.r.s x0, t4, 0x00\n"
+        "    vouta\n"
+        "    lw a1, 0(s7)\n",
+        model_class=lambda: Vpe(eco=eco),
+    )
+    assert model.regs[11] == 0
+
+
+@pytest.mark.parametrize("name", [name for name in case_names() if name not in ("isa", "packets")])
+def test_cases_of_the_grade_keep_their_results_with_wb_status(name):
+    meta, model = run_case(str(CASES_DIR / name), rate=8.0, eco=True, wb_status=True)
+    expected_beats = vpe_model.read_beats(str(CASES_DIR / name) + ".out.hex", meta[2])
+    expected_events = [int(line, 16) for line in vpe_model.read_hex_lines(str(CASES_DIR / name) + ".ev.hex")][:meta[3]]
+    assert model.out_beats == expected_beats
+    assert model.events == expected_events
+    assert model.flags() == meta[4]

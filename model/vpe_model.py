@@ -34,6 +34,11 @@ CONFIG_MASKS = {
 WB_CTRL = 0x02
 WB_SHIFT_MASK = 0x1F
 WB_ROUND = 0x100
+WB_STATUS = 0x03
+WB_STATUS_SAT = 0x1
+
+# A load of WB_STATUS sees a write-back that sets SAT from the sixth instruction after it
+SAT_LOAD_DISTANCE = 6
 
 PACKET_BANK = 1
 PACKET_CONFIG = 2
@@ -79,6 +84,25 @@ def write_back_value(acc, shift, rounding):
     return max(-32768, min(32767, quotient)) & 0xFFFF
 
 
+def write_back_saturates(acc, shift, rounding):
+    """Return whether the write-back of one lane takes the saturated value.
+
+    That is the quotient below -32768 or the rounded value above 32767, so a
+    quotient of -32769 that rounds up to -32768 counts too.
+    """
+    if not rounding:
+        return False
+    value = signed(acc, 40)
+    quotient = value >> shift
+    rounded = quotient
+    if shift:
+        dropped = value - (quotient << shift)
+        half = 1 << (shift - 1)
+        if dropped > half or (dropped == half and quotient & 1):
+            rounded += 1
+    return quotient < -32768 or rounded > 32767
+
+
 def lanes_to_int(lanes):
     value = 0
     for index, lane in enumerate(lanes):
@@ -91,12 +115,17 @@ class Vpe:
 
     With eco set, the model is the late change's database, in which WB_CTRL
     also stores ROUND (bit 8). Otherwise bit 8 is not stored and reads as 0.
+    With wb_status set, the model is the metal-only database, which has ROUND
+    and also WB_STATUS (address 0x03). Elsewhere 0x03 reads 0.
     """
 
-    def __init__(self, eco=False):
+    def __init__(self, eco=False, wb_status=False):
         self.config_masks = dict(CONFIG_MASKS)
-        if eco:
+        if eco or wb_status:
             self.config_masks[WB_CTRL] |= WB_ROUND
+        self.wb_status = wb_status
+        self.sat = 0
+        self.sat_set_at = None
 
         # Mark state that reset leaves undefined with None
         self.imem = [None] * IMEM_WORDS
@@ -173,10 +202,16 @@ class Vpe:
             self.patterns[index] = [(pattern >> (4 * i)) & 0xF for i in range(LANES)]
 
     def write_config(self, address, value):
+        if self.wb_status and address == WB_STATUS:
+            if value & WB_STATUS_SAT:
+                self.sat = 0
+            return
         if address in self.config_masks:
             self.config[address] = value & self.config_masks[address]
 
     def read_config(self, address):
+        if self.wb_status and address == WB_STATUS:
+            return self.sat
         return self.config.get(address, 0)
 
     # Start and run the program
@@ -192,6 +227,9 @@ class Vpe:
     def halt_with(self, code, error):
         self.events.append(code)
         self.running = False
+
+        # Let the write-backs in flight land before the core can start again
+        self.sat_set_at = None
         if error:
             self.error = True
 
@@ -363,7 +401,12 @@ class Vpe:
         elif size == 4 and address == EVENT_ADDRESS:
             value = 0
         elif size == 4 and CONFIG_BASE <= address < CONFIG_END:
-            value = self.read_config((address - CONFIG_BASE) >> 2)
+            register = (address - CONFIG_BASE) >> 2
+            if self.wb_status and register == WB_STATUS and self.sat_set_at is not None \
+                    and self.retired - self.sat_set_at < SAT_LOAD_DISTANCE:
+                raise ModelError("load of WB_STATUS %d instructions after the write-back that sets SAT (pc 0x%03x)"
+                                 % (self.retired - self.sat_set_at, self.pc))
+            value = self.read_config(register)
         else:
             raise Trap(EVENT_ACCESS)
         if funct3 in (0, 1):
@@ -516,7 +559,14 @@ class Vpe:
     def write_back(self):
         shift = self.config[WB_CTRL] & WB_SHIFT_MASK
         rounding = bool(self.config[WB_CTRL] & WB_ROUND)
-        return [None if x is None else write_back_value(x, shift, rounding) for x in self.acc]
+        lanes = [None if x is None else write_back_value(x, shift, rounding) for x in self.acc]
+
+        # Set SAT when any lane saturates, and note the instruction for the load distance
+        if self.wb_status and any(x is not None and write_back_saturates(x, shift, rounding) for x in self.acc):
+            if not self.sat:
+                self.sat_set_at = self.retired
+            self.sat = 1
+        return lanes
 
     def flags(self):
         return int(self.finished) | (2 if self.error else 0)
@@ -549,11 +599,11 @@ def beat_line(beat):
     return "%d%032x" % (beat[0], beat[1])
 
 
-def run_case(prefix, rate=math.inf, eco=False):
+def run_case(prefix, rate=math.inf, eco=False, wb_status=False):
     meta = [int(line, 16) for line in read_hex_lines(prefix + ".meta.hex")]
     load_beats = read_beats(prefix + ".load.hex", meta[0])
     run_beats = read_beats(prefix + ".run.hex", meta[1])
-    model = Vpe(eco)
+    model = Vpe(eco, wb_status)
     for beat in load_beats:
         model.inbound(*beat)
     model.run(run_beats, rate)
@@ -567,9 +617,11 @@ def main():
                         help="run-phase beats taken per instruction (default: all at cp_start)")
     parser.add_argument("--check", action="store_true", help="compare with the case's .out.hex and .ev.hex")
     parser.add_argument("--eco", action="store_true", help="model the late change's database (WB_CTRL stores ROUND)")
+    parser.add_argument("--wb-status", action="store_true",
+                        help="model the metal-only database (ROUND and WB_STATUS at 0x03)")
     arguments = parser.parse_args()
 
-    meta, model = run_case(arguments.case, arguments.rate, arguments.eco)
+    meta, model = run_case(arguments.case, arguments.rate, arguments.eco, arguments.wb_status)
 
     # Print outbound beats and events
     for beat in model.out_beats:
