@@ -613,3 +613,15 @@ $(MECO_STAMPS)/src.done: $(MECO_STAMPS)/src.hash
 	touch $@
 
 meco-src: $(MECO_STAMPS)/src.done
+
+# Search the grade's netlist for each lane's saturate select, or check a kept net by name
+# (SELECT_NET with {lane}). The netlist is not rebuilt first: a missing one fails the search.
+SELECT_NETLIST ?= $(GRADE_NETLIST)
+SELECT_NET ?=
+
+.PHONY: select-search
+
+select-search:
+	mkdir -p $(GRADE)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/find_select.py $(SELECT_NETLIST) \
+	  $(if $(SELECT_NET),--net '$(SELECT_NET)') --report $(GRADE)/select_search.txt
