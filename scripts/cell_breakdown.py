@@ -215,7 +215,7 @@ def read_netlist(path):
 def parse_component(tokens, where):
     if len(tokens) < 3 or tokens[0] != "-":
         raise ParseError(f"{where}: cannot parse component: {' '.join(tokens[:6])}")
-    component = {"name": plain(tokens[1]), "master": tokens[2], "location": None, "orientation": "N"}
+    component = {"name": plain(tokens[1]), "master": tokens[2], "location": None, "orientation": "N", "status": None}
     index = 3
     while index < len(tokens):
         if tokens[index] != "+" or index + 1 == len(tokens):
@@ -226,8 +226,11 @@ def parse_component(tokens, where):
                 raise ParseError(f"{where}: cannot parse placement of {tokens[1]}")
             component["location"] = (int(tokens[index + 3]), int(tokens[index + 4]))
             component["orientation"] = tokens[index + 6]
+            component["status"] = option
             index += 7
         elif option in COMPONENT_OPTIONS:
+            if option == "UNPLACED":
+                component["status"] = option
             index += 2 + COMPONENT_OPTIONS[option]
         else:
             raise ParseError(f"{where}: unknown component option {option} of {tokens[1]}")
@@ -456,9 +459,10 @@ def area(masters, master):
     return width * height
 
 
-def sort_cells(final, synthesized, masters):
+def sort_cells(final, synthesized, masters, spare_prefix):
     sorted_cells = {"physical": Counter(), "physical area": Counter(), "added": defaultdict(list),
-                    "changes": Counter(), "change example": {}, "removed": Counter(), "kept": 0}
+                    "changes": Counter(), "change example": {}, "removed": Counter(), "kept": 0,
+                    "spares": Counter(), "spare area": Counter()}
     components = final["components"]
     for name, component in components.items():
         master = component["master"]
@@ -466,6 +470,9 @@ def sort_cells(final, synthesized, masters):
         if kind:
             sorted_cells["physical"][kind] += 1
             sorted_cells["physical area"][kind] += area(masters, master)
+        elif name.startswith(spare_prefix):
+            sorted_cells["spares"][master] += 1
+            sorted_cells["spare area"][master] += area(masters, master)
         elif name not in synthesized:
             sorted_cells["added"][added_kind(name, master)].append(name)
         elif synthesized[name] == master:
@@ -505,8 +512,14 @@ def report_cells(sorted_cells, final, synthesized, masters, placed_names):
         rows.append([f"synthesized {group} removed", -count, "", "", ""])
     rows.append(["net change", total - sum(sorted_cells["removed"].values()), "", "", ""])
     table("Cells added by the layout", ["kind", "cells", "in placed DEF", "added later", "area um2"], rows)
-    logic = sum(1 for name, component in components.items() if not physical_kind(name, component["master"]))
-    print(f"synthesized cells {len(synthesized)}, routed cells other than physical ones {logic}")
+    spares = sum(sorted_cells["spares"].values())
+    logic = sum(1 for name, component in components.items() if not physical_kind(name, component["master"])) - spares
+    print(f"synthesized cells {len(synthesized)}, routed cells other than physical ones and spares {logic}")
+
+    rows = [[master, count, f"{sorted_cells['spare area'][master]:.1f}"]
+            for master, count in sorted(sorted_cells["spares"].items())]
+    rows.append(["all spares", spares, f"{sum(sorted_cells['spare area'].values()):.1f}"])
+    table("Spare cells by kind, counted apart", ["master", "cells", "area um2"], rows)
 
     rows = [[kind, sorted_cells["physical"][kind], f"{sorted_cells['physical area'][kind]:.1f}"]
             for kind, _, _ in PHYSICAL_KINDS]
@@ -758,6 +771,7 @@ def main():
     parser.add_argument("--near", type=float, default=10.0, help="distance in um that counts as near")
     parser.add_argument("--depth", type=int, default=6, help="cell levels followed past a hold chain")
     parser.add_argument("--samples", type=int, default=2, help="hold chains shown for each kind")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells")
     args = parser.parse_args()
 
     for path in [args.netlist, args.final_def] + ([args.placed] if args.placed else []) + args.lef:
@@ -768,7 +782,7 @@ def main():
     try:
         masters, synthesized, final, placed_names = load(args)
         print("sorting cells")
-        sorted_cells = sort_cells(final, synthesized, masters)
+        sorted_cells = sort_cells(final, synthesized, masters, args.spare_prefix)
         report_cells(sorted_cells, final, synthesized, masters, placed_names)
 
         print()

@@ -14,6 +14,7 @@ CELLS = {
     "DFFHQNx1_ASAP7_75t_R": (1.08, {"CLK": "INPUT", "D": "INPUT", "QN": "OUTPUT"}),
     "SDFHx1_ASAP7_75t_R": (1.35, {"CLK": "INPUT", "D": "INPUT", "SI": "INPUT", "SE": "INPUT", "QN": "OUTPUT"}),
     "TIEHIx1_ASAP7_75t_R": (0.16, {"H": "OUTPUT"}),
+    "TIELOx1_ASAP7_75t_R": (0.16, {"L": "OUTPUT"}),
     "TAPCELL_ASAP7_75t_R": (0.11, {}),
     "FILLER_ASAP7_75t_R": (0.05, {}),
     "DECAPx1_ASAP7_75t_R": (0.16, {}),
@@ -178,6 +179,24 @@ def test_counts_the_added_cells_by_kind(tmp_path):
     assert row(result.stdout, "decap fill")[0] == "1"
     assert row(result.stdout, "scan flop swap")[0] == "2"
     assert row(result.stdout, "resized")[0] == "1"
+    assert "PASS cell_breakdown: 9 added cells" in result.stdout
+
+
+def test_counts_spares_apart_by_kind(tmp_path):
+    spares = [("spare_00_tielo", "TIELOx1_ASAP7_75t_R", 30000, 20000),
+              ("spare_00_invx1_0", "INVx1_ASAP7_75t_R", 30500, 20000),
+              ("spare_00_invx1_1", "INVx1_ASAP7_75t_R", 31000, 20000),
+              ("spare_00_sdfhx1_0", "SDFHx1_ASAP7_75t_R", 31500, 20000)]
+    tie = ("spare_00_tie", ["spare_00_tielo L", "spare_00_invx1_0 A", "spare_00_invx1_1 A", "spare_00_sdfhx1_0 CLK",
+                            "spare_00_sdfhx1_0 D", "spare_00_sdfhx1_0 SI", "spare_00_sdfhx1_0 SE"])
+    result = run(make_case(tmp_path, later=LATER + spares, nets=NETS + [tie]))
+    assert result.returncode == 0, result.stdout
+    assert row(result.stdout, "INVx1_ASAP7_75t_R") == ["2", "0.1"]
+    assert row(result.stdout, "SDFHx1_ASAP7_75t_R") == ["1", "0.4"]
+    assert row(result.stdout, "TIELOx1_ASAP7_75t_R") == ["1", "0.0"]
+    assert row(result.stdout, "all spares") == ["4", "0.5"]
+    assert row(result.stdout, "tie cells")[:3] == ["1", "1", "0"]
+    assert row(result.stdout, "all added")[0] == "9"
     assert "PASS cell_breakdown: 9 added cells" in result.stdout
 
 
