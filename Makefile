@@ -625,3 +625,11 @@ select-search:
 	mkdir -p $(GRADE)
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/find_select.py $(SELECT_NETLIST) \
 	  $(if $(SELECT_NET),--net '$(SELECT_NET)') --report $(GRADE)/select_search.txt
+
+# Record the grade's spare cells and hold them tied off, open and fixed. The layout is not
+# rebuilt first: a missing DEF fails the record.
+.PHONY: grade-spares
+
+grade-spares:
+	$(PYTHON) scripts/spare_report.py --def $(GRADE_DEF) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  --expect-unused --out $(GRADE)/spares.txt
