@@ -20,6 +20,11 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Keep the nets that the flow names, each driven on its own
+if {$::env(SYNTH_KEEP_NETS) ne ""} {
+  set_dont_touch [get_nets -hierarchical $::env(SYNTH_KEEP_NETS)]
+}
+
 synthesize -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cells.rpt

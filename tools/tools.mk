@@ -21,8 +21,9 @@ SYNTH_LIBS := $(foreach vt,LVT RVT,\
 # are the kit's barred small cells, latches, negative-edge and asynchronous flops
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
 
-# Synthesis
-SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) \
+# Synthesis; SYNTH_KEEP_NETS names nets that must stay nets of their own
+SYNTH_KEEP_NETS ?=
+SYNTH_ENV = SYNTH_TOP=$(TOP) SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(THREADS) SYNTH_KEEP_NETS="$(SYNTH_KEEP_NETS)" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
 	SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_SDC=$(FLOW_SDC)
 RUN_SYNTH = mkdir -p $(SYNTH_DIR) && rm -rf $(SYNTH_DIR)/stages && \
