@@ -86,3 +86,7 @@ RUN_SIM = $(POPPY) sim -f $(1) --top $(2) -nospecify > $(3) 2>&1; \
 ECO_UPDATE_TCL := tools/eco_update.tcl
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco WORK_HOME=$(abspath $(ECO_BASE))/orfs \
 	FLOORPLAN_DIR=$(abspath $(ECO_BASE))/floorplan SYNTH_NETLIST_FILES=$(abspath $(ECO_SYNTH_DIR))/$(TOP).v
+
+# Metal-only change: the flow's finish steps on the change's own variant of the grade's results
+MECO_ORFS = $(ORFS) FLOW_VARIANT=meco WORK_HOME=$(abspath $(GRADE_BUILD))/orfs \
+	FLOORPLAN_DIR=$(abspath $(GRADE_BUILD))/floorplan SYNTH_NETLIST_FILES=$(abspath $(GRADE_BUILD))/synth/$(TOP).v
