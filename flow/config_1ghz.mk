@@ -15,3 +15,13 @@ export PDN_MACRO_STACKS = alternate
 export POST_PDN_TCL = $(DESIGN_HOME)/flow/spares.tcl
 export SPARE_PITCH_X = 27
 export SPARE_PITCH_Y = 13.5
+
+# The spares stand fixed in the lane band, where the vertical routes between the two halves
+# ran one track over on three gcell edges; have the placer swell cells until the routes need
+# 85% of the tracks rather than 90%
+export GLOBAL_PLACEMENT_ARGS = -keep_resize_below_overflow 0 -routability_target_rc_metric 0.85
+
+# Route the repaired netlist once more in a session of its own before detailed routing. In the
+# repair's session the same route left two or three M7 edges over at via stacks in the bus rows,
+# where a fresh session of the same command left none
+export GLOBAL_ROUTE_FINAL = fresh

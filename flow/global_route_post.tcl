@@ -5,6 +5,10 @@ source $::env(DESIGN_HOME)/flow/route_markers.tcl
 # Route the repaired netlist once more from scratch, so that detailed routing starts from one
 # whole route and not from the incremental patches of repair, then stop on any overflow
 set block [ord::get_db_block]
+if {[info exists ::env(GLOBAL_ROUTE_FINAL)] && $::env(GLOBAL_ROUTE_FINAL) eq "fresh"} {
+  puts "global_route_post: the final global route runs in a session of its own"
+  return
+}
 clear_route_markers $block
 set report $::env(REPORTS_DIR)/congestion_final.rpt
 file delete -force $report
