@@ -102,11 +102,18 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 	touch $@
 
 $(STAMPS)/route.hash: FORCE | $(STAMPS)/cts.done
-	$(call stamp,$(THREADS),$(RESULTS)/4_cts.odb flow/global_route_setup.tcl flow/global_route_post.tcl flow/route_markers.tcl $(FLOW_CONFIGS) tools/tools.mk)
+	$(call stamp,$(THREADS),$(RESULTS)/4_cts.odb flow/global_route_setup.tcl flow/global_route_post.tcl flow/global_route_fresh.tcl flow/route_markers.tcl $(FLOW_CONFIGS) tools/tools.mk)
+
+# A configuration may have the final global route run in a session of its own
+FRESH_GLOBAL_ROUTE = $(shell grep -qx 'export GLOBAL_ROUTE_FINAL = fresh' $(FLOW_CONFIG) && echo 1)
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash
 	rm -f $(RESULTS)/5_*
-	$(ORFS) do-route
+	$(if $(FRESH_GLOBAL_ROUTE),$(ORFS) do-5_1_grt && \
+	  DESIGN_HOME=$(CURDIR) DB=$(RESULTS)/5_1_grt.odb REPORT=$(ORFS_WORK)/reports/asap7/$(TOP)/base/congestion_final.rpt \
+	  $(PNR_RUN) -log $(ORFS_WORK)/logs/asap7/$(TOP)/base/5_1_grt_fresh.log flow/global_route_fresh.tcl > /dev/null 2>&1 || \
+	  { tail -5 $(ORFS_WORK)/logs/asap7/$(TOP)/base/5_1_grt_fresh.log; exit 1; } ; \
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(ORFS) do-route)
 	touch $@
 
 $(STAMPS)/final.hash: FORCE | $(STAMPS)/route.done
@@ -500,7 +507,10 @@ GRADE_DEF := $(GRADE_BUILD)/$(TOP)_final.def
 GRADE_SIGNOFF_RUN := $(SIGNOFF_DIR)/$(TOP)_1ghz
 GRADE_OWN := $(GRADE)/own
 # The grade keeps the released outline, so its larger netlist may fill the core up to 50%
+# Each lane's write-back saturate select stays a net of its own, for changes after masks (review finding E4)
+GRADE_KEEP_NETS := u_vec.gen_lane*.u_lane.saturate
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FLOW_CONFIG=$(GRADE_CONFIG) FLOORPLAN_ARGS="--max-utilization 0.50" \
+	SYNTH_KEEP_NETS='$(GRADE_KEEP_NETS)' \
 	FLOW_SDC=$(GRADE_SRC)/$(FLOW_SDC) RTL_FILES="$$(echo $(GRADE_SRC)/rtl/*.sv)" OWN=$(GRADE_OWN)
 
 .PHONY: grade-src grade-synth grade-place grade-final grade-check-floorplan grade-equivalence grade-early \
@@ -633,3 +643,79 @@ select-search:
 grade-spares:
 	$(PYTHON) scripts/spare_report.py --def $(GRADE_DEF) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
 	  --expect-unused --out $(GRADE)/spares.txt
+
+# Synthesize the patched RTL as the change's reference, keeping as nets the signals that the
+# change taps, so that the plan can find their counterparts in the grade's netlist
+MECO_BUILD := $(MECO)/flow
+MECO_SYNTH_DIR := $(MECO_BUILD)/synth
+MECO_RTL_FILES = $(sort $(wildcard $(MECO_SRC)/rtl/*.sv))
+MECO_SDC := $(MECO_SRC)/$(FLOW_SDC)
+MECO_KEEP_NETS := $(GRADE_KEEP_NETS) ib_cfg_valid ib_cfg_addr* ib_cfg_data[0] cfg_read_addr* u_cfg.read_data[0]
+MECO_SYNTH_TARGETS := $(MECO_STAMPS)/synth.hash $(MECO_STAMPS)/synth.done
+$(MECO_SYNTH_TARGETS): private SYNTH_DIR := $(MECO_SYNTH_DIR)
+$(MECO_SYNTH_TARGETS): private RTL_FILES = $(MECO_RTL_FILES)
+$(MECO_SYNTH_TARGETS): private FLOW_SDC := $(MECO_SDC)
+$(MECO_SYNTH_TARGETS): private SYNTH_KEEP_NETS := $(MECO_KEEP_NETS)
+
+$(MECO_STAMPS)/synth.hash: FORCE | $(MECO_STAMPS)/src.done
+	$(call stamp,$(SYNTH_ENV),$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC) /opt/signoff/sdc.tcl)
+
+$(MECO_STAMPS)/synth.done: $(MECO_STAMPS)/synth.hash
+	$(RUN_SYNTH)
+	touch $@
+
+.PHONY: meco-synth meco-plan meco meco-equivalence meco-signoff meco-own-checks meco-views meco-spares meco-picture
+meco-synth: $(MECO_STAMPS)/synth.done
+
+# Plan the change on the grade's spares: taps, spares, pin moves, clock leaves and chain places,
+# checked by simulation against the reference
+MECO_PLAN := $(MECO)/plan.tcl
+MECO_RECORD := $(MECO)/plan.txt
+$(MECO_STAMPS)/plan.hash: FORCE | $(MECO_STAMPS)/synth.done
+	$(call stamp,,$(GRADE_NETLIST) $(GRADE_DEF) $(MECO_SYNTH_DIR)/$(TOP).v scripts/meco_plan.py scripts/find_select.py scripts/check_floorplan.py)
+
+$(MECO_STAMPS)/plan.done: $(MECO_STAMPS)/plan.hash
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) scripts/meco_plan.py --netlist $(GRADE_NETLIST) --def $(GRADE_DEF) \
+	  --reference $(MECO_SYNTH_DIR)/$(TOP).v --plan $(MECO_PLAN) --record $(MECO_RECORD) > $(MECO)/plan.log 2>&1 \
+	  || { tail -20 $(MECO)/plan.log; exit 1; }
+	grep -E "planned|matches|traced|leaves" $(MECO)/plan.log
+	touch $@
+
+meco-plan: grade-final
+	$(MAKE) $(MECO_STAMPS)/plan.done
+
+# Lay the change onto the grade's routed database in metal only, then the flow's finish steps
+MECO_RESULTS = $(GRADE_BUILD)/orfs/results/asap7/$(TOP)/meco
+MECO_NETLIST := $(MECO_BUILD)/$(TOP)_final.v
+MECO_DEF := $(MECO_BUILD)/$(TOP)_final.def
+MECO_GDS := $(MECO_BUILD)/$(TOP)_final.gds
+MECO_ENV = FLOW_HOME=$(FLOW_HOME) DESIGN_HOME=$(CURDIR) \
+	SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" \
+	MECO_BASE_DB=$(GRADE_RESULTS)/6_final.odb MECO_RESULTS=$(MECO_RESULTS) MECO_SDC=$(MECO_SRC)/constraints/$(TOP)_func.sdc \
+	MECO_PLAN=$(abspath $(MECO_PLAN))
+
+$(MECO_STAMPS)/layout.hash: FORCE | $(MECO_STAMPS)/plan.done
+	$(call stamp,$(THREADS),$(GRADE_RESULTS)/6_final.odb $(MECO_PLAN) flow/meco.tcl flow/route_markers.tcl \
+	  flow/global_route_setup.tcl $(MECO_SRC)/constraints/$(TOP)_func.sdc $(GRADE_CONFIG) tools/tools.mk)
+
+$(MECO_STAMPS)/layout.done: private FLOW_CONFIG := $(GRADE_CONFIG)
+$(MECO_STAMPS)/layout.done: private FLOW_SDC := $(MECO_SDC)
+$(MECO_STAMPS)/layout.done: $(MECO_STAMPS)/layout.hash
+	rm -rf $(MECO_RESULTS)
+	mkdir -p $(MECO_RESULTS) $(MECO_BUILD)
+	@echo "meco: pin moves, incremental routing and checks, log in $(MECO)/meco.log"
+	@$(MECO_ENV) $(PNR_RUN) -log $(MECO)/meco.log flow/meco.tcl > /dev/null 2>&1 || { tail -20 $(MECO)/meco.log; exit 1; }
+	@grep -E "^meco:|^worst slack|^tns" $(MECO)/meco.log
+	cp $(GRADE_RESULTS)/6_final.sdc $(MECO_RESULTS)/5_1_grt.sdc
+	@echo "meco: final report and GDS merge, logs in $(GRADE_BUILD)/orfs/logs/asap7/$(TOP)/meco"
+	@$(MECO_ORFS) do-5_route do-5_route.sdc do-finish do-gds > $(MECO)/finish.log 2>&1 \
+	  || { tail -20 $(MECO)/finish.log; exit 1; }
+	@DB=$(MECO_RESULTS)/6_final.odb DEF=$(MECO_DEF) NETLIST=$(MECO_NETLIST) \
+	  $(PNR_RUN) flow/export.tcl > $(MECO)/export.log 2>&1 || { tail -5 $(MECO)/export.log; exit 1; }
+	cp $(MECO_RESULTS)/6_final.gds $(MECO_GDS)
+	@ls -l $(MECO_GDS) $(MECO_DEF) $(MECO_NETLIST)
+	touch $@
+
+meco: meco-plan
+	$(MAKE) $(MECO_STAMPS)/layout.done
+$(MECO_NETLIST) $(MECO_DEF): meco
