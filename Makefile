@@ -131,9 +131,11 @@ route: $(STAMPS)/route.done
 final gds: $(STAMPS)/final.done
 
 # Check the placed design
+CHECK_FLOORPLAN_ARGS ?=
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
-	  --config flow/config.mk --outline $(FLOORPLAN_DIR)/floorplan.mk --macro-places $(FLOORPLAN_DIR)/macro_places.tcl
+	  --config flow/config.mk --outline $(FLOORPLAN_DIR)/floorplan.mk --macro-places $(FLOORPLAN_DIR)/macro_places.tcl \
+	  $(CHECK_FLOORPLAN_ARGS)
 
 ci-flow: place
 	DB=$(RESULTS)/3_place.odb SDC=$(FLOW_SDC) $(CHECK_PLACED)
@@ -176,11 +178,12 @@ xcheck-netlist: $(CELL_MODELS) $(NETLIST)
 	printf '%s\n' $(CELL_MODELS) $(SIM_MODELS) $(NETLIST) tb/reset_xcheck_tb.sv > $(OWN)/xcheck_netlist.f
 	$(call RUN_SIM,$(OWN)/xcheck_netlist.f,reset_xcheck_tb,$(OWN)/xcheck_netlist.log)
 
-# Scan shift through every chain of a netlist
+# Scan shift through every chain of a netlist; the chains may differ by SCAN_SPREAD flops
+SCAN_SPREAD ?= 1
 scan-sim: $(CELL_MODELS) $(NETLIST)
 	printf '%s\n' $(CELL_MODELS) $(SIM_MODELS) $(NETLIST) tb/scan_shift_tb.sv > $(OWN)/scan.f
 	-$(call RUN_SIM,$(OWN)/scan.f,scan_shift_tb,$(OWN)/scan.log)
-	$(PYTHON) scripts/scan_check.py --log $(OWN)/scan.log --netlist $(NETLIST)
+	$(PYTHON) scripts/scan_check.py --log $(OWN)/scan.log --netlist $(NETLIST) --spread $(SCAN_SPREAD)
 
 $(PLACED_NETLIST): place
 $(BUILD)/$(TOP)_final.v: final
@@ -245,7 +248,7 @@ define view_lib
 endef
 
 .PHONY: eco-views update-views
-views eco-views grade-views:
+views eco-views grade-views meco-views:
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
 	cp $(VIEW_GDS) $(VIEW_DIR)/$(TOP).gds
@@ -262,10 +265,11 @@ views eco-views grade-views:
 # Copy the abstracts and timing models of the three databases into views/ for commit
 COMMITTED_VIEWS := $(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib
 update-views:
-	mkdir -p views/base views/eco views/grade
+	mkdir -p views/base views/eco views/grade views/meco
 	cp $(addprefix build/views/base/,$(COMMITTED_VIEWS)) views/base/
 	cp $(addprefix build/views/eco/,$(COMMITTED_VIEWS)) views/eco/
 	cp $(addprefix build/views/grade/,$(COMMITTED_VIEWS)) views/grade/
+	cp $(addprefix build/views/meco/,$(COMMITTED_VIEWS)) views/meco/
 
 # Layout picture of the final GDS
 picture: final
@@ -371,6 +375,9 @@ signoff: final views
 	$(MAKE) grade-final grade-views || status=1; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) grade-own-checks || status=1; \
+	$(MAKE) meco meco-views || status=1; \
+	$(MAKE) meco-signoff || status=1; \
+	$(MAKE) meco-own-checks || status=1; \
 	exit $$status
 
 # The same run with the release bars, under which nothing may be open
@@ -510,7 +517,7 @@ GRADE_OWN := $(GRADE)/own
 # Each lane's write-back saturate select stays a net of its own, for changes after masks (review finding E4)
 GRADE_KEEP_NETS := u_vec.gen_lane*.u_lane.saturate
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_BUILD) FLOW_CONFIG=$(GRADE_CONFIG) FLOORPLAN_ARGS="--max-utilization 0.50" \
-	SYNTH_KEEP_NETS='$(GRADE_KEEP_NETS)' \
+	SYNTH_KEEP_NETS='$(GRADE_KEEP_NETS)' CHECK_FLOORPLAN_ARGS="--max-utilization 0.50" \
 	FLOW_SDC=$(GRADE_SRC)/$(FLOW_SDC) RTL_FILES="$$(echo $(GRADE_SRC)/rtl/*.sv)" OWN=$(GRADE_OWN)
 
 .PHONY: grade-src grade-synth grade-place grade-final grade-check-floorplan grade-equivalence grade-early \
@@ -596,6 +603,8 @@ grade-own-checks: grade-final
 	$(MAKE) clock-report OWN=$(GRADE_OWN) CHECK_LAYOUT=grade-final CHECK_RESULTS=$(GRADE_RESULTS) CHECK_SRC=$(GRADE_SRC) || status=1; \
 	$(MAKE) grade-check-floorplan || status=1; \
 	$(MAKE) grade-cell-breakdown || status=1; \
+	$(MAKE) grade-spares || status=1; \
+	$(MAKE) select-search SELECT_NETLIST=$(GRADE_NETLIST) SELECT_NET='u_vec.gen_lane[{lane}].u_lane.saturate' || status=1; \
 	exit $$status
 
 # Metal-only change on the 1 GHz grade with spares: the grade's patches and then the change's own
@@ -719,3 +728,49 @@ $(MECO_STAMPS)/layout.done: $(MECO_STAMPS)/layout.hash
 meco: meco-plan
 	$(MAKE) $(MECO_STAMPS)/layout.done
 $(MECO_NETLIST) $(MECO_DEF): meco
+
+# Sign-off of the metal-only database, and the own checks on its netlist and layout
+MECO_SIGNOFF_RUN := $(SIGNOFF_DIR)/$(TOP)_1ghz_meco
+MECO_OWN := $(MECO)/own
+meco-signoff: meco
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$(TOP)_1ghz_meco.toml $(SIGNOFF_FLAGS) --out $(MECO_SIGNOFF_RUN)
+
+# Floorplan and scan check of the final layout: the used spare flops stand on the chains, at most
+# two a chain, so the chains may differ by three flops
+.PHONY: meco-check-floorplan
+meco-check-floorplan: meco
+	$(PYTHON) scripts/check_floorplan.py --def $(MECO_DEF) --floorplan-def $(GRADE_BUILD)/$(TOP)_floorplan.def \
+	  --config flow/config.mk --outline $(GRADE_BUILD)/floorplan/floorplan.mk \
+	  --macro-places $(GRADE_BUILD)/floorplan/macro_places.tcl --spread 3 --max-utilization 0.50
+
+# The spares that the change uses, by kind and place, against the grade
+meco-spares: meco
+	$(PYTHON) scripts/spare_report.py --def $(MECO_DEF) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  --base $(GRADE_DEF) --out $(MECO)/spares.txt
+
+meco-own-checks: meco
+	status=0; \
+	$(MAKE) xcheck OWN=$(MECO_OWN) NETLIST=$(MECO_NETLIST) XCHECK_RTL="$(MECO_RTL_FILES)" || status=1; \
+	$(MAKE) scan-sim OWN=$(MECO_OWN) NETLIST=$(MECO_NETLIST) SCAN_SPREAD=3 || status=1; \
+	$(MAKE) slvt CHECK_LAYOUT=meco CHECK_DEF=$(MECO_DEF) || status=1; \
+	$(MAKE) idle-ratio SIGNOFF_CONFIG=signoff/$(TOP)_1ghz_meco.toml SIGNOFF_RUN=$(MECO_SIGNOFF_RUN) \
+	  IDLE_RUN=$(MECO_SIGNOFF_RUN)_idle || status=1; \
+	$(MAKE) clock-report OWN=$(MECO_OWN) CHECK_LAYOUT=meco CHECK_RESULTS=$(MECO_RESULTS) CHECK_SRC=$(MECO_SRC) || status=1; \
+	$(MAKE) meco-check-floorplan || status=1; \
+	$(MAKE) meco-spares || status=1; \
+	exit $$status
+
+# Views of the metal-only database
+meco-views: VIEW_DIR := build/views/meco
+meco-views: VIEW_SRC := $(MECO_SRC)
+meco-views: VIEW_DB = $(MECO_RESULTS)/6_final.odb
+meco-views: VIEW_GDS = $(MECO_GDS)
+meco-views: VIEW_SPEF = $(MECO_RESULTS)/6_final.spef
+meco-views: VIEW_NETLIST := $(MECO_NETLIST)
+meco-views: meco
+
+# Layout picture of the metal-only database
+meco-picture: meco
+	GDS=$(MECO_GDS) DEF=$(MECO_DEF) IMAGE=$(CURDIR)/doc/images/layout_1ghz_meco.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  klayout -zz -r flow/picture.py

@@ -118,7 +118,7 @@ class Checker:
         return condition
 
 
-def check_utilization(checker, design, sizes, core):
+def check_utilization(checker, design, sizes, core, ceiling):
     cell_area = 0.0
     for name, (master, _) in design.components.items():
         if master.startswith("TAPCELL") or master not in sizes:
@@ -128,8 +128,11 @@ def check_utilization(checker, design, sizes, core):
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = cell_area / core_area
     print(f"check_floorplan: utilization {utilization:.3f} of a {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um core")
-    checker.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"starting utilization {utilization:.3f}, planned {UTILIZATION}")
+    if ceiling:
+        checker.check(utilization <= ceiling, f"starting utilization {utilization:.3f}, above the ceiling of {ceiling}")
+    else:
+        checker.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                      f"starting utilization {utilization:.3f}, planned {UTILIZATION}")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     checker.check(abs(aspect - 4 / 3) < 0.02, f"core aspect {aspect:.3f}, planned 4:3")
 
@@ -242,15 +245,29 @@ def reach(design, net, flops):
                 pins.append(pin)
             elif pin == "SI" and owner in flops:
                 inputs.append(owner)
-            elif pin == "A" and design.components.get(owner, ("", None))[0].startswith("BUF"):
+            elif pin == "A" and design.components.get(owner, ("", None))[0].startswith(("BUF", "INV")):
                 output = design.net_of.get((owner, "Y"))
                 if output:
                     queue.append(output)
     return inputs, pins
 
 
+def free_clock_nets(design):
+    """The clock pin's net and, once a tree is built, every net that its buffers drive."""
+    nets, pending = set(), [design.net_of.get(("PIN", "clk"))]
+    while pending:
+        net = pending.pop()
+        if net is None or net in nets:
+            continue
+        nets.add(net)
+        for owner, pin in design.nets.get(net, []):
+            if pin == "A" and design.components.get(owner, ("", None))[0].startswith(("BUF", "INV")):
+                pending.append(design.net_of.get((owner, "Y")))
+    return nets
+
+
 def check_chains(checker, design, spare_prefix, spread):
-    clock_net = design.net_of.get(("PIN", "clk"))
+    clock_nets = free_clock_nets(design)
     flops = {name for name, (master, _) in design.components.items() if master.startswith("SDFH")}
     seen = set()
     lengths = []
@@ -278,7 +295,7 @@ def check_chains(checker, design, spare_prefix, spread):
             continue
         lengths.append(len(order))
         for end, pin in ((order[0], scan_in), (order[-1], scan_out)):
-            checker.check(design.net_of.get((end, "CLK")) == clock_net, f"chain {chain} ends on {end}, which is behind a clock gate")
+            checker.check(design.net_of.get((end, "CLK")) in clock_nets, f"chain {chain} ends on {end}, which is behind a clock gate")
             location, pin_location = design.components[end][1], design.pins[pin][1]
             if location and pin_location:
                 distance = abs(location[0] - pin_location[0]) + abs(location[1] - pin_location[1])
@@ -317,6 +334,7 @@ def main():
     parser.add_argument("--config", required=True, help="flow settings")
     parser.add_argument("--outline", required=True, help="generated outline settings")
     parser.add_argument("--macro-places", required=True, help="generated macro places")
+    parser.add_argument("--max-utilization", type=float, help="a ceiling on the starting utilization, for a larger netlist in the frozen core")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells")
     parser.add_argument("--spread", type=int, default=1, help="most flops by which two chains may differ")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
@@ -333,7 +351,7 @@ def main():
     print(f"check_floorplan: reading {args.def_file}")
     design = Design(args.def_file)
     start = Design(args.floorplan_def) if args.floorplan_def else design
-    check_utilization(checker, start, sizes, core)
+    check_utilization(checker, start, sizes, core, args.max_utilization)
     check_macros(checker, design, sizes, core, halo, read_places(args.macro_places))
     check_pins(checker, design)
     check_chains(checker, design, args.spare_prefix, args.spread)

@@ -19,17 +19,20 @@ CAPTURE_REGISTER = "u_vec.gen_lane[{lane}].u_lane.sat_capture_q"
 SATURATE = "u_vec.gen_lane[{lane}].u_lane.saturate"
 FROM_ACC = "u_vec.gen_lane[{lane}].u_lane.wb_from_acc"
 RESET = "rst"
+TAP_REACH = 25
 MACROS = ("fakeram_256x128", "fakeram7_256x32", "fakeram7_128x64")
 MACRO_OUTPUTS = ("rd_out",)
 
 # Spare kinds by the function that a plan asks for
 KINDS = {
     "inv": ["INVx1", "INVx2"], "buf": ["BUFx2"], "nand2": ["NAND2x1", "NAND2x2"], "nor2": ["NOR2x1", "NOR2x2"],
-    "and2": ["AND2x2"], "or2": ["OR2x2"], "xor2": ["XOR2x1", "XOR2x2"], "flop": ["SDFHx1"],
+    "and2": ["AND2x2"], "or2": ["OR2x2"], "xor2": ["XOR2x1", "XOR2x2"], "aoi22": ["AOI22x1"],
+    "oai22": ["OAI22x1"], "flop": ["SDFHx1"],
 }
 PINS = {
     "inv": (["A"], "Y"), "buf": (["A"], "Y"), "nand2": (["A", "B"], "Y"), "nor2": (["A", "B"], "Y"),
-    "and2": (["A", "B"], "Y"), "or2": (["A", "B"], "Y"), "xor2": (["A", "B"], "Y"), "flop": (["D"], "QN"),
+    "and2": (["A", "B"], "Y"), "or2": (["A", "B"], "Y"), "xor2": (["A", "B"], "Y"),
+    "aoi22": (["A1", "A2", "B1", "B2"], "Y"), "oai22": (["A1", "A2", "B1", "B2"], "Y"), "flop": (["D"], "QN"),
 }
 
 
@@ -174,6 +177,7 @@ class Planner:
         self.placed_nets = {}
         self.clocks = []
         self.root_leaves = set()
+        self.taps = {}
         self.chains = []
 
     def place_of(self, instance):
@@ -205,6 +209,24 @@ class Planner:
         self.used[best[1]] = (label, best[2], best[3], best[4])
         return best[1]
 
+    def tap(self, net, spare, label):
+        """A net of the grade as a far spare sees it: through a spare buffer beside its driver, so
+        that the net's own loads keep their slew and delay."""
+        if net.startswith("meco_") or net in (CONST0, CONST1):
+            return net
+        _, x, y = self.spares[spare]
+        driver = self.driver_place(net)
+        if abs(driver[0] - x) + abs(driver[1] - y) <= TAP_REACH:
+            return net
+        if net not in self.taps:
+            buffer = self.pick("buf", driver, f"{label}_tap")
+            copy = self.net(f"{label}_tap")
+            self.operations.append(("connect", buffer, "A", net))
+            self.operations.append(("connect", buffer, "Y", copy))
+            self.placed_nets[copy] = self.spares[buffer][1:]
+            self.taps[net] = copy
+        return self.taps[net]
+
     def net(self, label):
         self.counter += 1
         name = f"meco_{label}"
@@ -219,6 +241,7 @@ class Planner:
             near = (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
         spare = self.pick(function, near, label)
         pins, output = PINS[function]
+        inputs = [self.tap(net, spare, label) for net in inputs]
         for pin, net in zip(pins, inputs):
             self.operations.append(("connect", spare, pin, net))
         out = self.net(label)
@@ -340,16 +363,14 @@ def main():
             raise ValueError(f"no net of the grade carries {name}")
 
     # Cover the terms left out of the widest product by single terms that nets carry
+    # Cover the terms by the widest products that nets carry, widest first
     def cover(terms, label):
-        chosen, entry = widest_product(terms, label)
-        factors = [entry]
-        for index in range(len(terms)):
-            if index in chosen:
-                continue
-            single = find(terms[index][1], "")
-            if single is None:
-                raise ValueError(f"no net carries {terms[index][0]} of the {label}")
-            factors.append(single)
+        factors = []
+        left = list(terms)
+        while left:
+            chosen, entry = widest_product(left, label)
+            factors.append(entry)
+            left = [term for index, term in enumerate(left) if index not in chosen]
         return factors
 
     clear_factors = cover(clear_terms, "clear decode")
@@ -425,22 +446,25 @@ def plan_logic(args, base, layout, registers, leaves, mask, taps, clear_factors,
 
     # OR of the 16 capture flops, from their inverted outputs, as a tree of NAND2 and NOR2
     level = [captures[lane][1] for lane in range(LANES)]
-    functions = ["nand2", "nor2", "nand2", "nor2"]
+    functions = ["nand2", "nor2", "nand2", "or2"]
     for depth, function in enumerate(functions):
         level = [planner.gate(function, [level[index], level[index + 1]], f"sat_or{depth}_{index // 2}")[1]
                  for index in range(0, len(level), 2)]
-    set_n = level[0]
+    set_any = level[0]
 
-    # Clear decode: a configuration write to 0x03 with bit 0 set
-    clear = product_tree(planner, clear_factors, "sat_clear", 1)
+    # Clear decode: a configuration write to 0x03 with bit 0 set. The widest product that the
+    # grade holds comes from the inbound head through its decode and arrives last, so the other
+    # terms are taken together first and it joins at the end
+    latest = polar(planner, clear_factors[0], 1, "sat_clear_head")
+    early = product_tree(planner, clear_factors[1:], "sat_clear", 1)
 
     # SAT: set wins over a clear, reset clears
     reset = polar(planner, taps[RESET], -1, "reset_n")
     cfg_place = planner.place_of([name for name in layout.components if name.startswith("u_cfg.wb_round")][0])
     sat_flop = planner.pick("flop", cfg_place, "sat")
     sat_n = planner.net("sat_qn")
-    _, hold = planner.gate("or2", [sat_n, clear], "sat_hold_n", near=cfg_place)
-    _, keep = planner.gate("nand2", [set_n, hold], "sat_next", near=cfg_place)
+    _, hold = planner.gate("aoi22", [latest, early, sat_n, sat_n], "sat_hold", near=cfg_place)
+    _, keep = planner.gate("or2", [set_any, hold], "sat_next", near=cfg_place)
     _, data = planner.gate("and2", [reset, keep], "sat_d", near=cfg_place)
     planner.operations.append(("connect", sat_flop, "D", data))
     planner.operations.append(("connect", sat_flop, "QN", sat_n))
