@@ -13,13 +13,14 @@ from find_select import CONST0, CONST1, Graph, default_liberty, read_liberty, re
 from check_floorplan import Design as DefDesign  # noqa: E402
 
 LANES = 16
-WIDTH = 2048
+WIDTH = 4096
 SAT_REGISTER = "u_cfg.wb_sat_status"
 CAPTURE_REGISTER = "u_vec.gen_lane[{lane}].u_lane.sat_capture_q"
 SATURATE = "u_vec.gen_lane[{lane}].u_lane.saturate"
 FROM_ACC = "u_vec.gen_lane[{lane}].u_lane.wb_from_acc"
 RESET = "rst"
 TAP_REACH = 25
+EXERCISED = 32
 MACROS = ("fakeram_256x128", "fakeram7_256x32", "fakeram7_128x64")
 MACRO_OUTPUTS = ("rd_out",)
 
@@ -99,10 +100,10 @@ class Netlist:
                 register = register_name(instance)
                 if cell.name not in polarity:
                     polarity[cell.name] = cell.output_polarity(pin)
-                state = registers.setdefault(register, random.getrandbits(WIDTH) & mask)
+                state = registers.setdefault(register, biased_vector())
                 values[net] = state if polarity[cell.name] == 1 else state ^ mask
             else:
-                values[net] = leaves.setdefault(self.leaf_key(net, driver), random.getrandbits(WIDTH) & mask)
+                values[net] = leaves.setdefault(self.leaf_key(net, driver), biased_vector())
         for net in order:
             driver = self.graph.driver[net]
             if driver[0] == "assign":
@@ -142,6 +143,46 @@ class Netlist:
             if not port.startswith("scan_out"):
                 checks[("output", port)] = port
         return checks
+
+
+def directed_states(registers):
+    """Put the rare states of the change into the first quarter of the vectors: a configuration
+    beat to 0x03 at the inbound head (bit 0 set in every other state), a load of 0x03 in MEM,
+    and every capture flop clear in half of them, so that the clear, the read and SAT's hold are
+    all compared."""
+    quarter = WIDTH // 4
+    pattern = {
+        "u_inbound.count[0]": lambda index: 1, "u_inbound.count[1]": lambda index: 0,
+        "u_inbound.state[0]": lambda index: 0, "u_inbound.state[1]": lambda index: 1,
+        "u_inbound.state[2]": lambda index: 0, "u_inbound.read_pointer": lambda index: index >> 4 & 1,
+    }
+    for entry in (0, 1):
+        for bit in range(8):
+            pattern[f"u_inbound.entry_data[{entry}][{bit}]"] = lambda index, bit=bit: (3 >> bit) & 1 if index % 3 else random.getrandbits(1)
+        pattern[f"u_inbound.entry_data[{entry}][32]"] = lambda index: index & 1
+    for bit in range(6):
+        pattern[f"u_core.mem_config[{bit}]"] = lambda index, bit=bit: (3 >> bit) & 1 if index % 5 else random.getrandbits(1)
+    for lane in range(LANES):
+        pattern[CAPTURE_REGISTER.format(lane=lane)] = lambda index: random.getrandbits(1) if index & 2 else 0
+    for name, value in pattern.items():
+        vector = random.getrandbits(WIDTH) & ~((1 << quarter) - 1)
+        for index in range(quarter):
+            vector |= value(index) << index
+        registers[name] = vector
+
+
+def biased_vector():
+    """Random states in four quarters, with each bit set at odds of 1/2, 1/4, 1/16 and 1/256, so
+    that wide ORs and ANDs of registers take both values often enough to be compared. The first
+    quarter is then partly overwritten by directed states."""
+    quarter = WIDTH // 4
+    vector = 0
+    for index, words in enumerate((1, 2, 4, 8)):
+        bits = (1 << quarter) - 1
+        for _ in range(words):
+            bits &= random.getrandbits(quarter)
+        vector |= bits << (index * quarter)
+    return vector
 
 
 def find_nets(values, target, mask, exclude=()):
@@ -282,6 +323,7 @@ def main():
 
     # Simulate both on shared register states and leaves; the new registers run free
     registers, leaves = {}, {}
+    directed_states(registers)
     ref_values = reference.simulate(registers, leaves, mask)
     base_values = base.simulate(registers, leaves, mask)
     progress(f"simulated {len(base_values)} and {len(ref_values)} nets over {WIDTH} states")
@@ -303,6 +345,9 @@ def main():
             index.setdefault(value, []).append(net)
 
     def find(target, label, prefer=1):
+        ones = bin(target).count("1")
+        if ones < EXERCISED or ones > WIDTH - EXERCISED:
+            return None
         found = [(net, 1) for net in index.get(target, [])] + [(net, -1) for net in index.get(target ^ mask, [])]
         if not found:
             return None
