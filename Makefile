@@ -774,3 +774,11 @@ meco-views: meco
 meco-picture: meco
 	GDS=$(MECO_GDS) DEF=$(MECO_DEF) IMAGE=$(CURDIR)/doc/images/layout_1ghz_meco.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	  klayout -zz -r flow/picture.py
+
+# Equivalence of the metal-only database's netlist with the patched RTL
+meco-equivalence: private EQ_DIR := $(MECO)/equivalence
+meco-equivalence: private EQ_NETLIST := $(MECO_NETLIST)
+meco-equivalence: private SYNTH_DIR := $(MECO_SYNTH_DIR)
+meco-equivalence: private RTL_FILES = $(MECO_RTL_FILES)
+meco-equivalence: meco
+	$(RUN_EQUIVALENCE)

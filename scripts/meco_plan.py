@@ -66,6 +66,7 @@ class Netlist:
         self.graph = Graph(self.parsed, self.cells)
         self.instances = {name: (cell_type, connections) for cell_type, name, connections in self.parsed.instances}
         self.loads = {}
+        self.check_drivers()
         self.macro_outputs = {}
         self.macro_inputs = {}
         for name, (cell_type, connections) in self.instances.items():
@@ -84,6 +85,20 @@ class Netlist:
                 net = connections.get(pin)
                 if isinstance(net, str):
                     self.loads.setdefault(net, []).append((name, pin))
+
+    def check_drivers(self):
+        """Fail on a net that two outputs drive."""
+        drivers = {}
+        for name, (cell_type, connections) in self.instances.items():
+            cell = self.cells.get(cell_type)
+            if cell is None or cell_type in MACROS:
+                continue
+            for pin in cell.outputs:
+                net = connections.get(pin)
+                if isinstance(net, str):
+                    if net in drivers:
+                        raise ValueError(f"{net} has two drivers: {drivers[net]} and {name}/{pin}")
+                    drivers[net] = f"{name}/{pin}"
 
     def simulate(self, registers, leaves, mask):
         """Values of every net for the given register states and free leaves."""
@@ -269,8 +284,10 @@ class Planner:
         return self.taps[net]
 
     def net(self, label):
-        self.counter += 1
         name = f"meco_{label}"
+        if name in self.new_nets:
+            self.counter += 1
+            name = f"{name}_{self.counter}"
         self.new_nets.append(name)
         return name
 
@@ -673,6 +690,11 @@ def check_plan(base, reference, planner, flops, registers, leaves, mask):
     progress(f"the changed netlist matches the reference at all {compared} register inputs, gate enables and outputs")
 
 
+def odb_name(name):
+    """A register's instance name as the layout database spells it, with its brackets escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
 def write_plan(args, planner, flops):
     with open(args.plan, "w") as handle:
         handle.write("# Metal-only change: pin moves onto the grade's spare cells, made by scripts/meco_plan.py\n")
@@ -680,6 +702,8 @@ def write_plan(args, planner, flops):
             handle.write(f"meco_net {{{net}}}\n")
         for _, instance, pin, net in planner.operations:
             handle.write(f"meco_connect {{{instance}}} {pin} {{{net}}}\n")
+        for spare, name in flops.items():
+            handle.write(f"meco_rename {{{spare}}} {{{odb_name(name)}$_DFF_P_}}\n")
     with open(args.record, "w") as handle:
         for spare, (label, kind, x, y) in sorted(planner.used.items()):
             handle.write(f"spare {spare} {kind} {x:.3f} {y:.3f} {label}\n")
