@@ -3,6 +3,7 @@
 TOP := doha_vpe
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_SDC := constraints/doha_vpe_flow.sdc
 FLOW_CONFIG := flow/config.mk
@@ -782,3 +783,11 @@ meco-equivalence: private SYNTH_DIR := $(MECO_SYNTH_DIR)
 meco-equivalence: private RTL_FILES = $(MECO_RTL_FILES)
 meco-equivalence: meco
 	$(RUN_EQUIVALENCE)
+
+# Layers whose masks the change alters, against the grade's GDS; only vias and metal above the
+# cells' own M1 may differ
+MECO_MASK_LAYERS := V1.drawing,M2.drawing,V2.drawing,M3.drawing,V3.drawing,M4.drawing,V4.drawing,M5.drawing,V5.drawing,M6.drawing,V6.drawing,M7.drawing
+.PHONY: meco-masks
+meco-masks: meco
+	$(PYTHON_EXE) scripts/mask_diff.py --base $(GRADE_RESULTS)/6_final.gds --changed $(MECO_GDS) \
+	  --names $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed $(MECO_MASK_LAYERS) --out $(MECO)/masks.txt

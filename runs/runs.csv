@@ -54,3 +54,7 @@ grade_t5,2026-12-21,3a0b7a4bac59,sign-off,40.2,,15.2,0,0,53640,7537,commit ac2e1
 grade_t5_tt,2026-12-21,3a0b7a4bac59,power at TT,,,,,,53640,7537,make grade-power-tt on t5; 147.1 mW; drop 1.89% VDD 2.14% VSS; idle 5.05%
 grade_record,2026-12-21,3a0b7a4bac59,sign-off,40.2,,15.2,0,0,53640,7537,make signoff --record from a clean clone of ac2e16b; SIGNOFF PASS on the three configurations; grade DEF byte-identical to grade_t5; block and ECO DEFs byte-identical to release 1.1
 release_2_0,2026-12-21,5ae74b24f46c,release,40.2,,15.2,0,0,53640,7537,make release at 7571b6c; SIGNOFF PASS under the release bars on the block; the ECO and the 1 GHz grade with the record compared; figures as grade_record
+grade_spares_t6,2026-12-21,5ae74b24f46c,placement and global route,52.3,,,3,,,,spares on a 27 x 13.5 um grid; placement judged +52.3 ps; final global route 3 M7 edges over; stopped
+grade_spares_t7,2026-12-21,5ae74b24f46c,placement and global route,48.2,,,3,,,,saturate select kept as a net; placement judged +48.2 ps (vm1_csa lane 4); final global route 3 M7 edges over; stopped
+grade_spares_t8,2026-12-21,5ae74b24f46c,sign-off timing,41.2,,14.8,0,,,,routes at 85% of the tracks in placement; final global route in a session of its own; placement judged +56.6 ps
+grade_spares,2026-12-21,5ae74b24f46c,sign-off,41.2,,14.8,0,0,54806,7674,commit 29b2e51; every check passed (rebuilt after the views update); drop 2.31% VDD 2.58% VSS; 141.6 mW; idle 5.92%; 5718 cells added; 1220 spares
