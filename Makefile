@@ -791,3 +791,14 @@ MECO_MASK_LAYERS := V1.drawing,M2.drawing,V2.drawing,M3.drawing,V3.drawing,M4.dr
 meco-masks: meco
 	$(PYTHON_EXE) scripts/mask_diff.py --base $(GRADE_RESULTS)/6_final.gds --changed $(MECO_GDS) \
 	  --names $(PLATFORM_DIR)/KLayout/asap7.lyp --allowed $(MECO_MASK_LAYERS) --out $(MECO)/masks.txt
+
+# Slack of the change's new paths, setup at SS and hold at FF, on the sign-off run's parasitics
+.PHONY: meco-paths
+meco-paths: meco
+	mkdir -p $(MECO_OWN)
+	(cd $(MECO_SRC) && DB=$(abspath $(MECO_RESULTS))/6_final.odb SDC=constraints/$(TOP)_func.sdc \
+	  SLOW_SPEF=$(abspath $(MECO_SIGNOFF_RUN))/parasitics/SS.spef FAST_SPEF=$(abspath $(MECO_SIGNOFF_RUN))/parasitics/FF.spef \
+	  SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" \
+	  $(PNR_RUN) $(CURDIR)/flow/report_meco_paths.tcl > $(abspath $(MECO_OWN))/paths.log 2>&1) \
+	  || { tail -5 $(MECO_OWN)/paths.log; exit 1; }
+	grep -E "^(setup|hold) " $(MECO_OWN)/paths.log
