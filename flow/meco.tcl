@@ -61,17 +61,6 @@ proc meco_connect {inst_name pin net_name} {
   dict set changed $net_name 1
 }
 
-# Give each used spare flop the name of the register that it holds, so that the flops keep
-# their names against the RTL. A name is no shape, so the base layers do not change
-set renamed [dict create]
-proc meco_rename {inst_name new_name} {
-  global renamed
-  set inst [[ord::get_db_block] findInst $inst_name]
-  if {$inst eq "NULL"} { error "meco: no instance $inst_name" }
-  $inst rename $new_name
-  dict set renamed $new_name $inst_name
-}
-
 # Route the changed nets on top of the routes that the layout holds
 source $::env(DESIGN_HOME)/flow/route_markers.tcl
 source $::env(DESIGN_HOME)/flow/global_route_setup.tcl
@@ -108,9 +97,6 @@ close $file
 set faults 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $renamed $name]} {
-    set name [dict get $renamed $name]
-  }
   if {![dict exists $start $name]} {
     puts "meco: FAIL $name was added"
     incr faults

@@ -690,11 +690,6 @@ def check_plan(base, reference, planner, flops, registers, leaves, mask):
     progress(f"the changed netlist matches the reference at all {compared} register inputs, gate enables and outputs")
 
 
-def odb_name(name):
-    """A register's instance name as the layout database spells it, with its brackets escaped."""
-    return name.replace("[", "\\[").replace("]", "\\]")
-
-
 def write_plan(args, planner, flops):
     with open(args.plan, "w") as handle:
         handle.write("# Metal-only change: pin moves onto the grade's spare cells, made by scripts/meco_plan.py\n")
@@ -702,8 +697,6 @@ def write_plan(args, planner, flops):
             handle.write(f"meco_net {{{net}}}\n")
         for _, instance, pin, net in planner.operations:
             handle.write(f"meco_connect {{{instance}}} {pin} {{{net}}}\n")
-        for spare, name in flops.items():
-            handle.write(f"meco_rename {{{spare}}} {{{odb_name(name)}$_DFF_P_}}\n")
     with open(args.record, "w") as handle:
         for spare, (label, kind, x, y) in sorted(planner.used.items()):
             handle.write(f"spare {spare} {kind} {x:.3f} {y:.3f} {label}\n")
