@@ -760,6 +760,7 @@ meco-own-checks: meco
 	$(MAKE) clock-report OWN=$(MECO_OWN) CHECK_LAYOUT=meco CHECK_RESULTS=$(MECO_RESULTS) CHECK_SRC=$(MECO_SRC) || status=1; \
 	$(MAKE) meco-check-floorplan || status=1; \
 	$(MAKE) meco-spares || status=1; \
+	$(MAKE) meco-masks || status=1; \
 	exit $$status
 
 # Views of the metal-only database
@@ -802,3 +803,10 @@ meco-paths: meco
 	  $(PNR_RUN) $(CURDIR)/flow/report_meco_paths.tcl > $(abspath $(MECO_OWN))/paths.log 2>&1) \
 	  || { tail -5 $(MECO_OWN)/paths.log; exit 1; }
 	grep -E "^(setup|hold) " $(MECO_OWN)/paths.log
+
+# Record of the change: spares used, pins moved, nets rerouted, masks and new paths
+.PHONY: meco-record
+meco-record: meco-masks meco-paths
+	$(PYTHON) scripts/meco_record.py --plan $(MECO_RECORD) --nets $(MECO_RESULTS)/meco_nets.txt \
+	  --masks $(MECO)/masks.txt --paths $(MECO_OWN)/paths.log --commit $$(git rev-parse --short HEAD) \
+	  --out runs/meco_1ghz_change.rst

@@ -272,3 +272,81 @@ The results are those of the grade's trials and of its sign-off
      - The power report states that the workload runs ``clk`` at 1 ns, the
        period that ``func`` signs off. Power is 141.6 mW and the idle share
        is 6.07%.
+
+Spare cells and the metal-only change
+-------------------------------------
+
+The plan for the grade's spare cells and the first change on them was
+reviewed before any flow or RTL change. Each finding below came with its
+failing case. The results are those of the grade with spares
+(``runs/spares_1ghz.rst``) and of the metal-only database
+(``runs/meco_1ghz.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With ``WB_CTRL`` = 0x100, a MAC leaves ACC = 2^28 in lane 3 and the
+       program reads it with ``vmva``. No write-back takes place, but each
+       lane's saturate select depends on ACC and ``ROUND`` alone, so an OR
+       of the selects sets ``SAT`` and keeps setting it, and a clear never
+       holds.
+     - serious
+     - Each lane's capture flop takes its select only together with
+       ``wb_from_acc`` and a valid VM2 store or output, so ``SAT`` is set
+       only by a write-back from ACC that saturates.
+     - bench ``+test=wbstatus`` (``vmva`` of an out-of-range ACC, an
+       out-of-range ACC never written back, and a clear after them)
+   * - E2
+     - A program ends with a saturating ``vouta`` and ``ecall``, and the
+       control processor writes 1 to 0x03 while the core is halted. On a
+       gated branch the write meets no clock edge, and the next program
+       reads ``SAT`` = 1.
+     - serious
+     - ``SAT`` and the capture flops run on the free-running clock of the
+       configuration registers.
+     - bench ``+test=wbstatus`` (clear while halted, then a load of
+       ``WB_STATUS``); the change's plan puts every new flop on a leaf of
+       the free-running clock
+   * - E3
+     - The cycle count of ``SAT`` was left to the layout, but the
+       specification, the RTL patch, the bench and the register-by-register
+       equivalence all need it first, and an OR of 16 lanes across about
+       200 um in small spares will not fit behind the write-back
+       multiplexer.
+     - serious
+     - A capture flop in each lane, then the OR into ``SAT`` one cycle
+       later. *Doha-VPE interface*, section Write-back status, states that
+       the sixth instruction after the ``vsta`` or ``vouta`` reads it.
+     - bench ``+test=wbstatus`` (the read at that instruction and not the
+       one before); sign-off ``slack`` and ``make meco-paths`` on the
+       metal-only database
+   * - E4
+     - A lane without a net for the saturate select would have to rebuild
+       it from ACC, over 1,000 gates for 16 lanes, against about 1,000
+       spares with one or two XOR2 in each cluster.
+     - serious
+     - The grade's netlist is searched for the select in each lane before
+       its base layers are released; where one is missing, synthesis keeps
+       the select as a net.
+     - ``make select-search`` on the released grade and on the grade with
+       spares; the count of spares that the change uses
+   * - E5
+     - Two spare scan flops in each cluster break the scan shift check
+       (flops shifted against scan flops in the netlist), the floorplan
+       check (scan flops on no chain), the stitching (spares with tied clock
+       and enable pulled into a chain) and the clock tree (dont_touch on a
+       flop).
+     - serious
+     - Spares carry the prefix ``spare_``, which stitching and reordering
+       skip. The checks count spare flops apart and still fail on any other
+       flop off the chains. Only the spare gates and tie nets are
+       dont_touch. A used spare flop is stitched into a chain by metal.
+     - scan shift simulation and ``check_floorplan.py`` on both databases,
+       each seen to fail on a flop cut off its chain
