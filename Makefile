@@ -199,6 +199,8 @@ ci:
 	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench --out $(SIGNOFF_DIR)/eco_bench
 	$(MAKE) grade-src
 	signoff run signoff/$(TOP)_1ghz.toml --only lock,design,bench --out $(SIGNOFF_DIR)/grade_bench
+	$(MAKE) meco-src
+	signoff run signoff/$(TOP)_1ghz_meco.toml --only lock,design,bench --out $(SIGNOFF_DIR)/meco_bench
 	@echo "ci: every step passed"
 
 # Hand-off views: GDS, netlist, SPEF, SDC by mode, LEF abstract and Liberty at SS, TT and FF.
