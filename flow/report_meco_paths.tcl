@@ -1,6 +1,7 @@
 # Doha-VPE slack of the metal-only change's new paths
 
-# Read the slow corner for setup and the fast one for hold, each with sign-off parasitics
+# Read the slow corner for setup and the fast one for hold, each with sign-off parasitics;
+# the libraries count time in ps
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
   read_liberty -corner slow $lib
@@ -26,7 +27,7 @@ foreach {delay corner label} {max slow setup min fast hold} {
     error "report_meco_paths: no $label path through the change's nets"
   }
   foreach path $paths {
-    puts [format "%s %s %.1f ps %s to %s" $label $corner [expr {[get_property $path slack] * 1000}] \
+    puts [format "%s %s %.1f ps %s to %s" $label $corner [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
