@@ -366,6 +366,36 @@ after ``make grade-final`` has built it, by the same recipe as the other two
 databases. Its abstract and timing models are committed under
 ``views/grade``.
 
+Spare cells and the metal-only database
+---------------------------------------
+
+From release 2.1 the grade's base layers carry 1,220 spare cells in 61
+clusters, named ``spare_``, all tied off with their outputs open, so that a
+change after masks needs only metal masks. The spares change nothing that
+you see at the pins, and the grade's views, budgets and figures above still
+hold.
+
+The metal-only database, ``doha_vpe_1ghz_meco``, is the grade with spares
+plus ``WB_STATUS`` (configuration address 0x03, bit 0 ``SAT``), made on
+those spares in metal only. *Doha-VPE interface*, section Write-back status,
+describes the register and when a load sees it. For integration:
+
+* The outline, the pins and their order, the ports and their budgets, the
+  package feed points and every other register are those of the grade.
+* The base layers (every layer through M1 and the cells on them) are those
+  of the grade with spares. The masks of V1 to M7 change, and no other.
+* ``SAT`` and its 16 capture flops run on ``clk`` ahead of every clock gate,
+  so a clear written while the core is halted lands.
+* Scan keeps 16 chains on the same pins, now of 411 to 413 flops, since the
+  17 new flops are stitched into them. The netlist gives the new order.
+* At SS the database draws 141.7 mW, drops 2.58% on VSS and idles at 6.06%
+  of full load. Its worst setup slack at 1 GHz is +24.2 ps and its worst
+  hold slack +15.6 ps at FF.
+
+``make meco-views`` writes its views into ``build/views/meco``, and its
+abstract and timing models are committed under ``views/meco``. The abstract
+equals the grade's.
+
 Idle
 ----
 
