@@ -6,10 +6,13 @@ operations to 16 lanes, each with a 16x16 multiplier, a 40-bit accumulator
 and a 16-bit ALU, which read four vector memory banks through a shuffle
 crossbar. Samples and programs arrive on a 128-bit valid/ready port on the
 west edge and results leave on the east edge. The block is built flat in
-ASAP7 at 800 MHz around 15 SRAM macros. Release 2.0 hands over three
+ASAP7 at 800 MHz around 15 SRAM macros. Release 2.1 hands over four
 databases: the signed-off block, the same block with the late change
-(write-back rounding, `WB_CTRL` bit 8) taken as an ECO, and the 1 GHz grade,
-which carries the late change in its RTL and fits the same slots.
+(write-back rounding, `WB_CTRL` bit 8) taken as an ECO, the 1 GHz grade,
+which carries the late change in its RTL, fits the same slots and from this
+release has spare cells in its base layers, and the grade's first change
+after masks, made on those spares in metal only (`WB_STATUS`, a sticky flag
+of saturated write-backs).
 
 ![Routed layout: bank macros along the north edge, lanes and crossbar in the middle band, scalar core, instruction, data and pattern macros on the south edge](doc/images/layout.png)
 
@@ -17,37 +20,36 @@ which carries the late change in its RTL and fits the same slots.
 
 The 800 MHz figures come from one `make signoff` run from a clean checkout of
 commit `22865f6` (`runs/release_1_1.rst`), which rebuilt both 800 MHz
-databases to GDS. The grade's figures come from one `make signoff` run from a
-clean checkout of commit `ac2e16b` (`runs/grade_1ghz.rst`), which rebuilt all
-three databases. It made the block's final DEF byte for byte as release 1.1
-has it, and gave SIGNOFF PASS on `signoff/doha_vpe.toml`,
-`signoff/doha_vpe_eco.toml` and `signoff/doha_vpe_1ghz.toml`, and every own
-check passed on the three databases. Timing, power and drop are at SS, 0.63 V
-and 100 C, and hold also at FF.
+databases to GDS. The grade's and the metal-only database's figures come from
+the sign-off runs of the grade with spares at commit `29b2e51`
+(`runs/spares_1ghz.rst`) and of the metal-only database built at commit
+`c37fcda` (`runs/meco_1ghz.rst`); the status below names the recorded run.
+Timing, power and drop are at SS, 0.63 V and 100 C, and hold also at FF.
 
-| Target (specification) | Limit | Signed-off block | ECO database | 1 GHz grade |
-|---|---|---|---|---|
-| Setup with 5% OCV, both modes | slack >= 0 | +56.5 ps at 800 MHz | +45.0 ps at 800 MHz | +40.2 ps at 1 GHz |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +11.7 ps (FF) | +15.6 ps (FF) | +15.2 ps (FF) |
-| SLVT share of cells | at most 35% | 0% | 0% | 0% |
-| Static IR drop per rail, package feed points | at most 3% | 2.59% (VSS), 2.12% (VDD) | 2.59% (VSS), 2.13% (VDD) | 2.58% (VSS), 2.32% (VDD) |
-| Idle standard-cell power against full load | at most 15% | 6.69% | 6.58% | 6.07% |
-| Shuffle-and-add (`shuffle_add_cycles`) | 1 cycle | 1 | 1 | 1 |
-| Vector load to accumulator (`load_acc_cycles`) | at most 7 cycles | 6 | 6 | 6 |
-| 16 outputs of a 256-tap correlation (`corr_cycles`) | at most 270 cycles | 261 | 261, rounding on and off | 261, rounding on and off |
-| Die area of the frozen outline | 45,581 um2 | 45,581 um2 | 45,581 um2 | 45,581 um2 |
-| Outline and pins against release 1.1's block | unchanged | | unchanged, macros too (frozen check) | unchanged (frozen check) |
-| DRC (kit deck), LVS, routing | none | none | none | none |
-| Global-route overflow before detailed routing | none | none | none (both incremental routes) | none |
-| Cells added by the layout (plan, review finding R8) | 3,000 to 6,000 | 5,389 | | 5,978 |
-| Power at full load (of it, SRAM macros) | | 113.1 mW (96.3 mW) | 113.5 mW (96.3 mW) | 141.6 mW (120.0 mW) |
+| Target (specification) | Limit | Signed-off block | ECO database | 1 GHz grade with spares | Metal-only database |
+|---|---|---|---|---|---|
+| Setup with 5% OCV, both modes | slack >= 0 | +56.5 ps at 800 MHz | +45.0 ps at 800 MHz | +41.2 ps at 1 GHz | +24.2 ps at 1 GHz |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +11.7 ps (FF) | +15.6 ps (FF) | +14.8 ps (FF) | +15.6 ps (FF) |
+| SLVT share of cells | at most 35% | 0% | 0% | 0% | 0% |
+| Static IR drop per rail, package feed points | at most 3% | 2.59% (VSS), 2.12% (VDD) | 2.59% (VSS), 2.13% (VDD) | 2.58% (VSS), 2.31% (VDD) | 2.58% (VSS), 2.31% (VDD) |
+| Idle standard-cell power against full load | at most 15% | 6.69% | 6.58% | 5.92% | 6.06% |
+| Shuffle-and-add (`shuffle_add_cycles`) | 1 cycle | 1 | 1 | 1 | 1 |
+| Vector load to accumulator (`load_acc_cycles`) | at most 7 cycles | 6 | 6 | 6 | 6 |
+| 16 outputs of a 256-tap correlation (`corr_cycles`) | at most 270 cycles | 261 | 261, rounding on and off | 261, rounding on and off | 261, rounding on and off |
+| Die area of the frozen outline | 45,581 um2 | 45,581 um2 | 45,581 um2 | 45,581 um2 | 45,581 um2 |
+| Outline and pins against the start | unchanged | | unchanged, macros too (frozen check) | unchanged against release 1.1 (frozen check) | base layers, outline and pins unchanged against the grade (frozen check) |
+| DRC (kit deck), LVS, routing | none | none | none | none | none |
+| Global-route overflow before detailed routing | none | none | none (both incremental routes) | none | none (incremental route) |
+| Cells added by the layout (plan, review finding R8) | 3,000 to 6,000 | 5,389 | | 5,718, and 1,220 spares | none added, removed, moved or resized; 94 spares used |
+| Power at full load (of it, SRAM macros) | | 113.1 mW (96.3 mW) | 113.5 mW (96.3 mW) | 141.6 mW (120.0 mW) | 141.7 mW (120.0 mW) |
 
 The ECO adds 3,366 cells and removes one, moves none of the
 signed-off layout's cells, and reroutes 5,676 nets. The grade is laid out
 afresh in the released outline, with its pins, pin order, M9 strap centres
 and package feed points as released, and its M8 and M9 straps widened from
 1.6 to 2 um. Its bench, power workload and idle window run at 1 GHz, and its
-SRAM power estimates are scaled to 1 GHz.
+SRAM power estimates are scaled to 1 GHz. The metal-only change reroutes 201
+nets and changes the masks of V1 to M7 alone (`runs/meco_1ghz_change.rst`).
 
 Timing through the SRAMs, power and IR drop rest on the macros'
 typical-only views and the specification's SRAM power estimates, so they are
@@ -56,40 +58,44 @@ estimates.
 At TT, 0.70 V and 25 C (`make power-tt` and `make eco-power-tt` on the
 release clone's databases), the block draws 117.2 mW, drops 2.13% on its worst
 rail and idles at 5.50% of full load. The ECO database draws 117.7 mW,
-drops 2.14% and idles at 5.39% (`runs/release_1_1.rst`). The grade draws
-147.1 mW at 1 GHz, drops 2.14% and idles at 5.05% (`make grade-power-tt` at
-commit `ac2e16b`, `runs/grade_1ghz.rst`).
+drops 2.14% and idles at 5.39% (`runs/release_1_1.rst`). Release 2.0's grade,
+without spares, drew 147.1 mW at 1 GHz, dropped 2.14% and idled at 5.05%
+(`runs/grade_1ghz.rst`); the grade with spares has not been run at TT.
 
 ## Status
 
-Release 2.0 is commit `7571b6c`. `make release` ran on it in the clone of
-the recorded run and gave SIGNOFF PASS on the three configurations under the
-release bars (31 checks each, the record check included), and every own
-check passed on the three databases. Between `ac2e16b` and `7571b6c` only
-documents, a make target for the grade's TT power, and the wording of the
-grade's adder patch changed; the grade's synthesized netlist stayed byte for
-byte the same. All three databases are signed off: the block at the specification's targets, the late change as an
-ECO on its routed database with outline, pins and macros unchanged, and the
-1 GHz grade at the grade's targets (`doc/design.rst`, section 1 GHz grade).
+Release 2.1 is not yet named: its recorded run is in progress, and this
+section will name the commit once it has passed.
+
+Release 2.0 (commit `7571b6c`) handed over the block, the ECO and the grade
+without spares. From release 2.1 the grade carries 1,220 spare cells in 61
+clusters on a staggered grid (`doc/design.rst`, section Spare cells), keeps
+each lane's write-back saturate select as a net of its own, and was laid out
+and signed off again (`runs/spares_1ghz.rst`). Its first change after masks,
+`WB_STATUS` (`doc/interface.rst`, section Write-back status), was made on 94
+of those spares in metal only and signed off as `doha_vpe_1ghz_meco`
+(`runs/meco_1ghz.rst`). The change's RTL and bench are patches in `meco/`.
 Nothing stands in `signoff/pending`.
 
 The 800 MHz block and its ECO are those of release 1.1 (commit `08980f3`),
 which followed release 1.0 (commit `ca02f70`, `runs/release_1_0.rst`).
 Release 1.1's placer keeps none of its own timing repair, which took the
 cells that the layout adds from 6,039 to 5,389 and setup slack from +44.9 to
-+56.5 ps (`runs/release_1_1.rst`). Release 2.0 rebuilds both byte for byte:
-its flow changes take effect only under the grade's settings.
++56.5 ps (`runs/release_1_1.rst`). Releases 2.0 and 2.1 rebuild both byte
+for byte: their flow changes take effect only under the grade's settings.
 
 The grade is the late change's RTL with one structural change, a
 parallel-prefix adder in each lane's accumulate, which its first sign-off
 timing called for (`grade_1ghz/README.rst`). Its trials and the slack of each
 path group from the first placement to sign-off are in
-`runs/grade_1ghz.rst`.
+`runs/grade_1ghz.rst`, and those of the grade with spares in
+`runs/spares_1ghz.rst`.
 
 The RTL of the 800 MHz block has been frozen since its first sign-off; the
-late change is kept as patches in `eco/`, and the grade's own changes as
-patches in `grade_1ghz/`. The frozen outline is a core of 241.056 x 181.44 um
-(43,737 um2) in a die of 245.376 x 185.76 um (45,581 um2).
+late change is kept as patches in `eco/`, the grade's own changes as patches
+in `grade_1ghz/`, and the metal-only change's as patches in `meco/`. The
+frozen outline is a core of 241.056 x 181.44 um (43,737 um2) in a die of
+245.376 x 185.76 um (45,581 um2).
 
 Open, and left as they are:
 
@@ -97,7 +103,17 @@ Open, and left as they are:
   detailed router; at the router's stock 25% a fresh route of the release
   1.1 netlist overflows on 36 gcell edges, and one of a closure trial's
   netlist did on 21 (`runs/closure_routing.rst`). The grade uses the same
-  reserve.
+  reserve. With spares, the grade's final global route runs in a session of
+  its own: in the repair's session it left two or three M7 edges over at via
+  stacks in the bus rows (`runs/spares_1ghz.rst`).
+* The spare plan asks for every standard cell within about 20 um of a
+  cluster and for no cluster in the macro channels. Both cannot hold: 81.4%
+  of the cells are within 20 um, and 9,663 of the 11,823 cells in the
+  channels are farther, up to 104 um.
+* The metal-only change takes about 21 ps off the write-back paths, since
+  each lane's saturate select now also drives a capture gate (+37.0 to
+  +15.7 ps in the flow's timer on the sign-off parasitics); sign-off reads
+  +24.2 ps there, the database's worst setup slack.
 * The lane clock gate whose reset term is inverted is caught only by the
   second bench, which binds a watch into the gate cell; no port shows it.
   At a release only the design's bench counts, and it catches 29 of 30
@@ -118,13 +134,16 @@ their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and script tests, the function sign-off (bench, coverage, mutants), the flow through global placement with its checks, equivalence, early sign-off, the floorplan and scan check, the reset and scan simulations, and the patched copies of the late change and of the 1 GHz grade with their lock, design and bench checks |
+| `make ci` | the test command: model and script tests, the function sign-off (bench, coverage, mutants), the flow through global placement with its checks, equivalence, early sign-off, the floorplan and scan check, the reset and scan simulations, and the patched copies of the late change, of the 1 GHz grade and of the metal-only change with their lock, design and bench checks |
 | `make final` | synthesis to GDS of the signed-off block; each stage redoes itself when its inputs' content changes |
 | `make eco` | the late change: patched copy, synthesis and the ECO on the routed database |
 | `make grade-final` | the 1 GHz grade: patched copy, synthesis to GDS in `build/grade` |
 | `make grade-groups` | setup slack of the grade by path group, at placement or (with `GROUPS_SPEF`) on the routed layout |
-| `make views`, `make eco-views`, `make grade-views` | hand-off views of each database in `build/views/base`, `build/views/eco` and `build/views/grade` |
-| `make signoff` | the three databases to GDS, their views, the sign-off command on the three configurations and the own checks on each |
+| `make grade-spares`, `make select-search` | the grade's spare cells, by kind and place, with their coverage; the search of its netlist for each lane's saturate select |
+| `make meco` | the metal-only change: patched copy, reference synthesis, plan on the grade's spares, pin moves and incremental routing on the grade's routed database |
+| `make meco-equivalence`, `make meco-masks`, `make meco-paths`, `make meco-record` | the change's netlist against the patched RTL, its masks against the grade's, the slack of its new paths, and its record in `runs/` |
+| `make views`, `make eco-views`, `make grade-views`, `make meco-views` | hand-off views of each database in `build/views/base`, `build/views/eco`, `build/views/grade` and `build/views/meco` |
+| `make signoff` | the four databases to GDS, their views, the sign-off command on the four configurations and the own checks on each |
 | `make release` | `make signoff` under the release bars |
 | `make power-tt`, `make eco-power-tt`, `make grade-power-tt` | power, drop and idle share of each database at TT, for the run records |
 
@@ -135,9 +154,10 @@ Make `build/` a link to a folder outside the checkout before a long run.
 - `doc/design.rst`: the specification, with floorplan, clocking and budgets
 - `doc/interface.rst`: ports, packets, registers, instructions and latencies
 - `doc/units.rst`: the RTL units and the signals between them
-- `doc/integration.rst`: notes for chip integration, for the three databases
+- `doc/integration.rst`: notes for chip integration, for the four databases
 - `doc/verification.rst`: the reference model, the bench and the checks
 - `doc/design_review.rst`: the review of the plan and what covers each finding
 - `eco/README.rst`: the late change's patches
 - `grade_1ghz/README.rst`: the 1 GHz grade's patches
+- `meco/README.rst`: the metal-only change's patches
 - `runs/`: the table of runs and a record of each run that decided something
