@@ -211,3 +211,10 @@ Vector unit to outbound:
 Configuration to the vector unit: ``cfg_pbase`` (7) and ``cfg_wb_shift`` (5),
 and in the ECO database ``cfg_wb_round`` (1), which each lane copies beside
 the shift.
+
+The metal-only database adds ``wb_sat`` (1) from ``vpe_vec`` to ``vpe_cfg``:
+the OR of the 16 lanes' capture flops, each of which registers its lane's
+saturate select qualified by a VM2 write-back from ACC to a bank or the
+outbound port (``wb_sat_enable`` from ``vpe_vec`` to every lane). The capture
+flops and ``SAT`` in ``vpe_cfg`` run on the free-running ``clk``, which
+``vpe_vec`` passes to each lane as ``clk_cfg``.
