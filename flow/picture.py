@@ -18,6 +18,7 @@ units = [
     ("inbound", 0xb45ae8, r"(u_inbound\.|in_ready\$)"),
     ("outbound", 0x3ad6d0, r"(u_outbound\.|out_valid\$)"),
     ("configuration", 0xe8e03a, r"u_cfg\."),
+    ("spare cells", 0xff4fc8, r"spare_"),
     ("clock tree and gates", 0xffffff, r"(clkbuf_|u_clock_gates\.)"),
 ]
 other_colour = 0x6a6a6a
@@ -76,9 +77,10 @@ for net in nets:
     for inst in net:
         neighbours.setdefault(inst, []).extend(net)
 
-# Spread from the unit flops only, so that the clock colour stays on the tree
+# Spread from the unit flops only, so that the clock and spare colours stay on their own cells
 clock_unit = len(units) - 1
-frontier = [name for name, number in unit_of.items() if number != clock_unit]
+spare_unit = len(units) - 2
+frontier = [name for name, number in unit_of.items() if number not in (clock_unit, spare_unit)]
 while frontier:
     reached = []
     for inst in frontier:
