@@ -327,3 +327,79 @@ bench alone. The adder was also compared with a plain 40-bit addition on
 is not part of the repository. The gate-level runs, the four-state reset
 check and the scan shift check run on the grade's netlists as on the other
 two databases.
+
+Metal-only change
+-----------------
+
+The metal-only database adds ``WB_STATUS`` (*Doha-VPE interface*, section
+Write-back status). Its testbench is the grade's with
+``meco/0001-bench-wb-status.patch``, applied with the RTL patch to the copy
+in ``build/meco/src`` (``make meco-src``), so the locked testbench and cases
+stay as they are. The patch adds the run ``wbstatus``, and
+``design_meco.json`` lists it. The sign-off command takes at most twelve
+runs, so the patched testbench also takes a comma-separated list of tests,
+with a reset before each after the first, and ``hazard`` and ``imemload``
+share one run (``+test=hazard,imemload``).
+
+The reference model keeps ``SAT`` with its ``wb_status`` option
+(``--wb-status``), and the model tests use it. It has no cycles, so it
+rejects a load of ``WB_STATUS`` within five instructions of the write-back
+that sets ``SAT``. Every case that the grade runs gives the same results with
+the option. The checks of ``wbstatus`` count cycles and instructions, so the
+testbench builds its own programs and computes what they must give from the
+interface, as ``reset`` does. Each program reports what it reads as an event
+code that holds whether the word equals 1, equals 0 or is neither, so every
+read also checks that the other 31 bits are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Part of ``wbstatus``
+     - Covers
+   * - A saturating ``vsta`` and ``vouta`` in each lane alone, positive and
+       negative in turn, each followed by loads of 0x110C five and six
+       instructions after it (0, then 1) and by a clear sent while the core
+       is halted, which the next program reads as 0
+     - set in every lane, findings E2 and E3
+   * - ``ROUND`` clear with ACC at 2\ :sup:`16` in every lane, values that
+       stay in range at shifts 1 and 4, 65,535 at shift 1 (rounds to 32,768)
+       and -65,537 at shift 1 (a quotient of -32,769 that rounds up)
+     - what sets ``SAT`` and what does not
+   * - ACC out of range in every lane, read by ``vmva``, left unwritten, and
+       beside ``vst`` and ``vout``, then a clear after a saturating ``vsta``
+       with ACC still out of range, which must hold
+     - finding E1
+   * - A ``vouta`` just before ``ecall``, writes of 0xFFFFFFFE to 0x03 and of
+       bit 0 to the addresses that differ from 0x03 in one bit, and beats of
+       other packets whose bits [7:0] are 0x03 with bit 32 set, all of which
+       leave ``SAT`` set, then a clear of 0xFFFFFFFF. The registers whose
+       read addresses differ from 0x03 in one bit are read with ``SAT`` set.
+     - clear decode, read window
+   * - A clear sent 8 to 28 cycles after ``cp_start`` while the program loads
+       0x110C in each of the 12 cycles after a ``vouta``. Every pass must
+       read 0 up to the fifth load and 1 at the sixth, and then 1 until the
+       clear lands and 0 after it. The first pass whose clear lands inside
+       the window must read 1 once, and the next two twice and three times,
+       so the pass before it met the set in the same cycle.
+     - clear and set in one cycle, load distance in every pass
+   * - A ``vouta`` held in VA behind a full outbound FIFO for 24 cycles, with
+       loads one to eight instructions after it
+     - finding E3 under back-pressure
+   * - A reset after ``SAT`` is set, and a reset while saturating ``vouta``
+       stream out, each followed by a program that reads 0
+     - reset
+
+On the grade's RTL, which has no ``WB_STATUS``, the patched testbench fails
+``wbstatus`` and passes the other eleven runs. With both patches all twelve
+runs pass, with ``corr_cycles`` 261, ``load_acc_cycles`` 6 and
+``shuffle_add_cycles`` 1, and the mutants of the default draw are caught, 30
+of 30 and 20 of 20. That draw holds none of the new logic, and the draws of
+seeds 1 to 3 hold one, a clear's ``write_valid`` stuck at 0, which
+``wbstatus`` catches. The testbench was also run on 118 mutants of the new
+logic in a throwaway simulation, which is not part of the repository. Each
+net of the capture flops, their qualifier, the OR of the lanes, the clear,
+the register and its read was stuck at 0, stuck at 1 or inverted, in every
+lane and in lanes 0, 7 and 15 alone, each bit of the two address constants
+was inverted, and the register's reset was lost or inverted. ``wbstatus``
+failed on every one.
