@@ -350,3 +350,39 @@ failing case. The results are those of the grade with spares
        dont_touch. A used spare flop is stitched into a chain by metal.
      - scan shift simulation and ``check_floorplan.py`` on both databases,
        each seen to fail on a flop cut off its chain
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Id
+     - Result
+   * - E1
+     - ``wbstatus`` passes on the metal-only RTL: an out-of-range ACC in
+       every lane read by ``vmva``, left unwritten, or beside ``vst`` and
+       ``vout`` leaves ``SAT`` clear, and a clear after a saturating
+       ``vsta`` with ACC still out of range holds. The run fails on the
+       grade's RTL.
+   * - E2
+     - ``wbstatus`` passes: a clear sent while the core is halted after a
+       saturating ``vsta`` or ``vouta`` in each lane reads 0 in the next
+       program. All 17 new flops of the metal-only database sit on leaves of
+       the free-running clock (``runs/meco_1ghz_change.rst``).
+   * - E3
+     - The sixth load after the write-back reads 1 and the fifth 0 in every
+       lane, and also behind a ``vouta`` held 24 cycles. Sign-off of the
+       metal-only database passes at +24.2 ps setup and +15.6 ps hold at FF,
+       and its new paths have +111.3 ps setup at SS and +27.0 ps hold at FF
+       (``make meco-paths``).
+   * - E4
+     - Release 2.0's grade had the select as a net in 10 lanes, none in
+       lanes 1, 2, 6, 8, 12 and 14. With the select kept, all 16 lanes have
+       it under its own name. The change taps those nets and uses 94 spares
+       in all.
+   * - E5
+     - The grade with spares keeps 16 chains of 410 to 411 flops, with 122
+       spare flops counted apart, and the metal-only database 16 chains of
+       411 to 413, with its 17 used spare flops on them and 105 off. Both
+       checks passed on both databases and failed on a flop cut off its
+       chain. The clock tree was built with the spare flops free of
+       dont_touch.
