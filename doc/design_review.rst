@@ -383,6 +383,6 @@ failing case. The results are those of the grade with spares
      - The grade with spares keeps 16 chains of 410 to 411 flops, with 122
        spare flops counted apart, and the metal-only database 16 chains of
        411 to 413, with its 17 used spare flops on them and 105 off. Both
-       checks passed on both databases and failed on a flop cut off its
-       chain. The clock tree was built with the spare flops free of
+       checks passed on both databases, and each failed on the grade with
+       one flop cut off its chain. The clock tree was built with the spare flops free of
        dont_touch.
