@@ -58,3 +58,6 @@ grade_spares_t6,2026-12-21,5ae74b24f46c,placement and global route,52.3,,,3,,,,s
 grade_spares_t7,2026-12-21,5ae74b24f46c,placement and global route,48.2,,,3,,,,saturate select kept as a net; placement judged +48.2 ps (vm1_csa lane 4); final global route 3 M7 edges over; stopped
 grade_spares_t8,2026-12-21,5ae74b24f46c,sign-off timing,41.2,,14.8,0,,,,routes at 85% of the tracks in placement; final global route in a session of its own; placement judged +56.6 ps
 grade_spares,2026-12-21,5ae74b24f46c,sign-off,41.2,,14.8,0,0,54806,7674,commit 29b2e51; every check passed (rebuilt after the views update); drop 2.31% VDD 2.58% VSS; 141.6 mW; idle 5.92%; 5718 cells added; 1220 spares
+meco_t8m,2026-12-21,5ae74b24f46c,sign-off timing,24.2,,15.6,0,0,,,metal-only change on trial t8 after five runs; frozen and equivalence pass; 0 cells added; 94 spares used
+release_2_1_record,2026-12-21,5ae74b24f46c,sign-off,24.2,,15.6,0,0,,,make signoff --record in a clean clone of c98f4ec (block; ECO; grade) and of e58a521 (metal-only); SIGNOFF PASS on the four; every own check passed; grade 41.2 / 14.8 ps; DEFs byte-identical to the local builds and to release 2.0 for the 800 MHz databases
+release_2_1,2026-12-21,5ae74b24f46c,release,24.2,,15.6,0,0,,,signoff run --release on the four configurations in that clone; SIGNOFF PASS with the record compared (31 checks each)

@@ -28,18 +28,38 @@ doha_vpe_1ghz,bench_idle_start_ns,73.5
 doha_vpe_1ghz,bench_load_acc_cycles,6
 doha_vpe_1ghz,bench_shuffle_add_cycles,1
 doha_vpe_1ghz,bench_workload_end_ns,2550.5
-doha_vpe_1ghz,cell_area_um2,7537.03
+doha_vpe_1ghz,cell_area_um2,7674.05
 doha_vpe_1ghz,core_area_um2,43737.2
 doha_vpe_1ghz,die_area_um2,45581
 doha_vpe_1ghz,excepted_endpoints,0
 doha_vpe_1ghz,exceptions,2
-doha_vpe_1ghz,hold_slack_ns,0.015177
+doha_vpe_1ghz,hold_slack_ns,0.014848
 doha_vpe_1ghz,period_ns,1
-doha_vpe_1ghz,power_mw,141.617
-doha_vpe_1ghz,setup_slack_ns,0.040244
-doha_vpe_1ghz,synth_cells,48182
+doha_vpe_1ghz,power_mw,141.63
+doha_vpe_1ghz,setup_slack_ns,0.041215
+doha_vpe_1ghz,synth_cells,48512
 doha_vpe_1ghz,timed_endpoints,28842
-doha_vpe_1ghz,wire_length_um,575243
+doha_vpe_1ghz,wire_length_um,586106
+doha_vpe_1ghz_meco,bench_corr_cycles,261
+doha_vpe_1ghz_meco,bench_full_end_ns,1775.5
+doha_vpe_1ghz_meco,bench_full_start_ns,470.5
+doha_vpe_1ghz_meco,bench_idle_end_ns,2073.5
+doha_vpe_1ghz_meco,bench_idle_start_ns,73.5
+doha_vpe_1ghz_meco,bench_load_acc_cycles,6
+doha_vpe_1ghz_meco,bench_shuffle_add_cycles,1
+doha_vpe_1ghz_meco,bench_workload_end_ns,2550.5
+doha_vpe_1ghz_meco,cell_area_um2,7674.05
+doha_vpe_1ghz_meco,core_area_um2,43737.2
+doha_vpe_1ghz_meco,die_area_um2,45581
+doha_vpe_1ghz_meco,excepted_endpoints,0
+doha_vpe_1ghz_meco,exceptions,2
+doha_vpe_1ghz_meco,hold_slack_ns,0.015595
+doha_vpe_1ghz_meco,period_ns,1
+doha_vpe_1ghz_meco,power_mw,141.67
+doha_vpe_1ghz_meco,setup_slack_ns,0.024172
+doha_vpe_1ghz_meco,synth_cells,48135
+doha_vpe_1ghz_meco,timed_endpoints,28910
+doha_vpe_1ghz_meco,wire_length_um,589831
 doha_vpe_eco,bench_corr_cycles,261
 doha_vpe_eco,bench_full_end_ns,2219.38
 doha_vpe_eco,bench_full_start_ns,588.125

@@ -21,9 +21,10 @@ of saturated write-backs).
 The 800 MHz figures come from one `make signoff` run from a clean checkout of
 commit `22865f6` (`runs/release_1_1.rst`), which rebuilt both 800 MHz
 databases to GDS. The grade's and the metal-only database's figures come from
-the sign-off runs of the grade with spares at commit `29b2e51`
-(`runs/spares_1ghz.rst`) and of the metal-only database built at commit
-`c37fcda` (`runs/meco_1ghz.rst`); the status below names the recorded run.
+the recorded run of release 2.1 (`runs/release_2_1.rst`), which gave the
+same figures as the sign-off runs of the grade with spares at commit
+`29b2e51` (`runs/spares_1ghz.rst`) and of the metal-only database built at
+commit `c37fcda` (`runs/meco_1ghz.rst`).
 Timing, power and drop are at SS, 0.63 V and 100 C, and hold also at FF.
 
 | Target (specification) | Limit | Signed-off block | ECO database | 1 GHz grade with spares | Metal-only database |
@@ -64,8 +65,15 @@ without spares, drew 147.1 mW at 1 GHz, dropped 2.14% and idled at 5.05%
 
 ## Status
 
-Release 2.1 is not yet named: its recorded run is in progress, and this
-section will name the commit once it has passed.
+Release 2.1 is the commit that adds `runs/release_2_1.rst`, whose design
+inputs are those of commit `e58a521`. `make signoff SIGNOFF_FLAGS=--record`
+in a clean clone gave SIGNOFF PASS on the four configurations and every own
+check passed on the four databases, and `signoff run --release` then passed
+on all four (31 checks each, the record included). The block, the ECO and the
+grade were built from commit `c98f4ec` and the metal-only database from
+`e58a521` in the same clone; nothing that the first three read changed
+between them (`runs/release_2_1.rst`). The block's and the ECO's databases
+are byte for byte those of release 2.0.
 
 Release 2.0 (commit `7571b6c`) handed over the block, the ECO and the grade
 without spares. From release 2.1 the grade carries 1,220 spare cells in 61
