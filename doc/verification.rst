@@ -222,7 +222,23 @@ asks for. The project's own scripts cover the rest.
    * - Floorplan and scan (``make check-floorplan``)
      - Holds the placed design and the flow's settings to the floorplan and
        scan targets: utilization, keep-outs, pin sides, macro orientation,
-       chains and routing layers
+       chains and routing layers. Spare flops off the chains are counted
+       apart, and any other flop off them fails, as in the scan shift check
+   * - Spare cells (``make grade-spares``, ``make meco-spares``)
+     - Records the grade's spares by kind and place with their coverage of
+       the other cells, and fails if a spare is not fixed, tied off and open;
+       on the metal-only database, lists the spares that the change uses
+   * - Saturate select (``make select-search``)
+     - Simulates each lane's write-back cone and fails unless a net in each
+       lane carries the saturate select (review finding E4)
+   * - Metal-only plan (``make meco-plan``)
+     - Simulates the changed netlist against the patched RTL's at every
+       register input, clock gate enable, macro pin and output over 4,096
+       biased and directed states, and fails on a net with two drivers. It
+       screens the plan, and the proofs are the equivalence checks
+   * - Masks of the metal-only database (``make meco-masks``)
+     - Compares the flattened GDS with the grade's by layer and fails if a
+       layer other than V1 to M7 differs
 
 When the checks run
 -------------------
