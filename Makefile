@@ -812,3 +812,30 @@ meco-record: meco-masks meco-paths
 	$(PYTHON) scripts/meco_record.py --plan $(MECO_RECORD) --nets $(MECO_RESULTS)/meco_nets.txt \
 	  --masks $(MECO)/masks.txt --paths $(MECO_OWN)/paths.log --commit $$(git rev-parse --short HEAD) \
 	  --out runs/meco_1ghz_change.rst
+
+# 8-lane derivative: the metal-only change's sources with the derivative's own patches on a copy,
+# laid out afresh under its own settings, top module and outline, in its own build folder
+LANE8 ?= build/lane8
+LANE8_TOP := doha_vpe_8lane
+LANE8_SRC := $(LANE8)/src
+LANE8_STAMPS := $(LANE8)/stamps
+LANE8_PATCHES := $(MECO_PATCHES) $(sort $(wildcard lane8/*.patch))
+
+.PHONY: lane8-src
+
+# Copy the sources and apply the metal-only database's patches, then the derivative's, each in order
+$(LANE8_STAMPS)/src.hash: FORCE
+	$(call stamp,$(ECO_COPIED),$(shell find $(ECO_COPIED) -type f | sort) $(LANE8_PATCHES))
+
+$(LANE8_STAMPS)/src.done: $(LANE8_STAMPS)/src.hash
+	rm -rf $(LANE8_SRC)
+	mkdir -p $(LANE8_SRC)
+	cp -r $(ECO_COPIED) $(LANE8_SRC)/
+	@for patch in $(LANE8_PATCHES); do \
+	  echo "lane8-src: applying $$patch"; \
+	  patch -p1 -d $(LANE8_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || \
+	    { echo "lane8-src: $$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+lane8-src: $(LANE8_STAMPS)/src.done

@@ -386,3 +386,88 @@ failing case. The results are those of the grade with spares
        checks passed on both databases, and each failed on the grade with
        one flop cut off its chain. The clock tree was built with the spare flops free of
        dont_touch.
+
+8-lane derivative
+-----------------
+
+The plan of the 8-lane derivative was reviewed before its specification, RTL
+or layout was written. Each finding below came with its failing case. The
+results are those of the derivative's bench, trials and sign-off
+(``runs/lane8.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With the 16-lane encodings kept, the element address keeps lane
+       *E*\ [3:0], row *E*\ [11:4] and bank *E*\ [13:12]. Step 8 of the
+       correlation issues a MAC at *EA* = *n* + 8 and *EB* = *c* + 8. The
+       coefficient broadcast then asks for lane 8, which does not exist, and
+       the window gets *r* = 8, which no rotation of 8 covers. ``vmvt`` and
+       ``vmva`` keep a 4-bit lane field.
+     - serious
+     - The derivative's element address is 13 bits (lane *E*\ [2:0], row
+       *E*\ [10:3], bank *E*\ [12:11]; a window takes pair *E*\ [12], pair
+       row *E*\ [11:3], *r* = *E*\ [2:0] and pattern ``PBASE`` +
+       *E*\ [2:0]). Lane fields take three bits, and *Doha-VPE 8-lane
+       derivative*, section Lane fields, states that ``inst``\ [23] is
+       ignored.
+     - model and bench at 8 lanes: broadcasts and windows at every *r* from
+       0 to 7 and across a row boundary, ``vmvt`` and ``vmva`` with the
+       fourth lane bit set, and the correlation run
+   * - D2
+     - The first floorplan put the data macros and the pattern macro on the
+       south edge, in the middle of the 60 um lane band where the 256-bit T
+       and A buses, the B operands and the far pair's write-back data cross
+       between lanes 0 to 3 and 4 to 7. A macro blocks M1 to M4, which
+       leaves M4 only in an 18 um strip above them. The block's first
+       layouts overflowed on 212 edges for the same reason with one smaller
+       macro there.
+     - serious
+     - The data macros go to the south-west corner and the pattern macro to
+       the south-east corner, out of the crossing. The M4 and M6 tracks at
+       the crossing are counted against its wires before the outline is
+       frozen.
+     - the floorplan's track count in the run record; global-route
+       overflow at the placement trials
+   * - D3
+     - The plan claimed that the block's specification accepts the
+       derivative. It allows 8 to 16 lanes, but fixes four banks of 256
+       vectors of 256 bits in eight macros and 15 macros in all. The
+       derivative has 128-bit vectors, 11 macros and 16 KB of vector memory,
+       so a data set that fills a bank pair of the 16-lane PE is twice what
+       a pair holds here.
+     - serious
+     - The derivative has a specification of its own (*Doha-VPE 8-lane
+       derivative*), which states the smaller memory and every other
+       difference in one table. The block's specification is cited only for
+       the lane range and the scaling of throughput.
+     - *Doha-VPE 8-lane derivative*, section Differences from the 16-lane PE
+   * - D4
+     - Spares in the macro channels were planned only where the channel's
+       routing leaves room. The three bank pin channels (15 x 84 um) and the
+       instruction macros' channel hold address and write-data flops up to
+       84 um from the lane band, and release 2.1 measured cells 104 um from
+       a cluster in the same kind of place. Wherever routing leaves no room,
+       the rule fails again. Coverage of 20 um needs about 35 clusters and
+       700 spares, more than 2% of 32,000 cells.
+     - serious
+     - A small cluster about every 25 um along each pin channel is reserved
+       before placement, the grid covers the rest, and the spare count
+       follows from coverage.
+     - the spare record: the distance of every standard cell to its nearest
+       cluster, channels included
+   * - D5
+     - The plan's own basis gives about 32,100 cells (one third of the
+       grade's 48,182 unchanged and one third halved), not 30,000, so about
+       4,900 um2 of cells and a core of about 28,200 um2.
+     - minor
+     - The estimate is 32,000 cells and the core about 194 x 146 um. The
+       locked cell limit is 64,000.
+     - the first synthesis's count against the estimate
