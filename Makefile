@@ -12,6 +12,8 @@ FLOW_CONFIGS := $(sort flow/config.mk $(FLOW_CONFIG))
 # Core outline in um, frozen at RTL freeze
 FROZEN_CORE := 241.056 181.44
 FLOORPLAN_ARGS :=
+FLOORPLAN_SCRIPT := flow/floorplan.py
+FLOORPLAN_IMPORTS :=
 
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
@@ -64,11 +66,11 @@ synth: $(STAMPS)/synth.done
 
 # Floorplan the outline, pins, macros, taps, grid and scan flops
 $(STAMPS)/floorplan.hash: FORCE | $(STAMPS)/synth.done
-	$(call stamp,$(THREADS) $(FROZEN_CORE) $(FLOORPLAN_ARGS),$(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) flow/floorplan.py $(FLOW_SCRIPTS) tools/tools.mk)
+	$(call stamp,$(THREADS) $(FROZEN_CORE) $(FLOORPLAN_ARGS),$(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_IMPORTS) $(FLOW_SCRIPTS) tools/tools.mk)
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
-	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_DIR)/$(TOP).v --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --frozen-core $(FROZEN_CORE) $(FLOORPLAN_ARGS) \
+	$(PYTHON) $(FLOORPLAN_SCRIPT) --netlist $(SYNTH_DIR)/$(TOP).v --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  $(if $(FROZEN_CORE),--frozen-core $(FROZEN_CORE)) $(FLOORPLAN_ARGS) \
 	  --out-dir $(FLOORPLAN_DIR)
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_*
 	mkdir -p $(RESULTS)
@@ -839,3 +841,44 @@ $(LANE8_STAMPS)/src.done: $(LANE8_STAMPS)/src.hash
 	touch $@
 
 lane8-src: $(LANE8_STAMPS)/src.done
+
+# Lay out the derivative by the same flow under its own settings, outline and floorplan generator
+LANE8_BUILD := $(LANE8)/flow
+LANE8_CONFIG := flow/config_8lane.mk
+LANE8_RESULTS := $(LANE8_BUILD)/orfs/results/asap7/$(LANE8_TOP)/base
+LANE8_NETLIST := $(LANE8_BUILD)/$(LANE8_TOP)_final.v
+LANE8_DEF := $(LANE8_BUILD)/$(LANE8_TOP)_final.def
+LANE8_GDS := $(LANE8_RESULTS)/6_final.gds
+LANE8_SIGNOFF_RUN := $(SIGNOFF_DIR)/$(LANE8_TOP)
+LANE8_OWN := $(LANE8)/own
+# Core outline in um, frozen from the first synthesis (runs/lane8.rst)
+LANE8_CORE :=
+LANE8_MAKE = $(MAKE) --no-print-directory TOP=$(LANE8_TOP) BUILD=$(LANE8_BUILD) FLOW_CONFIG=$(LANE8_CONFIG) \
+	FROZEN_CORE="$(LANE8_CORE)" FLOORPLAN_SCRIPT=flow/floorplan_8lane.py FLOORPLAN_IMPORTS=flow/floorplan.py \
+	SYNTH_KEEP_NETS='$(GRADE_KEEP_NETS)' CHECK_FLOORPLAN_ARGS="--plan lane8" \
+	FLOW_SDC=$(LANE8_SRC)/$(FLOW_SDC) RTL_FILES="$$(echo $(LANE8_SRC)/rtl/*.sv)" OWN=$(LANE8_OWN)
+
+.PHONY: lane8-synth lane8-floorplan lane8-place lane8-final lane8-check-floorplan lane8-equivalence lane8-early
+
+# Run a stage of the flow on the derivative's copy
+lane8-synth: lane8-src
+	$(LANE8_MAKE) synth
+
+lane8-floorplan: lane8-src
+	$(LANE8_MAKE) floorplan
+
+lane8-place: lane8-src
+	$(LANE8_MAKE) place
+
+lane8-final: lane8-src
+	$(LANE8_MAKE) final
+
+lane8-check-floorplan: lane8-src
+	$(LANE8_MAKE) check-floorplan
+
+lane8-equivalence: lane8-src
+	$(LANE8_MAKE) equivalence
+
+lane8-early: lane8-src
+	$(LANE8_MAKE) place
+	signoff run signoff/$(LANE8_TOP).toml --early $(LANE8_BUILD)/$(LANE8_TOP)_placed.def --out $(SIGNOFF_DIR)/early_8lane

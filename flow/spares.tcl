@@ -41,6 +41,8 @@ foreach macro $macros {
   lassign $macro x0 y0 x1 y1
   lappend blocked [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]]
 }
+set halo_boxes $blocked
+set channel_boxes {}
 set channels 0
 foreach west $macros {
   foreach east $macros {
@@ -50,6 +52,7 @@ foreach west $macros {
     set high [expr {min($wy1, $ey1)}]
     if {$ex0 > $wx1 && $ex0 - $wx1 < $channel_limit && $high > $low} {
       lappend blocked [list $wx1 $low $ex0 $high]
+      lappend channel_boxes [list $wx1 $low $ex0 $high]
       incr channels
     }
   }
@@ -89,9 +92,11 @@ foreach net [$block getNets] {
   }
 }
 set dropping $blocked
+set strap_boxes {}
 foreach strap [dict keys $stacked] {
   lassign $strap y0 y1
   lappend blocked [list $bus_x0 [expr {$y0 - $strap_clearance}] $bus_x1 [expr {$y1 + $strap_clearance}]]
+  lappend strap_boxes [list $bus_x0 [expr {$y0 - $strap_clearance}] $bus_x1 [expr {$y1 + $strap_clearance}]]
 }
 puts "spares: $channels macro channels, [dict size $stacked] stacked M8 straps across the bus rows"
 
@@ -206,10 +211,46 @@ for {set y [expr {[$core yMin] + $pitch_y / 2}]} {$y < [$core yMax]} {incr y $pi
   incr row_index
 }
 
+# Lay one cluster's cells on the row pair found for it
+proc lay_cluster {} {
+  uplevel 1 {
+    set cluster [format "%s%02d" $prefix $number]
+    set tie [odb::dbInst_create $block $tie_master "${cluster}_tielo"]
+    set tie_net [odb::dbNet_create $block "${cluster}_tie"]
+    [$tie findITerm L] connect $tie_net
+    foreach {members row orient} [list $lower $bottom $lower_orient $upper $next $upper_orient] {
+      set left $x0
+      foreach entry $members {
+        lassign $entry kind index master
+        if {$kind eq "TIELOx1"} {
+          set inst $tie
+        } else {
+          set inst [odb::dbInst_create $block $master "${cluster}_[string tolower $kind]_$index"]
+          foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { $iterm connect $tie_net }
+          }
+          dict incr counts $kind
+        }
+        $inst setOrient $orient
+        $inst setLocation $left $row
+        $inst setPlacementStatus FIRM
+        if {$kind ne "SDFHx1"} { $inst setDoNotTouch 1 }
+        dict lappend taken $row [list $left [expr {$left + [$master getWidth]}]]
+        incr left [$master getWidth]
+      }
+    }
+    $tie_net setDoNotTouch 1
+    dict incr counts TIELOx1
+    puts [format "spares: %s at (%.3f, %.3f)" $cluster [expr {double($x0) / $dbu}] [expr {double($bottom) / $dbu}]]
+    incr number
+  }
+}
+
 # Place each cluster, fixed, and tie every input to its tie cell
 set number 0
 set placed 0
 set counts {}
+set channel_clusters 0
 foreach point $clusters {
   lassign $point x y
   set place [find_place $x $y]
@@ -218,35 +259,49 @@ foreach point $clusters {
     continue
   }
   lassign $place x0 bottom next lower_orient upper_orient
-  set cluster [format "%s%02d" $prefix $number]
-  set tie [odb::dbInst_create $block $tie_master "${cluster}_tielo"]
-  set tie_net [odb::dbNet_create $block "${cluster}_tie"]
-  [$tie findITerm L] connect $tie_net
-  foreach {members row orient} [list $lower $bottom $lower_orient $upper $next $upper_orient] {
-    set left $x0
-    foreach entry $members {
-      lassign $entry kind index master
-      if {$kind eq "TIELOx1"} {
-        set inst $tie
-      } else {
-        set inst [odb::dbInst_create $block $master "${cluster}_[string tolower $kind]_$index"]
-        foreach iterm [$inst getITerms] {
-          if {[$iterm isInputSignal]} { $iterm connect $tie_net }
-        }
-        dict incr counts $kind
-      }
-      $inst setOrient $orient
-      $inst setLocation $left $row
-      $inst setPlacementStatus FIRM
-      if {$kind ne "SDFHx1"} { $inst setDoNotTouch 1 }
-      dict lappend taken $row [list $left [expr {$left + [$master getWidth]}]]
-      incr left [$master getWidth]
+  lay_cluster
+}
+
+# Lay a small cluster about every SPARE_CHANNEL_PITCH um along each macro pin channel, placed
+# before the cells, since the grid leaves the channels out and their address and write data
+# flops would otherwise lie far from any spare
+if {[info exists ::env(SPARE_CHANNEL_PITCH)]} {
+  set channel_pitch [expr {$::env(SPARE_CHANNEL_PITCH) * $dbu}]
+  set lower {}
+  set upper {}
+  set lower_width 0
+  set upper_width 0
+  foreach {kind count} {INVx1 1 BUFx2 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 AOI22x1 1 XOR2x1 1 SDFHx1 1} {
+    set master [$db findMaster ${kind}_ASAP7_75t_R]
+    if {$lower_width <= $upper_width} {
+      lappend lower [list $kind 0 $master]
+      incr lower_width [$master getWidth]
+    } else {
+      lappend upper [list $kind 0 $master]
+      incr upper_width [$master getWidth]
     }
   }
-  $tie_net setDoNotTouch 1
-  dict incr counts TIELOx1
-  puts [format "spares: %s at (%.3f, %.3f)" $cluster [expr {double($x0) / $dbu}] [expr {double($bottom) / $dbu}]]
-  incr number
+  lappend upper [list TIELOx1 0 $tie_master]
+  incr upper_width [$tie_master getWidth]
+  set span [expr {max($lower_width, $upper_width)}]
+  set blocked [concat $halo_boxes $strap_boxes]
+  foreach channel $channel_boxes {
+    lassign $channel cx0 cy0 cx1 cy1
+    set count [expr {max(1, int(ceil(double($cy1 - $cy0) / $channel_pitch)))}]
+    set step [expr {($cy1 - $cy0) / double($count)}]
+    for {set index 0} {$index < $count} {incr index} {
+      set x [expr {($cx0 + $cx1) / 2}]
+      set y [expr {round($cy0 + ($index + 0.5) * $step)}]
+      set place [find_place $x $y]
+      if {$place eq "" || [lindex $place 0] < $cx0 || [lindex $place 0] + $span > $cx1} {
+        error "spares: no room in the channel near ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}])"
+      }
+      lassign $place x0 bottom next lower_orient upper_orient
+      lay_cluster
+      incr channel_clusters
+    }
+  }
+  puts "spares: $channel_clusters small clusters in [llength $channel_boxes] macro channels"
 }
 
 # Connect supplies, then report the count by kind
@@ -257,6 +312,9 @@ dict for {kind count} $counts {
   incr total $count
 }
 puts "spares: $number clusters, $total cells, $dropped grid points dropped in macros and channels"
-if {$number < 50 || $number > 75} {
-  error "spares: $number clusters, outside 50 to 75"
+set range {50 75}
+if {[info exists ::env(SPARE_CLUSTERS)]} { set range $::env(SPARE_CLUSTERS) }
+lassign $range fewest most
+if {$number < $fewest || $number > $most} {
+  error "spares: $number clusters, outside $fewest to $most"
 }

@@ -20,6 +20,13 @@ PATTERN = "u_vec.u_pat.u_macro"
 INSTRUCTION = [f"u_imem.u_sram{index}.u_macro" for index in range(4)]
 DATA = [f"u_dmem.u_sram{index}.u_macro" for index in range(2)]
 ORIENT = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX"}
+LANE8_MACROS = {
+    "bank": re.compile(r"^u_vec\.u_bank(\d)\."),
+    "instruction": re.compile(r"^u_imem\.u_sram(\d)\."),
+    "data": re.compile(r"^u_dmem\.u_sram(\d)\."),
+    "pattern": re.compile(r"^u_vec\.u_pat\."),
+}
+LANE8_COUNTS = {"bank": 4, "instruction": 4, "data": 2, "pattern": 1}
 
 
 class Design:
@@ -213,6 +220,111 @@ def check_macros(checker, design, sizes, core, halo, places):
                 checker.check(False, f"cell {cell} lies on macro {name}")
 
 
+def check_gaps(checker, boxes, core):
+    """Hold every macro inside the core, flush with an edge or 14 um clear, and abutting or 14 um clear of the others."""
+    names = list(boxes)
+    for name, box in boxes.items():
+        checker.check(box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 and box[2] <= core[2] + 1e-6 and box[3] <= core[3] + 1e-6,
+                      f"{name} leaves the core")
+        for gap in (box[0] - core[0], box[1] - core[1], core[2] - box[2], core[3] - box[3]):
+            checker.check(gap < 0.01 or gap >= EDGE_GAP, f"{name} is {gap:.2f} um from a core edge")
+    for index, name in enumerate(names):
+        for other in names[index + 1:]:
+            a, b = boxes[name], boxes[other]
+            checker.check(not overlaps(a, b), f"{name} overlaps {other}")
+            gap = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+            checker.check(gap < 0.01 or gap >= EDGE_GAP, f"{name} is {gap:.2f} um from {other}")
+
+
+def check_keep_outs(checker, design, sizes, boxes, halo):
+    """Find rows and cells in each macro's keep-out."""
+    for name, box in boxes.items():
+        keep_out = (box[0] - halo[0] + 0.001, box[1] - halo[1] + 0.001, box[2] + halo[0] - 0.001, box[3] + halo[1] - 0.001)
+        for x0, y0, x1 in design.rows:
+            if overlaps((x0, y0, x1, y0 + 0.27), keep_out):
+                checker.check(False, f"a row at {x0:.2f} {y0:.2f} enters the keep-out of {name}")
+                break
+    for cell, (master, location) in design.components.items():
+        if master.startswith("fakeram") or not location or master not in sizes:
+            continue
+        width, height = sizes[master]
+        cell_box = (location[0], location[1], location[0] + width, location[1] + height)
+        for name, box in boxes.items():
+            if overlaps(cell_box, box):
+                checker.check(False, f"cell {cell} lies on macro {name}")
+
+
+def check_macros_8lane(checker, design, sizes, core, halo, places):
+    """Hold the 8-lane derivative's macros to its plan: one north row, data and pattern macros in the south corners."""
+    found = {kind: {} for kind in LANE8_MACROS}
+    for name, (master, _) in design.components.items():
+        if not master.startswith("fakeram"):
+            continue
+        kinds = [kind for kind, pattern in LANE8_MACROS.items() if pattern.match(name)]
+        if not checker.check(len(kinds) == 1, f"macro {name} is outside the plan"):
+            continue
+        match = LANE8_MACROS[kinds[0]].match(name)
+        found[kinds[0]][int(match.group(1)) if match.groups() else 0] = name
+    for kind, count in LANE8_COUNTS.items():
+        if not checker.check(sorted(found[kind]) == list(range(count)), f"{len(found[kind])} {kind} macros, planned {count}"):
+            return
+    for kind in found:
+        for name in found[kind].values():
+            if not checker.check(design.components[name][1], f"macro {name} is unplaced"):
+                return
+    banks = [found["bank"][index] for index in range(4)]
+    instruction = [found["instruction"][index] for index in range(4)]
+    data = [found["data"][index] for index in range(2)]
+    pattern = found["pattern"][0]
+    names = banks + instruction + data + [pattern]
+    boxes = {name: macro_box(design, sizes, name) for name in names}
+    orient = {name: ORIENT.get(design.components[name][1][2], design.components[name][1][2]) for name in names}
+
+    # Compare with the generated places
+    for name, (x, y, planned) in places.items():
+        checker.check(name in boxes, f"planned macro {name} is not in the layout")
+        if name in boxes:
+            checker.check(abs(boxes[name][0] - x) < 0.01 and abs(boxes[name][1] - y) < 0.01 and orient[name] == planned,
+                          f"{name} at {boxes[name][0]:.3f} {boxes[name][1]:.3f} {orient[name]}, planned {x} {y} {planned}")
+
+    # Hold the north row: banks 0 and 1, the instruction columns, banks 2 and 3, west to east
+    for name in banks + instruction[0:2]:
+        checker.check(abs(boxes[name][3] - core[3]) < 0.01, f"{name} is not flush with the north edge")
+    for upper, lower in ((instruction[0], instruction[2]), (instruction[1], instruction[3])):
+        checker.check(abs(boxes[upper][1] - boxes[lower][3]) < 0.01 and abs(boxes[upper][0] - boxes[lower][0]) < 0.01,
+                      f"{upper} is not stacked on {lower}")
+    row = [banks[0], banks[1], instruction[0], instruction[1], banks[2], banks[3]]
+    for index, name in enumerate(row):
+        checker.check(orient[name] == ("MY" if index % 2 == 0 else "R0"), f"{name} is {orient[name]}, not in a facing pair")
+    for column in (instruction[2], instruction[3]):
+        checker.check(orient[column] == orient[instruction[instruction.index(column) - 2]], f"{column} does not face as the macro above it")
+    for index in range(len(row) - 1):
+        gap = boxes[row[index + 1]][0] - boxes[row[index]][2]
+        if index % 2 == 0:
+            checker.check(14.0 <= gap <= 16.0, f"channel of {gap:.2f} um between {row[index]} and {row[index + 1]}")
+        else:
+            checker.check(abs(gap) < 0.01, f"{row[index]} and {row[index + 1]} do not abut back to back")
+
+    # Hold the data macros to the south-west corner as a facing pair, the pattern macro to the
+    # south-east corner with its pins west, and keep the lane band's middle half free of macros
+    checker.check(abs(boxes[data[0]][0] - core[0]) < 0.01, f"{data[0]} is not flush with the west edge")
+    for name in data + [pattern]:
+        checker.check(abs(boxes[name][1] - core[1]) < 0.01, f"{name} is not flush with the south edge")
+    checker.check(orient[data[0]] == "MY" and orient[data[1]] == "R0", "data macros are not a facing pair")
+    gap = boxes[data[1]][0] - boxes[data[0]][2]
+    checker.check(14.0 <= gap <= 16.0, f"channel of {gap:.2f} um between the data macros")
+    checker.check(abs(boxes[pattern][2] - core[2]) < 0.01, "pattern macro is not flush with the east edge")
+    checker.check(orient[pattern] == "R0", f"pattern macro is {orient[pattern]}, its pins do not face west")
+    width = core[2] - core[0]
+    band_top = min(boxes[name][1] for name in banks)
+    middle = (core[0] + width / 4, core[1], core[2] - width / 4, band_top)
+    for name in data + [pattern]:
+        checker.check(not overlaps(boxes[name], middle), f"{name} stands in the lane band's middle half")
+
+    check_gaps(checker, boxes, core)
+    check_keep_outs(checker, design, sizes, boxes, halo)
+
+
 def check_pins(checker, design):
     x0, y0, x1, y1 = design.die
     for name, (layer, location) in design.pins.items():
@@ -337,6 +449,7 @@ def main():
     parser.add_argument("--max-utilization", type=float, help="a ceiling on the starting utilization, for a larger netlist in the frozen core")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells")
     parser.add_argument("--spread", type=int, default=1, help="most flops by which two chains may differ")
+    parser.add_argument("--plan", choices=("block", "lane8"), default="block", help="macro plan to hold the layout to")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
 
@@ -352,7 +465,10 @@ def main():
     design = Design(args.def_file)
     start = Design(args.floorplan_def) if args.floorplan_def else design
     check_utilization(checker, start, sizes, core, args.max_utilization)
-    check_macros(checker, design, sizes, core, halo, read_places(args.macro_places))
+    if args.plan == "lane8":
+        check_macros_8lane(checker, design, sizes, core, halo, read_places(args.macro_places))
+    else:
+        check_macros(checker, design, sizes, core, halo, read_places(args.macro_places))
     check_pins(checker, design)
     check_chains(checker, design, args.spare_prefix, args.spread)
 

@@ -11,7 +11,6 @@ from cell_breakdown import ParseError, physical_kind, read_def, read_lef
 NEAR = 20.0
 FAR = 25.0
 CHANNEL = 20.0
-LANES = 16
 LANE = re.compile(r"gen_lane\[(\d+)\]\.")
 ROTATED = ("E", "W", "FE", "FW")
 
@@ -268,7 +267,7 @@ def report(spares, args, lines):
         if match:
             lanes[int(match.group(1))].append((point, distance))
     rows = []
-    for lane in range(LANES):
+    for lane in range(args.lanes):
         cells = lanes.get(lane, [])
         if not cells or not centres:
             rows.append([lane, len(cells), "-", "-", "-", "-", "-"])
@@ -281,6 +280,7 @@ def report(spares, args, lines):
     lines += heading("Lanes")
     lines += rst_table(["lane", "cells", "centroid x um", "centroid y um", "nearest cluster", "distance um",
                         f"beyond {NEAR:g} um"], rows)
+    return nearest
 
 
 def check_unused(spares):
@@ -341,6 +341,9 @@ def main():
     parser.add_argument("--expect-unused", action="store_true",
                         help="fail unless every spare is fixed, tied off and open")
     parser.add_argument("--base", help="DEF of the base database, to list the spares used since")
+    parser.add_argument("--lanes", type=int, default=16, help="lanes to list")
+    parser.add_argument("--max-distance", type=float,
+                        help="fail when a standard cell lies farther than this from its nearest cluster, in um")
     args = parser.parse_args()
 
     for path in [args.def_file] + ([args.base] if args.base else []) + args.lef:
@@ -357,7 +360,7 @@ def main():
         if not spares.cells:
             print(f"spare_report: FAIL no cell named {args.prefix}* in {args.def_file}")
             return 2
-        report(spares, args, lines)
+        nearest = report(spares, args, lines)
         base = load(args.base, masters, args.prefix) if args.base else None
     except (ParseError, ValueError, IndexError, KeyError, TypeError) as error:
         print(f"spare_report: FAIL {error}")
@@ -401,9 +404,22 @@ def main():
     print()
     print("\n".join(summary))
 
+    # Hold every standard cell within reach of a cluster
+    faults = []
+    if args.max_distance is not None:
+        far = sorted((entry[0], name) for name, entry in nearest.items() if entry[0] > args.max_distance)
+        if not nearest:
+            faults.append("no standard cell was measured")
+        for distance, name in far[::-1][:10]:
+            faults.append(f"{name} lies {distance:.1f} um from its nearest cluster")
+        if len(far) > 10:
+            faults.append(f"{len(far)} standard cells lie farther than {args.max_distance:g} um from a cluster")
+        if not faults:
+            print(f"spare_report: every one of {len(nearest)} standard cells lies within {args.max_distance:g} um of a cluster")
+
     # Hold a database before its change to spares tied off, open and fixed
-    if args.expect_unused:
-        faults = check_unused(spares)
+    if args.expect_unused or faults:
+        faults += check_unused(spares) if args.expect_unused else []
         for fault in faults[:30]:
             print(f"spare_report: FAIL {fault}")
         if faults:

@@ -196,3 +196,75 @@ def test_other_flop_off_the_chains_fails(layout):
     result = run_check(layout, layout / "lost_flop.def")
     assert result.returncode == 1
     assert "1 scan flops are on no chain (u_vec.lost_q_reg)" in result.stdout
+
+
+LANE8_MACROS = {
+    "fakeram_256x128": [f"u_vec.u_bank{bank}.u_sram.u_macro" for bank in range(4)],
+    "fakeram7_128x64": ["u_vec.u_pat.u_macro"],
+    "fakeram7_256x32": [f"u_imem.u_sram{index}.u_macro" for index in range(4)]
+    + [f"u_dmem.u_sram{index}.u_macro" for index in range(2)],
+}
+
+
+@pytest.fixture(scope="module")
+def lane8(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("lane8")
+    print("test_check_floorplan: generating the 8-lane outline and a placed layout")
+    global MACROS
+    saved = MACROS
+    MACROS = LANE8_MACROS
+    try:
+        make_netlist(folder / "netlist.v")
+    finally:
+        MACROS = saved
+    lefs = [str(LEF_DIR / f"{master}.lef") for master in LANE8_MACROS] + [str(LEF_DIR / "asap7sc7p5t_28_R_1x_220121a.lef")]
+    subprocess.run([sys.executable, str(ROOT / "flow/floorplan_8lane.py"), "--netlist", str(folder / "netlist.v"),
+                    "--lef", *lefs, "--out-dir", str(folder)], check=True)
+    die, core = read_outline(folder / "floorplan.mk")
+    masters = {name: master for master, names in LANE8_MACROS.items() for name in names}
+    places = [(name, masters[name], x, y, orient) for name, x, y, orient in read_places(folder / "macro_places.tcl")]
+    make_def(folder / "good.def", die, core, places)
+    return folder
+
+
+def run_lane8_check(folder, def_file):
+    command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--def", str(def_file),
+               "--config", str(ROOT / "flow/config.mk"), "--outline", str(folder / "floorplan.mk"),
+               "--macro-places", str(folder / "macro_places.tcl"), "--lef-dir", str(LEF_DIR), "--plan", "lane8"]
+    result = subprocess.run(command, capture_output=True, text=True)
+    print(result.stdout)
+    return result
+
+
+def test_lane8_layout_passes(lane8):
+    result = run_lane8_check(lane8, lane8 / "good.def")
+    assert result.returncode == 0
+    assert "check_floorplan: PASS" in result.stdout
+
+
+def test_lane8_block_plan_fails(lane8):
+    result = run_check(lane8, lane8 / "good.def")
+    assert result.returncode == 1
+    assert "macro u_vec.u_bank0.u_sram_lo.u_macro is missing or unplaced" in result.stdout
+
+
+def test_lane8_pattern_macro_in_lane_band_fails(lane8):
+    text = (lane8 / "good.def").read_text()
+    match = re.search(r"- u_vec\.u_pat\.u_macro fakeram7_128x64 \+ FIXED \( (\d+) (\d+) \)", text)
+    moved = text.replace(match.group(0), match.group(0).replace(f"{match.group(1)} {match.group(2)}", "90072 2160"))
+    (lane8 / "pattern_in_band.def").write_text(moved)
+    result = run_lane8_check(lane8, lane8 / "pattern_in_band.def")
+    assert result.returncode == 1
+    assert "u_vec.u_pat.u_macro stands in the lane band's middle half" in result.stdout
+    assert "pattern macro is not flush with the east edge" in result.stdout
+
+
+def test_lane8_unstacked_instruction_macro_fails(lane8):
+    text = (lane8 / "good.def").read_text()
+    match = re.search(r"- u_imem\.u_sram2\.u_macro fakeram7_256x32 \+ FIXED \( (\d+) (\d+) \)", text)
+    moved = text.replace(match.group(0), match.group(0).replace(f"{match.group(1)} {match.group(2)}",
+                                                                    f"{match.group(1)} {int(match.group(2)) - 2160}"))
+    (lane8 / "unstacked.def").write_text(moved)
+    result = run_lane8_check(lane8, lane8 / "unstacked.def")
+    assert result.returncode == 1
+    assert "u_imem.u_sram0.u_macro is not stacked on u_imem.u_sram2.u_macro" in result.stdout

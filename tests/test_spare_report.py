@@ -234,3 +234,19 @@ def test_tie_net_reaching_another_cell_fails(tmp_path):
     result = run(lef, layout, "--expect-unused")
     assert result.returncode == 1
     assert "FAIL spare_00_tielo is in use: spare_00_tie reaches _6_/A" in result.stdout
+
+
+def test_coverage_within_the_bound_passes(tmp_path):
+    lef, layout = make_case(tmp_path)
+    result = run(lef, layout, "--expect-unused", "--max-distance", "55", "--lanes", "8")
+    assert result.returncode == 0, result.stdout
+    assert "every one of 6 standard cells lies within 55 um of a cluster" in result.stdout
+    assert row(result.stdout, "7") == ["0", "-", "-", "-", "-", "-"]
+
+
+def test_cell_beyond_the_bound_fails(tmp_path):
+    lef, layout = make_case(tmp_path)
+    result = run(lef, layout, "--max-distance", "20")
+    assert result.returncode == 1
+    assert "FAIL _5_ lies 55.0 um from its nearest cluster" in result.stdout
+    assert "FAIL u_core.z lies 22.0 um from its nearest cluster" in result.stdout
