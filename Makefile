@@ -173,18 +173,20 @@ NETLIST ?= $(PLACED_NETLIST)
 XCHECK_RTL ?= $(RTL_FILES)
 xcheck: xcheck-rtl xcheck-netlist
 
+XCHECK_TB ?= tb/reset_xcheck_tb.sv
+SCAN_TB ?= tb/scan_shift_tb.sv
 xcheck-rtl: $(CELL_MODELS)
-	printf '%s\n' $(CELL_MODELS) $(SIM_MODELS) $(XCHECK_RTL) tb/reset_xcheck_tb.sv > $(OWN)/xcheck_rtl.f
+	printf '%s\n' $(CELL_MODELS) $(SIM_MODELS) $(XCHECK_RTL) $(XCHECK_TB) > $(OWN)/xcheck_rtl.f
 	$(call RUN_SIM,$(OWN)/xcheck_rtl.f,reset_xcheck_tb,$(OWN)/xcheck_rtl.log)
 
 xcheck-netlist: $(CELL_MODELS) $(NETLIST)
-	printf '%s\n' $(CELL_MODELS) $(SIM_MODELS) $(NETLIST) tb/reset_xcheck_tb.sv > $(OWN)/xcheck_netlist.f
+	printf '%s\n' $(CELL_MODELS) $(SIM_MODELS) $(NETLIST) $(XCHECK_TB) > $(OWN)/xcheck_netlist.f
 	$(call RUN_SIM,$(OWN)/xcheck_netlist.f,reset_xcheck_tb,$(OWN)/xcheck_netlist.log)
 
 # Scan shift through every chain of a netlist; the chains may differ by SCAN_SPREAD flops
 SCAN_SPREAD ?= 1
 scan-sim: $(CELL_MODELS) $(NETLIST)
-	printf '%s\n' $(CELL_MODELS) $(SIM_MODELS) $(NETLIST) tb/scan_shift_tb.sv > $(OWN)/scan.f
+	printf '%s\n' $(CELL_MODELS) $(SIM_MODELS) $(NETLIST) $(SCAN_TB) > $(OWN)/scan.f
 	-$(call RUN_SIM,$(OWN)/scan.f,scan_shift_tb,$(OWN)/scan.log)
 	$(PYTHON) scripts/scan_check.py --log $(OWN)/scan.log --netlist $(NETLIST) --spread $(SCAN_SPREAD)
 
@@ -203,6 +205,10 @@ ci:
 	signoff run signoff/$(TOP)_1ghz.toml --only lock,design,bench --out $(SIGNOFF_DIR)/grade_bench
 	$(MAKE) meco-src
 	signoff run signoff/$(TOP)_1ghz_meco.toml --only lock,design,bench --out $(SIGNOFF_DIR)/meco_bench
+	$(MAKE) lane8-src
+	signoff run signoff/$(LANE8_TOP).toml --only lock,design,bench --out $(SIGNOFF_DIR)/lane8_bench
+	$(LANE8_MAKE) ci-flow check-floorplan equivalence
+	$(MAKE) lane8-early
 	@echo "ci: every step passed"
 
 # Hand-off views: GDS, netlist, SPEF, SDC by mode, LEF abstract and Liberty at SS, TT and FF.
@@ -233,12 +239,16 @@ VIEW_SDC_RUN = $(VIEW_LAYOUT) SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(subst _SS_,
 
 # Write a mode's constraints from the database's own checkout, because they source the flow
 # constraints by a relative path. Then read them back alone and compare the slacks
+# Views take the top module's name, or the derivative's own
+VIEW_NAME ?= $(TOP)
+VIEW_TITLE ?= Doha-VPE
+
 define view_sdc
 	@echo "views: $(1) constraints from $(VIEW_SRC)/constraints/$(TOP)_$(1).sdc"
-	@cd $(VIEW_SRC) && MODE=$(1) MODE_SDC=constraints/$(TOP)_$(1).sdc SDC_OUT=$(abspath $(VIEW_DIR))/$(TOP)_$(1).sdc \
+	@cd $(VIEW_SRC) && MODE=$(1) MODE_SDC=constraints/$(TOP)_$(1).sdc SDC_OUT=$(abspath $(VIEW_DIR))/$(VIEW_NAME)_$(1).sdc \
 	  SLACKS=$(abspath $(VIEW_DIR))/$(1).slacks $(VIEW_SDC_RUN) > $(abspath $(VIEW_DIR))/$(1)_sdc.log 2>&1 \
 	  || { tail -5 $(abspath $(VIEW_DIR))/$(1)_sdc.log; exit 1; }
-	@MODE=$(1) CHECK_SDC=$(VIEW_DIR)/$(TOP)_$(1).sdc SLACKS=$(VIEW_DIR)/$(1).slacks \
+	@MODE=$(1) CHECK_SDC=$(VIEW_DIR)/$(VIEW_NAME)_$(1).sdc SLACKS=$(VIEW_DIR)/$(1).slacks \
 	  $(VIEW_SDC_RUN) > $(VIEW_DIR)/$(1)_check.log 2>&1; \
 	  status=$$?; grep -E "^$(1)" $(VIEW_DIR)/$(1)_check.log; \
 	  if [ $$status -ne 0 ] || grep -E "$(UNMATCHED)" $(VIEW_DIR)/$(1)_check.log; then \
@@ -248,21 +258,21 @@ endef
 # Write one corner's timing model in a session of its own, so that no other corner leaks into it
 define view_lib
 	@echo "views: $(1) timing model$(if $(3), and abstract)"
-	@CORNER=$(1) CORNER_LIBS="$(2)" VIEW_SDC=$(VIEW_DIR)/liberty.sdc LIB_OUT=$(VIEW_DIR)/$(TOP)_$(1).lib $(3) \
+	@CORNER=$(1) CORNER_LIBS="$(2)" VIEW_SDC=$(VIEW_DIR)/liberty.sdc LIB_OUT=$(VIEW_DIR)/$(VIEW_NAME)_$(1).lib VIEW_LIBRARY=$(VIEW_NAME) VIEW_TITLE="$(VIEW_TITLE)" $(3) \
 	  $(VIEW_LAYOUT) $(PNR_RUN) flow/views.tcl > $(VIEW_DIR)/$(1).log 2>&1 || { tail -5 $(VIEW_DIR)/$(1).log; exit 1; }
 endef
 
 .PHONY: eco-views update-views
-views eco-views grade-views meco-views:
+views eco-views grade-views meco-views lane8-views:
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
-	cp $(VIEW_GDS) $(VIEW_DIR)/$(TOP).gds
-	cp $(VIEW_NETLIST) $(VIEW_DIR)/$(TOP).v
-	cp $(VIEW_SPEF) $(VIEW_DIR)/$(TOP).spef
+	cp $(VIEW_GDS) $(VIEW_DIR)/$(VIEW_NAME).gds
+	cp $(VIEW_NETLIST) $(VIEW_DIR)/$(VIEW_NAME).v
+	cp $(VIEW_SPEF) $(VIEW_DIR)/$(VIEW_NAME).spef
 	$(call view_sdc,func)
 	$(call view_sdc,shift)
-	grep -v "^set_driving_cell" $(VIEW_DIR)/$(TOP)_func.sdc > $(VIEW_DIR)/liberty.sdc
-	$(call view_lib,ss,$(SYNTH_LIBS),LEF_OUT=$(VIEW_DIR)/$(TOP).lef)
+	grep -v "^set_driving_cell" $(VIEW_DIR)/$(VIEW_NAME)_func.sdc > $(VIEW_DIR)/liberty.sdc
+	$(call view_lib,ss,$(SYNTH_LIBS),LEF_OUT=$(VIEW_DIR)/$(VIEW_NAME).lef)
 	$(call view_lib,tt,$(subst _SS_,_TT_,$(SYNTH_LIBS)))
 	$(call view_lib,ff,$(subst _SS_,_FF_,$(SYNTH_LIBS)))
 	ls -l $(VIEW_DIR)
@@ -275,6 +285,8 @@ update-views:
 	cp $(addprefix build/views/eco/,$(COMMITTED_VIEWS)) views/eco/
 	cp $(addprefix build/views/grade/,$(COMMITTED_VIEWS)) views/grade/
 	cp $(addprefix build/views/meco/,$(COMMITTED_VIEWS)) views/meco/
+	mkdir -p views/lane8
+	cp $(addprefix build/views/lane8/,$(subst $(TOP),$(LANE8_TOP),$(COMMITTED_VIEWS))) views/lane8/
 
 # Layout picture of the final GDS
 picture: final
@@ -368,7 +380,7 @@ own-checks: final
 	exit $$status
 
 # Whole sign-off from committed files: layout to GDS, views, the command and the own checks, for the
-# 800 MHz block, its late change and the 1 GHz grade in turn
+# 800 MHz block, its late change, the 1 GHz grade, its metal-only change and the 8-lane derivative in turn
 signoff: final views
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
@@ -383,6 +395,9 @@ signoff: final views
 	$(MAKE) meco meco-views || status=1; \
 	$(MAKE) meco-signoff || status=1; \
 	$(MAKE) meco-own-checks || status=1; \
+	$(MAKE) lane8-final lane8-views || status=1; \
+	$(MAKE) lane8-signoff || status=1; \
+	$(MAKE) lane8-own-checks || status=1; \
 	exit $$status
 
 # The same run with the release bars, under which nothing may be open
@@ -882,3 +897,76 @@ lane8-equivalence: lane8-src
 lane8-early: lane8-src
 	$(LANE8_MAKE) place
 	signoff run signoff/$(LANE8_TOP).toml --early $(LANE8_BUILD)/$(LANE8_TOP)_placed.def --out $(SIGNOFF_DIR)/early_8lane
+
+# Equivalence of the final netlist with the derivative's RTL
+lane8-final-equivalence: lane8-src
+	$(LANE8_MAKE) final
+	$(LANE8_MAKE) equivalence EQ_NETLIST=$(LANE8_NETLIST) EQ_DIR=$(LANE8)/equivalence
+
+# Views, picture and cells added by the layout
+lane8-views: VIEW_DIR := build/views/lane8
+lane8-views: VIEW_NAME := $(LANE8_TOP)
+lane8-views: VIEW_TITLE := Doha-VPE 8-lane
+lane8-views: VIEW_SRC := $(LANE8_SRC)
+lane8-views: VIEW_DB := $(LANE8_RESULTS)/6_final.odb
+lane8-views: VIEW_GDS := $(LANE8_GDS)
+lane8-views: VIEW_SPEF := $(LANE8_RESULTS)/6_final.spef
+lane8-views: VIEW_NETLIST := $(LANE8_NETLIST)
+lane8-views: lane8-final
+
+.PHONY: lane8-views lane8-picture lane8-cell-breakdown lane8-spares lane8-signoff lane8-own-checks lane8-power-tt \
+	lane8-final-equivalence
+
+lane8-picture: lane8-final
+	GDS=$(LANE8_GDS) DEF=$(LANE8_DEF) IMAGE=$(CURDIR)/doc/images/layout_8lane.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  klayout -zz -r flow/picture.py
+
+lane8-cell-breakdown: lane8-src
+	$(LANE8_MAKE) cell-breakdown
+
+# Record the derivative's spares, tied off, open and fixed, with every standard cell within
+# 20 um of a cluster. The layout is not rebuilt first: a missing DEF fails the record.
+LANE8_SPARE_DISTANCE := 20
+lane8-spares:
+	mkdir -p $(LANE8)
+	$(PYTHON) scripts/spare_report.py --def $(LANE8_DEF) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  --expect-unused --lanes 8 --max-distance $(LANE8_SPARE_DISTANCE) --out $(LANE8)/spares.txt
+
+lane8-signoff: lane8-final
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$(LANE8_TOP).toml $(SIGNOFF_FLAGS) --out $(LANE8_SIGNOFF_RUN)
+
+lane8-own-checks: lane8-final
+	status=0; \
+	$(MAKE) xcheck OWN=$(LANE8_OWN) NETLIST=$(LANE8_NETLIST) XCHECK_RTL="$$(echo $(LANE8_SRC)/rtl/*.sv)" \
+	  XCHECK_TB=$(LANE8_SRC)/tb/reset_xcheck_tb.sv || status=1; \
+	$(MAKE) scan-sim OWN=$(LANE8_OWN) NETLIST=$(LANE8_NETLIST) SCAN_TB=$(LANE8_SRC)/tb/scan_shift_tb.sv || status=1; \
+	$(MAKE) slvt CHECK_LAYOUT=lane8-final CHECK_DEF=$(LANE8_DEF) || status=1; \
+	$(MAKE) idle-ratio SIGNOFF_CONFIG=signoff/$(LANE8_TOP).toml SIGNOFF_RUN=$(LANE8_SIGNOFF_RUN) \
+	  IDLE_RUN=$(LANE8_SIGNOFF_RUN)_idle || status=1; \
+	$(MAKE) clock-report OWN=$(LANE8_OWN) CHECK_LAYOUT=lane8-final CHECK_RESULTS=$(LANE8_RESULTS) CHECK_SRC=$(LANE8_SRC) || status=1; \
+	$(MAKE) lane8-check-floorplan || status=1; \
+	$(MAKE) lane8-cell-breakdown || status=1; \
+	$(MAKE) lane8-spares || status=1; \
+	exit $$status
+
+lane8-power-tt: lane8-final
+	$(MAKE) power-tt SIGNOFF_CONFIG=signoff/$(LANE8_TOP).toml TT_RUN=$(SIGNOFF_DIR)/$(LANE8_TOP)_tt
+
+# Setup slack by path group at placement, after a repair in the session alone, or on the final
+# layout with the parasitics of a sign-off run (GROUPS_SPEF)
+.PHONY: lane8-groups
+lane8-groups: lane8-src
+	$(LANE8_MAKE) place
+	cd $(LANE8_SRC) && DB=$(abspath $(if $(GROUPS_SPEF),$(LANE8_RESULTS)/6_final.odb,$(LANE8_RESULTS)/3_place.odb)) \
+	  SPEF=$(if $(GROUPS_SPEF),$(abspath $(GROUPS_SPEF))) REPAIR=$(if $(GROUPS_SPEF),0,1) \
+	  SDC=constraints/$(TOP)_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_RUN) $(CURDIR)/flow/report_groups.tcl > $(abspath $(LANE8))/groups.log 2>&1 \
+	  || { tail -5 $(abspath $(LANE8))/groups.log; exit 1; }
+	grep -E "^(group|port|worst|tns)" $(LANE8)/groups.log
+
+# Nets that cross the lane band's middle east to west, against the M4 and M6 tracks there
+.PHONY: lane8-crossing
+lane8-crossing: lane8-place
+	$(PYTHON) scripts/crossing_count.py --def $(LANE8_BUILD)/$(LANE8_TOP)_placed.def \
+	  --crossing $(LANE8_BUILD)/floorplan/crossing.txt

@@ -15,9 +15,9 @@ BANK = re.compile(r"^u_vec\.u_bank(\d)\.")
 INSTRUCTION = re.compile(r"^u_imem\.u_sram(\d)\.")
 DATA = re.compile(r"^u_dmem\.u_sram(\d)\.")
 PATTERN = re.compile(r"^u_vec\.u_pat\.")
-# Track pitches of the east-west signal layers, and the share the global route keeps free on M6
+# Track pitches of the east-west signal layers, and the share of each that the global route keeps free
 TRACK_PITCH = {"M4": 0.048, "M6": 0.064}
-RESERVE = {"M4": 0.0, "M6": 0.10}
+RESERVE = {"M4": 0.25, "M6": 0.10}
 
 
 def find(masters, pattern, count):

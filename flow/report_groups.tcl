@@ -36,7 +36,7 @@ set groups {
   vx_into_t     {u_vec.gen_lane*.u_lane.t_q*/D}
   outbound      {u_outbound.*/D}
   vm1_csa       {u_vec.gen_lane*.u_lane.sum_q*/D u_vec.gen_lane*.u_lane.carry_q*/D}
-  bank_gates    {u_vec.u_bank*.u_sram_*.u_macro/* u_clock_gates.enable_*/D u_vec.opnd_on*/D}
+  bank_gates    {u_vec.u_bank*.u_sram*.u_macro/* u_clock_gates.enable_*/D u_vec.opnd_on*/D}
   write_back    {u_vec.wb_data*/D}
   inbound       {u_inbound.*/D}
 }
@@ -81,7 +81,7 @@ if {$other_count > 0} {
   puts [format "group %-12s no endpoint under 50 ps" other]
 }
 
-# Report the handshake inputs, whose budgets leave 462 and 402 ps inside
+# Report the handshake inputs, whose port budgets leave the least time inside
 foreach port {out_ready in_valid} {
   set path [find_timing_paths -path_delay max -from [get_ports $port] -group_path_count 1]
   puts [format "port  %-12s worst %8.1f ps  at %s" $port [get_property $path slack] [get_full_name [get_property $path endpoint]]]

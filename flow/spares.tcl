@@ -198,9 +198,16 @@ proc find_place {x y} {
 set clusters {}
 set dropped 0
 set row_index 0
-for {set y [expr {[$core yMin] + $pitch_y / 2}]} {$y < [$core yMax]} {incr y $pitch_y} {
+set offset_x [expr {$pitch_x / 4}]
+set offset_y [expr {$pitch_y / 2}]
+if {[info exists ::env(SPARE_GRID_OFFSET)]} {
+  lassign $::env(SPARE_GRID_OFFSET) offset_x offset_y
+  set offset_x [expr {round($offset_x * $dbu)}]
+  set offset_y [expr {round($offset_y * $dbu)}]
+}
+for {set y [expr {[$core yMin] + $offset_y}]} {$y < [$core yMax]} {incr y $pitch_y} {
   set shift [expr {($row_index % 2) * $pitch_x / 2}]
-  for {set x [expr {[$core xMin] + $pitch_x / 4 + $shift}]} {$x < [$core xMax]} {incr x $pitch_x} {
+  for {set x [expr {[$core xMin] + $offset_x + $shift}]} {$x < [$core xMax]} {incr x $pitch_x} {
     set skip 0
     foreach box $dropping {
       if {[inside $x $y $box]} { set skip 1; break }
@@ -271,7 +278,7 @@ if {[info exists ::env(SPARE_CHANNEL_PITCH)]} {
   set upper {}
   set lower_width 0
   set upper_width 0
-  foreach {kind count} {INVx1 1 BUFx2 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 AOI22x1 1 XOR2x1 1 SDFHx1 1} {
+  foreach kind {INVx1 BUFx2 NAND2x1 NOR2x1 AND2x2 OR2x2 AOI22x1 XOR2x1 SDFHx1} {
     set master [$db findMaster ${kind}_ASAP7_75t_R]
     if {$lower_width <= $upper_width} {
       lappend lower [list $kind 0 $master]
@@ -287,11 +294,11 @@ if {[info exists ::env(SPARE_CHANNEL_PITCH)]} {
   set blocked [concat $halo_boxes $strap_boxes]
   foreach channel $channel_boxes {
     lassign $channel cx0 cy0 cx1 cy1
-    set count [expr {max(1, int(ceil(double($cy1 - $cy0) / $channel_pitch)))}]
-    set step [expr {($cy1 - $cy0) / double($count)}]
-    for {set index 0} {$index < $count} {incr index} {
+    set slots [expr {max(1, int(ceil(double($cy1 - $cy0) / $channel_pitch)))}]
+    set slot_height [expr {($cy1 - $cy0) / double($slots)}]
+    for {set slot 0} {$slot < $slots} {incr slot} {
       set x [expr {($cx0 + $cx1) / 2}]
-      set y [expr {round($cy0 + ($index + 0.5) * $step)}]
+      set y [expr {round($cy0 + ($slot + 0.5) * $slot_height)}]
       set place [find_place $x $y]
       if {$place eq "" || [lindex $place 0] < $cx0 || [lindex $place 0] + $span > $cx1} {
         error "spares: no room in the channel near ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}])"
@@ -302,6 +309,77 @@ if {[info exists ::env(SPARE_CHANNEL_PITCH)]} {
     }
   }
   puts "spares: $channel_clusters small clusters in [llength $channel_boxes] macro channels"
+}
+
+# Add small clusters where the row area is still farther than SPARE_FILL_DISTANCE um from every
+# cluster, farthest point first, since the grid thins out beside the macros and at the core's ends
+if {[info exists ::env(SPARE_FILL_DISTANCE)]} {
+  set limit [expr {$::env(SPARE_FILL_DISTANCE) * $dbu}]
+  set sample [expr {2 * $dbu}]
+  set row_height [expr {[lindex [lindex [dict get $rows [lindex $row_bottoms 0]] 0] 4] - [lindex $row_bottoms 0]}]
+  set points {}
+  for {set y [expr {[$core yMin] + $sample / 2}]} {$y < [$core yMax]} {incr y $sample} {
+    for {set x [expr {[$core xMin] + $sample / 2}]} {$x < [$core xMax]} {incr x $sample} {
+      set skip 0
+      foreach box $halo_boxes {
+        if {[inside $x $y $box]} { set skip 1; break }
+      }
+      if {!$skip} { lappend points [list $x $y] }
+    }
+  }
+  set centres {}
+  foreach inst [$block getInsts] {
+    if {[string match "${prefix}*_tielo" [$inst getName]]} {
+      set cluster [string range [$inst getName] 0 end-6]
+      dict set centres $cluster {}
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match "${prefix}*" $name]} continue
+    regexp "^(${prefix}\\d+)_" $name -> cluster
+    set box [$inst getBBox]
+    dict lappend centres $cluster [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set centre_points {}
+  dict for {cluster boxes} $centres {
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
+    lappend centre_points [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+  set fill_clusters 0
+  while {1} {
+    set worst -1
+    set worst_point {}
+    foreach point $points {
+      lassign $point x y
+      set nearest ""
+      foreach centre $centre_points {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+      }
+      if {$nearest > $worst} {
+        set worst $nearest
+        set worst_point $point
+      }
+    }
+    if {$worst <= $limit} break
+    lassign $worst_point x y
+    set place [find_place $x $y]
+    if {$place eq ""} {
+      error "spares: no room near ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) for a cluster"
+    }
+    lassign $place x0 bottom next lower_orient upper_orient
+    lay_cluster
+    lappend centre_points [list [expr {$x0 + $span / 2}] $next]
+    incr fill_clusters
+    if {$fill_clusters > 40} {
+      error "spares: coverage of [expr {$limit / $dbu}] um not reached with $fill_clusters small clusters"
+    }
+  }
+  puts "spares: $fill_clusters small clusters where the row area was farther than [expr {$limit / $dbu}] um from a cluster"
 }
 
 # Connect supplies, then report the count by kind

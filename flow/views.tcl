@@ -24,13 +24,13 @@ read_spef $::env(SPEF)
 
 # Write the timing model of this corner
 set corner $::env(CORNER)
-write_timing_model -library_name doha_vpe_$corner $::env(LIB_OUT)
-retitle $::env(LIB_OUT) "/*" " */" "Doha-VPE timing model at [string toupper $corner]"
+write_timing_model -library_name $::env(VIEW_LIBRARY)_$corner $::env(LIB_OUT)
+retitle $::env(LIB_OUT) "/*" " */" "$::env(VIEW_TITLE) timing model at [string toupper $corner]"
 puts "views: wrote $::env(LIB_OUT)"
 
 # Write the abstract in the session that asks for it
 if {[info exists ::env(LEF_OUT)]} {
   write_abstract_lef -bloat_occupied_layers $::env(LEF_OUT)
-  retitle $::env(LEF_OUT) "#" "" "Doha-VPE abstract"
+  retitle $::env(LEF_OUT) "#" "" "$::env(VIEW_TITLE) abstract"
   puts "views: wrote $::env(LEF_OUT)"
 }
