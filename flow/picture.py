@@ -24,6 +24,7 @@ units = [
 other_colour = 0x6a6a6a
 macro_labels = [
     (r"u_vec\.u_bank(\d)\.u_sram_(lo|hi)\.u_macro", lambda m: f"bank{m[1]} {m[2]}"),
+    (r"u_vec\.u_bank(\d)\.u_sram\.u_macro", lambda m: f"bank{m[1]}"),
     (r"u_vec\.u_pat\.u_macro", lambda m: "pattern"),
     (r"u_imem\.u_sram(\d)\.u_macro", lambda m: f"imem{m[1]}"),
     (r"u_dmem\.u_sram(\d)\.u_macro", lambda m: f"dmem{m[1]}"),
