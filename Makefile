@@ -32,6 +32,7 @@ empty :=
 space := $(empty) $(empty)
 
 include tools/tools.mk
+include tools/units.mk
 
 EQ_LIBS = $(SYNTH_LIBS)
 MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -970,3 +971,13 @@ lane8-groups: lane8-src
 lane8-crossing: lane8-place
 	$(PYTHON) scripts/crossing_count.py --def $(LANE8_BUILD)/$(LANE8_TOP)_placed.def \
 	  --crossing $(LANE8_BUILD)/floorplan/crossing.txt
+
+# Cell count and area by unit of the derivative's RTL, for the record of its first synthesis
+.PHONY: lane8-units
+lane8-units: lane8-src
+	$(LANE8_MAKE) --no-print-directory synth-units
+
+.PHONY: synth-units
+synth-units:
+	$(RUN_SYNTH_UNITS)
+	grep -E "^=== |cells$$" $(SYNTH_DIR)/units.rpt

@@ -95,17 +95,19 @@ def main():
         sys.exit("floorplan: two instruction macros do not stack to the height of a bank macro")
 
     # Lay the north row: banks 0 and 1 as a facing pair, the instruction macros stacked two high
-    # as a facing pair, banks 2 and 3 as a facing pair, every back abutting a back, centred
+    # as a facing pair, banks 2 and 3 as a facing pair, every back abutting a back, centred. The
+    # upper instruction macros are mirrored top to bottom: upright, the first read data pin sits
+    # 0.05 um above the joint, and the router left an M4 spacing fault against the macro below
     row_width = 4 * bank_width + 2 * instruction_width + 3 * CHANNEL
     x = snap(MARGIN + (width - row_width) / 2, GRID_X)
     y = round(MARGIN + height - bank_height, 4)
     places = []
     for west, east in ((banks[0], banks[1]), (None, None), (banks[2], banks[3])):
         if west is None:
-            places.append((instruction[0], x, round(y + instruction_height, 4), "MY"))
+            places.append((instruction[0], x, round(y + instruction_height, 4), "R180"))
             places.append((instruction[2], x, y, "MY"))
             x = round(x + instruction_width + CHANNEL, 4)
-            places.append((instruction[1], x, round(y + instruction_height, 4), "R0"))
+            places.append((instruction[1], x, round(y + instruction_height, 4), "MX"))
             places.append((instruction[3], x, y, "R0"))
             x = round(x + instruction_width, 4)
             continue

@@ -293,11 +293,12 @@ def check_macros_8lane(checker, design, sizes, core, halo, places):
     for upper, lower in ((instruction[0], instruction[2]), (instruction[1], instruction[3])):
         checker.check(abs(boxes[upper][1] - boxes[lower][3]) < 0.01 and abs(boxes[upper][0] - boxes[lower][0]) < 0.01,
                       f"{upper} is not stacked on {lower}")
-    row = [banks[0], banks[1], instruction[0], instruction[1], banks[2], banks[3]]
+    row = [banks[0], banks[1], instruction[2], instruction[3], banks[2], banks[3]]
     for index, name in enumerate(row):
         checker.check(orient[name] == ("MY" if index % 2 == 0 else "R0"), f"{name} is {orient[name]}, not in a facing pair")
-    for column in (instruction[2], instruction[3]):
-        checker.check(orient[column] == orient[instruction[instruction.index(column) - 2]], f"{column} does not face as the macro above it")
+    for upper, lower in ((instruction[0], instruction[2]), (instruction[1], instruction[3])):
+        flipped = {"MY": "R180", "R0": "MX"}.get(orient[lower])
+        checker.check(orient[upper] == flipped, f"{upper} is {orient[upper]}, not {lower} mirrored top to bottom")
     for index in range(len(row) - 1):
         gap = boxes[row[index + 1]][0] - boxes[row[index]][2]
         if index % 2 == 0:

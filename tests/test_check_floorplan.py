@@ -18,6 +18,7 @@ MACROS = {
     + [f"u_dmem.u_sram{index}.u_macro" for index in range(2)],
 }
 FLOPS = 17200
+DEF_ORIENT = {"R0": "N", "MY": "FN", "R180": "S", "MX": "FS"}
 CHAINS = 16
 DBU = 1000
 
@@ -71,7 +72,7 @@ def make_def(path, die, core, places):
 
     # Flops in the band, chain ends next to their pins
     per_chain = FLOPS // CHAINS
-    components = [f"- {name} {master} + FIXED ( {um(x)} {um(y)} ) {'FN' if orient == 'MY' else 'N'} ;"
+    components = [f"- {name} {master} + FIXED ( {um(x)} {um(y)} ) {DEF_ORIENT[orient]} ;"
                   for name, master, x, y, orient in places]
     nets = ["- clk ( PIN clk ) " + " ".join(f"( flop{index} CLK )" for index in range(FLOPS)) + " ;"]
     flop = 0
@@ -268,3 +269,13 @@ def test_lane8_unstacked_instruction_macro_fails(lane8):
     result = run_lane8_check(lane8, lane8 / "unstacked.def")
     assert result.returncode == 1
     assert "u_imem.u_sram0.u_macro is not stacked on u_imem.u_sram2.u_macro" in result.stdout
+
+
+def test_lane8_upright_upper_instruction_macro_fails(lane8):
+    text = (lane8 / "good.def").read_text()
+    flipped = re.sub(r"(- u_imem\.u_sram1\.u_macro fakeram7_256x32 \+ FIXED \( \d+ \d+ \)) FS", r"\1 N", text)
+    assert flipped != text
+    (lane8 / "upright.def").write_text(flipped)
+    result = run_lane8_check(lane8, lane8 / "upright.def")
+    assert result.returncode == 1
+    assert "u_imem.u_sram1.u_macro is R0, not u_imem.u_sram3.u_macro mirrored top to bottom" in result.stdout
