@@ -27,6 +27,7 @@ LANE8_MACROS = {
     "pattern": re.compile(r"^u_vec\.u_pat\."),
 }
 LANE8_COUNTS = {"bank": 4, "instruction": 4, "data": 2, "pattern": 1}
+STACK_GAP = 0.096
 
 
 class Design:
@@ -220,8 +221,9 @@ def check_macros(checker, design, sizes, core, halo, places):
                 checker.check(False, f"cell {cell} lies on macro {name}")
 
 
-def check_gaps(checker, boxes, core):
-    """Hold every macro inside the core, flush with an edge or 14 um clear, and abutting or 14 um clear of the others."""
+def check_gaps(checker, boxes, core, stacked):
+    """Hold every macro inside the core, flush with an edge or 14 um clear, and abutting or 14 um clear of the
+    others; a stacked pair stands two M4 tracks apart."""
     names = list(boxes)
     for name, box in boxes.items():
         checker.check(box[0] >= core[0] - 1e-6 and box[1] >= core[1] - 1e-6 and box[2] <= core[2] + 1e-6 and box[3] <= core[3] + 1e-6,
@@ -233,6 +235,8 @@ def check_gaps(checker, boxes, core):
             a, b = boxes[name], boxes[other]
             checker.check(not overlaps(a, b), f"{name} overlaps {other}")
             gap = max(b[0] - a[2], a[0] - b[2], b[1] - a[3], a[1] - b[3])
+            if frozenset((name, other)) in stacked:
+                continue
             checker.check(gap < 0.01 or gap >= EDGE_GAP, f"{name} is {gap:.2f} um from {other}")
 
 
@@ -291,14 +295,13 @@ def check_macros_8lane(checker, design, sizes, core, halo, places):
     for name in banks + instruction[0:2]:
         checker.check(abs(boxes[name][3] - core[3]) < 0.01, f"{name} is not flush with the north edge")
     for upper, lower in ((instruction[0], instruction[2]), (instruction[1], instruction[3])):
-        checker.check(abs(boxes[upper][1] - boxes[lower][3]) < 0.01 and abs(boxes[upper][0] - boxes[lower][0]) < 0.01,
-                      f"{upper} is not stacked on {lower}")
+        checker.check(abs(boxes[upper][1] - boxes[lower][3] - STACK_GAP) < 0.001 and abs(boxes[upper][0] - boxes[lower][0]) < 0.01,
+                      f"{upper} is not stacked on {lower} two M4 tracks apart")
     row = [banks[0], banks[1], instruction[2], instruction[3], banks[2], banks[3]]
     for index, name in enumerate(row):
         checker.check(orient[name] == ("MY" if index % 2 == 0 else "R0"), f"{name} is {orient[name]}, not in a facing pair")
     for upper, lower in ((instruction[0], instruction[2]), (instruction[1], instruction[3])):
-        flipped = {"MY": "R180", "R0": "MX"}.get(orient[lower])
-        checker.check(orient[upper] == flipped, f"{upper} is {orient[upper]}, not {lower} mirrored top to bottom")
+        checker.check(orient[upper] == orient[lower], f"{upper} is {orient[upper]}, not as {lower}")
     for index in range(len(row) - 1):
         gap = boxes[row[index + 1]][0] - boxes[row[index]][2]
         if index % 2 == 0:
@@ -322,7 +325,8 @@ def check_macros_8lane(checker, design, sizes, core, halo, places):
     for name in data + [pattern]:
         checker.check(not overlaps(boxes[name], middle), f"{name} stands in the lane band's middle half")
 
-    check_gaps(checker, boxes, core)
+    stacked = {frozenset((instruction[0], instruction[2])), frozenset((instruction[1], instruction[3]))}
+    check_gaps(checker, boxes, core, stacked)
     check_keep_outs(checker, design, sizes, boxes, halo)
 
 

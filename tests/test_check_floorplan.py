@@ -268,14 +268,15 @@ def test_lane8_unstacked_instruction_macro_fails(lane8):
     (lane8 / "unstacked.def").write_text(moved)
     result = run_lane8_check(lane8, lane8 / "unstacked.def")
     assert result.returncode == 1
-    assert "u_imem.u_sram0.u_macro is not stacked on u_imem.u_sram2.u_macro" in result.stdout
+    assert "u_imem.u_sram0.u_macro is not stacked on u_imem.u_sram2.u_macro two M4 tracks apart" in result.stdout
 
 
-def test_lane8_upright_upper_instruction_macro_fails(lane8):
+def test_lane8_abutting_instruction_macros_fail(lane8):
     text = (lane8 / "good.def").read_text()
-    flipped = re.sub(r"(- u_imem\.u_sram1\.u_macro fakeram7_256x32 \+ FIXED \( \d+ \d+ \)) FS", r"\1 N", text)
-    assert flipped != text
-    (lane8 / "upright.def").write_text(flipped)
-    result = run_lane8_check(lane8, lane8 / "upright.def")
+    match = re.search(r"- u_imem\.u_sram3\.u_macro fakeram7_256x32 \+ FIXED \( (\d+) (\d+) \)", text)
+    moved = text.replace(match.group(0), match.group(0).replace(f"{match.group(1)} {match.group(2)}",
+                                                                    f"{match.group(1)} {int(match.group(2)) + 96}"))
+    (lane8 / "abutting.def").write_text(moved)
+    result = run_lane8_check(lane8, lane8 / "abutting.def")
     assert result.returncode == 1
-    assert "u_imem.u_sram1.u_macro is R0, not u_imem.u_sram3.u_macro mirrored top to bottom" in result.stdout
+    assert "u_imem.u_sram1.u_macro is not stacked on u_imem.u_sram3.u_macro two M4 tracks apart" in result.stdout
