@@ -868,7 +868,7 @@ LANE8_GDS := $(LANE8_RESULTS)/6_final.gds
 LANE8_SIGNOFF_RUN := $(SIGNOFF_DIR)/$(LANE8_TOP)
 LANE8_OWN := $(LANE8)/own
 # Core outline in um, frozen from the first synthesis (runs/lane8.rst)
-LANE8_CORE :=
+LANE8_CORE := 187.92 142.56
 LANE8_MAKE = $(MAKE) --no-print-directory TOP=$(LANE8_TOP) BUILD=$(LANE8_BUILD) FLOW_CONFIG=$(LANE8_CONFIG) \
 	FROZEN_CORE="$(LANE8_CORE)" FLOORPLAN_SCRIPT=flow/floorplan_8lane.py FLOORPLAN_IMPORTS=flow/floorplan.py \
 	SYNTH_KEEP_NETS='$(GRADE_KEEP_NETS)' CHECK_FLOORPLAN_ARGS="--plan lane8" \

@@ -54,3 +54,26 @@ mode = "func"
 workload = "$power_run"
 from_ns = "$power_from"
 to_ns = "$power_to"
+
+# Package feed points on the M9 straps, 40 um apart for each net, VDD 20 um from VSS both ways, as
+# on the 16-lane PE: VSS takes the four rows from 10 um up and VDD the three from 30 um
+sources.VDD = [
+  ["M9", 8.16, 30.0], ["M9", 48.16, 30.0], ["M9", 88.16, 30.0], ["M9", 128.16, 30.0], ["M9", 168.16, 30.0],
+  ["M9", 8.16, 70.0], ["M9", 48.16, 70.0], ["M9", 88.16, 70.0], ["M9", 128.16, 70.0], ["M9", 168.16, 70.0],
+  ["M9", 8.16, 110.0], ["M9", 48.16, 110.0], ["M9", 88.16, 110.0], ["M9", 128.16, 110.0], ["M9", 168.16, 110.0],
+]
+sources.VSS = [
+  ["M9", 28.16, 10.0], ["M9", 68.16, 10.0], ["M9", 108.16, 10.0], ["M9", 148.16, 10.0], ["M9", 188.16, 10.0],
+  ["M9", 28.16, 50.0], ["M9", 68.16, 50.0], ["M9", 108.16, 50.0], ["M9", 148.16, 50.0], ["M9", 188.16, 50.0],
+  ["M9", 28.16, 90.0], ["M9", 68.16, 90.0], ["M9", 108.16, 90.0], ["M9", 148.16, 90.0], ["M9", 188.16, 90.0],
+  ["M9", 28.16, 130.0], ["M9", 68.16, 130.0], ["M9", 108.16, 130.0], ["M9", 148.16, 130.0], ["M9", 188.16, 130.0],
+]
+
+# Committed hand-off abstract and timing models of the derivative, against those that make lane8-views writes
+[[rebuilt]]
+committed = "views/lane8/doha_vpe_8lane.lef"
+built = "build/views/lane8/doha_vpe_8lane.lef"
+
+[[rebuilt]]
+committed = "views/lane8/doha_vpe_8lane_*.lib"
+built = "build/views/lane8/doha_vpe_8lane_*.lib"
