@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Doha-VPE test case generator
 
+import argparse
 import math
 import random
 import sys
@@ -9,9 +10,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import vpe_asm as asm
-from vpe_model import EVENT_ACCESS, EVENT_HALT, EVENT_ILLEGAL, WB_CTRL, WB_ROUND, ModelError, Vpe, beat_line
+from vpe_model import (DERIVATIVE_LANES, EVENT_ACCESS, EVENT_HALT, EVENT_ILLEGAL, WB_CTRL, WB_ROUND, ModelError, Vpe,
+                       beat_line)
 
 CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+LANE8_DIR = CASES_DIR / "lane8"
 MAX_LINES = 8192
 SLOW_RATES = [1.0, 1.0 / 3, 1.0 / 17]
 RESERVED_CODES = (EVENT_HALT, EVENT_ILLEGAL, EVENT_ACCESS)
@@ -36,11 +39,18 @@ report:
 
 
 class Case:
-    """One test case: program source, inbound beats and the expected outcome."""
+    """One test case: program source, inbound beats and the expected outcome.
 
-    def __init__(self, name, seed, title, eco=False):
+    With lanes = 8 the case is the 8-lane derivative's, which has ROUND and
+    WB_STATUS, and its files go into tests/cases/lane8.
+    """
+
+    def __init__(self, name, seed, title, eco=False, lanes=16):
         self.name = name
-        self.eco = eco
+        self.eco = eco or lanes == DERIVATIVE_LANES
+        self.lanes = lanes
+        self.wb_status = lanes == DERIVATIVE_LANES
+        self.folder = LANE8_DIR if lanes == DERIVATIVE_LANES else CASES_DIR
         self.random = random.Random(seed)
         self.title = title
         self.lines = []
@@ -57,7 +67,7 @@ class Case:
         return header + PRELUDE + "\n".join(self.lines) + "\n"
 
     def random_rows(self, count, low=-32768, high=32767):
-        return [[self.random.randint(low, high) & 0xFFFF for _ in range(16)] for _ in range(count)]
+        return [[self.random.randint(low, high) & 0xFFFF for _ in range(self.lanes)] for _ in range(count)]
 
     def configure(self, start_pc=0, pbase=0, wb_shift=0, arguments=(0, 0, 0, 0)):
         self.load += asm.config_write(0x00, start_pc)
@@ -68,11 +78,11 @@ class Case:
             self.load += asm.config_write(0x04 + index, value)
 
     def rotations_at(self, pbase):
-        self.load += asm.pattern_load(pbase, asm.rotations())
+        self.load += asm.pattern_load(pbase, asm.rotations(self.lanes))
 
 
 def simulate(case, rate, eco=None):
-    model = Vpe(case.eco if eco is None else eco)
+    model = Vpe(case.eco if eco is None else eco, case.wb_status, case.lanes)
     for beat in case.load:
         model.inbound(*beat)
     model.run(case.run, rate)
@@ -107,12 +117,12 @@ def build(case):
         if len(lines) > MAX_LINES:
             raise ModelError("%s.%s.hex has %d lines" % (case.name, suffix, len(lines)))
     meta = [len(case.load), len(case.run), len(out_beats), len(events), flags]
-    write_lines(case.name + ".meta.hex", ["%08x" % value for value in meta])
-    write_lines(case.name + ".load.hex", [beat_line(beat) for beat in case.load] or ["0" * 33])
-    write_lines(case.name + ".run.hex", [beat_line(beat) for beat in case.run] or ["0" * 33])
-    write_lines(case.name + ".out.hex", [beat_line(beat) for beat in out_beats] or ["0" * 33])
-    write_lines(case.name + ".ev.hex", ["%02x" % code for code in events] or ["00"])
-    (CASES_DIR / (case.name + ".S")).write_text(case.source())
+    write_lines(case.name + ".meta.hex", ["%08x" % value for value in meta], case.folder)
+    write_lines(case.name + ".load.hex", [beat_line(beat) for beat in case.load] or ["0" * 33], case.folder)
+    write_lines(case.name + ".run.hex", [beat_line(beat) for beat in case.run] or ["0" * 33], case.folder)
+    write_lines(case.name + ".out.hex", [beat_line(beat) for beat in out_beats] or ["0" * 33], case.folder)
+    write_lines(case.name + ".ev.hex", ["%02x" % code for code in events] or ["00"], case.folder)
+    (case.folder / (case.name + ".S")).write_text(case.source())
     print("%-15s load %5d  run %5d  out %5d  events %4d  flags %d  words %4d"
           % (case.name, meta[0], meta[1], meta[2], meta[3], meta[4], len(image)))
 
@@ -122,14 +132,14 @@ def results(case, eco):
     return model.out_beats, model.events, model.flags()
 
 
-def write_lines(file_name, lines):
-    (CASES_DIR / file_name).write_text("\n".join(lines) + "\n")
+def write_lines(file_name, lines, folder=CASES_DIR):
+    (folder / file_name).write_text("\n".join(lines) + "\n")
 
 
 # Build each case
 
-def case_idle():
-    case = Case("idle", 1, "a program that stops at once")
+def case_idle(lanes=16):
+    case = Case("idle", 1, "a program that stops at once", lanes=lanes)
     case.configure()
     case.emit("    ecall")
     return case
@@ -255,9 +265,10 @@ def case_workload(eco=False):
     return case
 
 
-def case_isa(eco=False):
+def case_isa(eco=False, lanes=16):
     if eco:
-        case = Case("eco_isa", 5, "the isa case on the late change's database, where WB_CTRL keeps bit 8", eco=True)
+        case = Case("eco_isa", 5, "the isa case on the late change's database, where WB_CTRL keeps bit 8", eco=True,
+                    lanes=lanes)
     else:
         case = Case("isa", 5, "every RV32I instruction")
     arguments = [case.random.getrandbits(32) for _ in range(4)]
@@ -828,8 +839,8 @@ def case_packets(eco=False):
     return case
 
 
-def case_imemload():
-    case = Case("imemload", 9, "instruction loads into words the program never runs")
+def case_imemload(lanes=16):
+    case = Case("imemload", 9, "instruction loads into words the program never runs", lanes=lanes)
     case.configure()
     case.emit(
         "    li s11, EVENT",
@@ -968,10 +979,11 @@ class Phases:
 class RowPool:
     """Operand rows, placed in order from bank 0 row 0 up to bank 2 row 255."""
 
-    def __init__(self, banks=(0, 1, 2)):
+    def __init__(self, banks=(0, 1, 2), lanes=16):
         self.slots = [(bank, row) for bank in banks for row in range(256)]
         self.rows = {bank: [] for bank in banks}
         self.used = 0
+        self.row_bytes = lanes
 
     def place(self, lanes):
         if self.used == len(self.slots):
@@ -979,7 +991,7 @@ class RowPool:
         bank, row = self.slots[self.used]
         self.used += 1
         self.rows[bank].append([lane & 0xFFFF for lane in lanes])
-        return 0x1000 * bank + 16 * row
+        return 256 * self.row_bytes * bank + self.row_bytes * row
 
     def packets(self):
         beats = []
@@ -1015,8 +1027,8 @@ class AccumulatorLoader:
         self.case.emit("    %s.r.s s0, %s, %d" % (mnemonic, scalar, offset))
 
     def load(self, values):
-        if len(values) != 16 or any(not -(1 << 39) <= value < (1 << 39) for value in values):
-            raise ModelError("accumulator values must be 16 signed 40-bit numbers")
+        if len(values) != self.case.lanes or any(not -(1 << 39) <= value < (1 << 39) for value in values):
+            raise ModelError("accumulator values must be one signed 40-bit number a lane")
         low = [value & 0x7FFF for value in values]
         high = [-(value >> 15) for value in values]
         self.term("vmacz", low, "t4")
@@ -1043,16 +1055,21 @@ class RoundingProgram:
 
     def __init__(self, case):
         self.case = case
-        self.pool = RowPool()
+        self.pool = RowPool(lanes=case.lanes)
         self.acc = AccumulatorLoader(case, self.pool)
         self.stores = 0
+
+        # Step through bank 3 in rows of the lane count, with one base for each 256 bytes
+        self.row_bytes = case.lanes
+        self.rows_per_base = 256 // self.row_bytes
+        self.bank3 = 3 * 256 * self.row_bytes
         case.rotations_at(0)
         case.fastest_rate = 8.0
         self.phases = Phases(case)
         case.emit(
             "    li t0, ARG1",
             "    li s7, CONFIG",
-            "    li s1, 0x3000",
+            "    li s1, 0x%x" % self.bank3,
             "    li t4, 1",
             "    li t5, -32768",
         )
@@ -1063,26 +1080,33 @@ class RoundingProgram:
     def read_wb_ctrl(self):
         self.case.emit("    lw a0, %d(s7)" % (4 * WB_CTRL), "    jal ra, report")
 
+    def vectors(self, values):
+        """Split a list of values into vectors of the lane count."""
+        lanes = self.case.lanes
+        return [values[first:first + lanes] for first in range(0, len(values), lanes)]
+
     def send(self, values):
-        self.acc.load(values)
-        self.case.emit("    vouta")
+        for vector in self.vectors(values):
+            self.acc.load(vector)
+            self.case.emit("    vouta")
 
     def store(self, values):
         # Keep wb(ACC) in bank 3 and send it at the end
-        self.acc.load(values)
-        if self.stores == 256:
-            raise ModelError("bank 3 is full")
-        if self.stores % 16 == 0 and self.stores:
-            self.case.emit("    addi s1, s1, 256")
-        self.case.emit("    vsta s1, %d" % (16 * (self.stores % 16)))
-        self.stores += 1
+        for vector in self.vectors(values):
+            self.acc.load(vector)
+            if self.stores == 256:
+                raise ModelError("bank 3 is full")
+            if self.stores % self.rows_per_base == 0 and self.stores:
+                self.case.emit("    addi s1, s1, 256")
+            self.case.emit("    vsta s1, %d" % (self.row_bytes * (self.stores % self.rows_per_base)))
+            self.stores += 1
 
     def finish(self):
-        self.case.emit("# Send the stored rows", "    li s1, 0x3000")
+        self.case.emit("# Send the stored rows", "    li s1, 0x%x" % self.bank3)
         for index in range(self.stores):
-            if index % 16 == 0 and index:
+            if index % self.rows_per_base == 0 and index:
                 self.case.emit("    addi s1, s1, 256")
-            self.case.emit("    vshuf.r.n s1, x0, %d" % (16 * (index % 16)))
+            self.case.emit("    vshuf.r.n s1, x0, %d" % (self.row_bytes * (index % self.rows_per_base)))
             self.case.emit("    vout last" if index == self.stores - 1 else "    vout")
         self.case.emit("    ecall", "")
         self.case.emit(REPORT_ROUTINE)
@@ -1143,8 +1167,8 @@ def wide_values(rng, shift):
 SPEC_EXAMPLES = [24, 40, -24, -40, 524280, -524296]
 
 
-def case_round():
-    case = Case("eco_round", 11, "write-back rounding to nearest even at ties of both signs", eco=True)
+def case_round(lanes=16):
+    case = Case("eco_round", 11, "write-back rounding to nearest even at ties of both signs", eco=True, lanes=lanes)
     rand = case.random
     case.configure(wb_shift=WB_ROUND | 4)
     program = RoundingProgram(case)
@@ -1170,8 +1194,8 @@ def case_round():
     return case
 
 
-def case_round_saturation():
-    case = Case("eco_roundsat", 12, "rounding that reaches or passes +32767 and -32768", eco=True)
+def case_round_saturation(lanes=16):
+    case = Case("eco_roundsat", 12, "rounding that reaches or passes +32767 and -32768", eco=True, lanes=lanes)
     rand = case.random
     case.configure(wb_shift=WB_ROUND | 0)
     program = RoundingProgram(case)
@@ -1200,28 +1224,35 @@ def sticky_values(vector, shift):
     return [(2 * ((vector + lane) % 3) - 2) * unit + half + (1 << ((vector + lane) % bits)) for lane in range(16)]
 
 
-def case_round_shift():
-    case = Case("eco_roundshift", 13, "rounding at every shift from 0 to 31", eco=True)
+def case_round_shift(lanes=16):
+    case = Case("eco_roundshift", 13, "rounding at every shift from 0 to 31", eco=True, lanes=lanes)
     rand = case.random
     case.configure(wb_shift=WB_ROUND | 0)
     program = RoundingProgram(case)
     for shift in range(32):
         if shift:
             program.switch(WB_ROUND | shift)
-        program.send(tie_values(rand, shift))
-        program.store(tie_values(rand, shift))
+        if lanes == 16:
+            program.send(tie_values(rand, shift))
+            program.store(tie_values(rand, shift))
+        else:
+            # Send the ties and store the remainders next to them, to keep the program in the
+            # instruction memory
+            values = tie_values(rand, shift)
+            program.send(values[:lanes])
+            program.store(values[lanes:])
 
     # At shift 31, give every lane a value whose only dropped bit below the guard is bit 0, 1 and
     # so on to 29, so that each bit of each lane's sticky OR decides one result
     for vector in range(30):
-        program.send(sticky_values(vector, 31))
+        program.send(sticky_values(vector, 31)[:lanes])
     program.send(wide_values(rand, 31))
     program.finish()
     return case
 
 
-def case_round_clear():
-    case = Case("eco_roundclear", 14, "write-back with ROUND clear, from reset and after writes", eco=True)
+def case_round_clear(lanes=16):
+    case = Case("eco_roundclear", 14, "write-back with ROUND clear, from reset and after writes", eco=True, lanes=lanes)
     rand = case.random
 
     # Leave WB_CTRL at its reset value
@@ -1281,7 +1312,702 @@ def case_round_switch():
     return case
 
 
+# Build the 8-lane derivative's cases
+#
+# A row is 8 lanes, so a row address steps by 8 and a bank by 0x800, and a
+# window address is 0x1000 x pair + 8 x pair row + r.
+
+LANE8 = DERIVATIVE_LANES
+LANE8_BANK = 0x800
+LANE8_PAIR = 0x1000
+# Bits above the 13-bit element address, which the derivative ignores
+LANE8_HIGH_BITS = 0xFFFE000
+
+
+def lane8_row(bank, row):
+    return LANE8_BANK * bank + 8 * row
+
+
+def lane8_window(pair, pair_row, r):
+    return LANE8_PAIR * pair + 8 * (pair_row % 512) + r
+
+
+def lane8_correlation_data(case, samples, coefficients):
+    """Load samples as pair rows of banks 0 and 1, and coefficients as rows of bank 2."""
+    pair_data = [[samples[8 * a + i] & 0xFFFF for i in range(8)] for a in range(len(samples) // 8)]
+    case.load += asm.bank_write(0, 0, pair_data[0::2])
+    case.load += asm.bank_write(1, 0, pair_data[1::2])
+    case.load += asm.bank_write(2, 0, [[c & 0xFFFF for c in coefficients[8 * row:8 * row + 8]]
+                                       for row in range(len(coefficients) // 8)])
+
+
+def lane8_workload(eco=False):
+    if eco:
+        case = Case("eco_workload", 4, "the 8-lane workload with ROUND set", lanes=LANE8)
+    else:
+        case = Case("workload", 4, "256-tap correlation at 8 lanes with bank 3 written from the inbound port",
+                    lanes=LANE8)
+    blocks = 12
+    pbase = 0x30
+    taps = 256
+    pair_rows = 44
+    samples = [case.random.randint(-2047, 2047) for _ in range(8 * pair_rows)]
+    coefficients = [case.random.randint(-2047, 2047) for _ in range(taps)]
+
+    # Choose the write-back shift from the largest output
+    largest = 0
+    for n in range(8 * blocks):
+        total = sum(coefficients[k] * samples[n + k] for k in range(taps))
+        largest = max(largest, abs(total))
+    shift = 0
+    while (largest >> shift) > 32767:
+        shift += 1
+
+    case.configure(pbase=pbase, wb_shift=shift | (WB_ROUND if eco else 0))
+    case.rotations_at(pbase)
+    lane8_correlation_data(case, samples, coefficients)
+
+    case.emit(
+        "    li s0, 0",
+        "    li s1, 0x%x" % lane8_row(2, 0),
+        "    li s2, %d" % blocks,
+        "# Compute 8 outputs a block, one tap a cycle",
+        "block:",
+        "    vmacz.w.l s0, s1, 0",
+    )
+    case.emit(*["    vmac.w.l s0, s1, %d" % k for k in range(1, taps)])
+    case.emit(
+        "    vouta last",
+        "    addi s0, s0, 8",
+        "    addi s2, s2, -1",
+        "    bnez s2, block",
+        "# Wait for the inbound rows of bank 3",
+        "    li t0, ARG0",
+        "wait:",
+        "    lw t1, 0(t0)",
+        "    beqz t1, wait",
+        "# Send bank 3 back row by row",
+        "    li s3, 0x%x" % lane8_row(3, 0),
+        "    li s4, 256",
+        "readback:",
+        "    vshuf.r.n s3, x0, 0",
+        "    vout last",
+        "    addi s3, s3, 8",
+        "    addi s4, s4, -1",
+        "    bnez s4, readback",
+        "    ecall",
+    )
+    case.run += asm.bank_write(3, 0, case.random_rows(256))
+    case.run += asm.config_write(0x04, 1)
+    return case
+
+
+def lane8_latency_prologue(case):
+    case.configure()
+    case.rotations_at(0)
+    rows = case.random_rows(8)
+    rows[5][3] = 0x125A
+    rows[6][3] = 0x0F3C
+    case.load += asm.bank_write(0, 0, rows)
+
+
+def lane8_load_acc(with_load):
+    name = "lat_lda1" if with_load else "lat_lda0"
+    case = Case(name, 2, "load_acc_cycles at 8 lanes %s the vlda" % ("with" if with_load else "without"), lanes=LANE8)
+    lane8_latency_prologue(case)
+    case.emit(
+        "    li s11, EVENT",
+        "    li a0, 0x10",
+        "# Fill ACC and wait until it is written",
+        "    vlda.r.n x0, x0, 0x%x" % lane8_row(0, 6),
+        "    vmva a1, 3",
+        "    nop",
+        "    nop",
+        "# Measure from here",
+        "    sw a0, 0(s11)",
+    )
+    if with_load:
+        case.emit("    vlda.r.n x0, x0, 0x%x" % lane8_row(0, 5))
+    case.emit(
+        "    vmva a1, 3",
+        "    sw a1, 0(s11)",
+        "    ecall",
+    )
+    return case
+
+
+def lane8_shuffle_add(count):
+    case = Case("lat_sadd%d" % count, 3, "shuffle_add_cycles at 8 lanes with %d dependent vadd" % count, lanes=LANE8)
+    lane8_latency_prologue(case)
+    case.emit(
+        "    li s11, EVENT",
+        "    li a0, 0x10",
+        "# Fill T and wait until it is written",
+        "    vshuf.r.n x0, x0, 0x%x" % lane8_row(0, 1),
+        "    vmvt a1, 0",
+        "    nop",
+        "    nop",
+        "# Measure from here",
+        "    sw a0, 0(s11)",
+    )
+    case.emit(*["    vadd.t.n x0, x0, 1"] * count)
+    case.emit(
+        "    vmvt a1, 0",
+        "    sw a1, 0(s11)",
+        "    ecall",
+    )
+    return case
+
+
+def lane8_vecops():
+    case = Case("vecops", 6, "every vector operation and operand source at 8 lanes", lanes=LANE8)
+    rand = case.random
+    pbase = 0x7B
+    shifts = [12, 0, 31, 7]
+    case.configure(pbase=pbase, wb_shift=shifts[0])
+
+    # Load rotations at PBASE, wrapping past 127, and other patterns with bit 3 of some selects set
+    patterns = [None] * 128
+    for r, rotation in enumerate(asm.rotations(LANE8)):
+        patterns[(pbase + r) % 128] = rotation
+    for index in range(128):
+        if patterns[index] is None:
+            if index % 2:
+                selects = list(range(8))
+                rand.shuffle(selects)
+                selects = [select | (8 * rand.randrange(2)) for select in selects]
+            else:
+                selects = [rand.randrange(16) for _ in range(8)]
+            patterns[index] = selects
+    case.load += asm.pattern_load(0, patterns, data_bits=rand.getrandbits(32) << 32)
+
+    # Fill all four banks, with extreme values in rows 248 to 255 of banks 0 and 2
+    for bank in range(4):
+        rows = case.random_rows(256)
+        if bank in (0, 2):
+            for row in range(248, 256):
+                rows[row] = [rand.choice((0x7FFF, 0x8000, 0x8001, 0x7FFE)) for _ in range(8)]
+        case.load += asm.bank_write(bank, 0, rows)
+
+    bases = {
+        "s0": lane8_row(0, rand.randrange(100)), "s1": lane8_row(1, rand.randrange(100)) + 3,
+        "s2": lane8_window(0, rand.randrange(200), 5), "s3": lane8_window(1, rand.randrange(200), 6),
+        "s4": 0x2000 * rand.randrange(1, 8) + 0x13,
+        "s5": lane8_row(2, rand.randrange(100)), "s6": lane8_row(3, rand.randrange(100)) + 7,
+        "s7": lane8_row(0, rand.randrange(100)) + 3, "s8": lane8_row(1, rand.randrange(100)),
+        "s9": lane8_row(0, 248), "s10": lane8_row(2, 248), "s11": lane8_row(1, 232),
+    }
+    case.emit("# Base addresses, some with bits set above the element address")
+    for register, value in bases.items():
+        case.emit("    li %s, 0x%x" % (register, (value + LANE8_HIGH_BITS * rand.randrange(2)) & 0xFFFFFFFF))
+    scalars = ["a1", "a2", "a3", "a4", "a5"]
+    for register in scalars:
+        case.emit("    li %s, 0x%08x" % (register, rand.getrandbits(32)))
+    case.emit(
+        "    li t0, ARG1",
+        "    vshuf.r.n s0, x0, 0",
+    )
+
+    # Store wb(ACC) under four shifts, sending nothing out, as in the 16-lane case
+    case.emit("# Store wb(ACC) under each shift, and send nothing out until the last one")
+    for phase, shift in enumerate(shifts):
+        if phase:
+            case.emit(
+                "    li t2, %d" % (phase + 1),
+                "phase%d:" % phase,
+                "    lw t1, 0(t0)",
+                "    bne t1, t2, phase%d" % phase,
+            )
+        case.emit("    vmacz.r.r s9, s10, 0")
+        for step in range(1, 12):
+            case.emit("    vmac.r.r s9, s10, %d" % (8 * (step % 8)))
+        case.emit(
+            "    vsta s11, %d" % (32 * phase),
+            "    vmacz.r.s s9, a1, %d" % (8 * phase + 16),
+            "    vsta s11, %d" % (32 * phase + 8),
+            "    vlda.w.n s2, x0, %d" % (37 * phase + 3),
+            "    vsta s11, %d" % (32 * phase + 16),
+            "    vmacz.t.l x0, s10, %d" % (8 * (phase + 1) + 5),
+            "    vsta s11, %d" % (32 * phase + 24),
+        )
+        if phase + 1 < len(shifts):
+            pad = [beat for index in range(256) for beat in asm.config_write(0x07, index)]
+            case.run += pad
+            case.run += asm.config_write(0x02, shifts[phase + 1])
+            case.run += asm.config_write(0x05, phase + 2)
+    case.fastest_rate = 8.0
+    case.emit("# Send the stored rows")
+    for row in range(16):
+        case.emit("    vshuf.r.n s11, x0, %d" % (8 * row), "    vout")
+
+    # Read windows at every offset in both pairs, and the wrap from pair row 511 to 0
+    case.emit("# Windows at every offset in both bank pairs")
+    for pair_register in ("s2", "s3"):
+        for r in range(8):
+            immediate = 8 * rand.randrange(16) + ((r - bases[pair_register]) % 8)
+            case.emit("    vshuf.w.n %s, x0, %d" % (pair_register, immediate), "    vout")
+    for pair in range(2):
+        for r in (0, 5, 7):
+            case.emit("    li t1, 0x%x" % lane8_window(pair, 511, r), "    vshuf.w.n t1, x0, 0", "    vout")
+
+    # Run every operation with every operand source
+    case.emit("# Every operation with every operand source")
+    a_choices = {"r": ["s0", "s1"], "w": ["s2", "s3"], "t": ["s4", "x0"]}
+    b_banks = {"s5": 2, "s6": 3, "s7": 0, "s8": 1}
+    a_banks = {"s0": {0}, "s1": {1}, "s2": {0, 1}, "s3": {2, 3}, "s4": set(), "x0": set()}
+    operations = ["vshuf", "vadd", "vsub", "vand", "vor", "vxor", "vbcast", "vlda", "vmac", "vmacz"]
+    combination = 0
+    for operation in operations:
+        for a_source in "rwt":
+            for b_source in "nrls":
+                if operation == "vbcast" and b_source == "n":
+                    continue
+                a_register = a_choices[a_source][combination % 2]
+                if b_source in "rl":
+                    free = [name for name, bank in b_banks.items() if bank not in a_banks[a_register]]
+                    b_register = free[combination % len(free)]
+                elif b_source == "s":
+                    b_register = scalars[combination % len(scalars)]
+                else:
+                    b_register = "x0"
+                immediate = rand.randrange(256)
+                case.emit("    %s.%s.%s %s, %s, %d" % (operation, a_source, b_source, a_register, b_register, immediate))
+                case.emit("    vouta" if operation in ("vlda", "vmac", "vmacz") else "    vout")
+                combination += 1
+                if combination % 9 == 0:
+                    case.emit("    vmvt a0, %d" % (combination % 16))
+                    case.emit("    jal ra, report")
+                    case.emit("    vmva a0, %d" % ((combination * 7) % 16))
+                    case.emit("    jal ra, report")
+
+    # Read operand B from a bank that operand A also reads
+    case.emit("# Operand B in a bank that operand A reads")
+    case.emit(
+        "    li t1, 0x%x" % lane8_row(1, 3),
+        "    li t2, 0x%x" % lane8_row(1, 9),
+        "    vadd.r.r t1, t2, 0",
+        "    vout",
+        "    vadd.r.l t1, t2, 6",
+        "    vout",
+        "    vadd.r.r t1, t1, 0",
+        "    vout",
+        "    li t1, 0x%x" % lane8_window(0, 21, 4),
+        "    li t2, 0x%x" % lane8_row(0, 40),
+        "    vsub.w.r t1, t2, 0",
+        "    vout",
+        "    li t2, 0x%x" % lane8_row(1, 40),
+        "    vsub.w.r t1, t2, 0",
+        "    vout",
+        "    vmacz.w.l t1, t2, 9",
+        "    vouta",
+        "    li t1, 0x%x" % lane8_row(2, 30),
+        "    li t2, 0x%x" % lane8_row(2, 77),
+        "    vmac.w.l t1, t2, 3",
+        "    vouta",
+        "    li t2, 0x%x" % lane8_row(3, 77),
+        "    vxor.w.r t1, t2, 0",
+        "    vout",
+        "    li t1, 0x%x" % lane8_row(2, 31),
+        "    vor.w.l t1, t2, 12",
+        "    vout",
+        "# Moves of T and ACC, sign-extended and 32 bits",
+        "    vbcast.r.s x0, a3, 0",
+        "    vlda.t.n x0, x0, 0x78",
+        "    vmvt a0, 4",
+        "    jal ra, report",
+        "    vmva a0, 15",
+        "    jal ra, report",
+        "    vouta last",
+        "    ecall",
+        "",
+    )
+    case.emit(REPORT_ROUTINE)
+    return case
+
+
+def lane8_hazard():
+    case = Case("hazard", 7, "vector stores followed by loads at every distance, at 8 lanes", lanes=LANE8)
+    rand = case.random
+    pbase = 0x10
+    case.configure(pbase=pbase, wb_shift=2)
+    case.rotations_at(pbase)
+    for bank in range(4):
+        case.load += asm.bank_write(bank, 0, case.random_rows(32))
+
+    case.emit(
+        "    li s4, 0x%x" % lane8_row(0, 0),
+        "    li s5, 0x%x" % lane8_row(1, 0),
+        "    li s6, 0x%x" % lane8_row(2, 0),
+        "    li s7, 0x%x" % lane8_row(3, 0),
+        "    li s1, 0x0123",
+        "    li s2, 0x%x" % lane8_row(2, 20),
+        "    vshuf.r.n s4, x0, 0x20",
+        "    vlda.r.n s4, x0, 0x28",
+    )
+    bank_registers = ["s4", "s5", "s6", "s7"]
+    readers_same = ["row", "window", "b_row", "b_lane"]
+    readers_other = ["row", "b_row"]
+    test = 0
+    for store in ("vst", "vsta"):
+        for distance in range(1, 7):
+            for target in ("same", "other"):
+                for reader in (readers_same if target == "same" else readers_other):
+                    bank = rand.randrange(4)
+                    row = rand.randrange(1, 15)
+                    read_row = row if target == "same" else row + rand.choice((-1, 1))
+                    base = bank_registers[bank]
+                    case.emit("# %s, %s row, %s reader, distance %d" % (store, target, reader, distance))
+
+                    # Set up the reader's address first
+                    if reader == "window":
+                        pair_row = 2 * read_row + (bank & 1)
+                        start = pair_row - rand.randrange(2)
+                        r = rand.randrange(1, 8)
+                        case.emit("    li t1, 0x%x" % lane8_window(bank >> 1, start, r))
+                        read = "    vshuf.w.n t1, x0, 0"
+                    elif reader == "row":
+                        read = "    vshuf.r.n %s, x0, %d" % (base, 8 * read_row)
+                    elif reader == "b_row":
+                        read = "    vbcast.t.r x0, %s, %d" % (base, 8 * read_row)
+                    else:
+                        read = "    vbcast.t.l x0, %s, %d" % (base, 8 * read_row + rand.randrange(8))
+
+                    # Make new T or ACC values
+                    case.emit("    vadd.t.s x0, s1, %d" % (pbase + 1 + rand.randrange(7)))
+                    if store == "vsta":
+                        case.emit("    vmacz.t.s x0, s1, %d" % (pbase + rand.randrange(8)))
+                    case.emit("    %s %s, %d" % (store, base, 8 * row))
+                    for filler in range(distance - 1):
+                        if test % 2:
+                            case.emit("    nop")
+                        else:
+                            case.emit("    vshuf.r.n s2, x0, %d" % (8 * filler))
+                    case.emit(read, "    vout")
+                    test += 1
+
+    # Read operands A and B from one bank at different rows
+    case.emit(
+        "# Operand A and operand B in one bank",
+        "    vadd.r.r s6, s6, 0x35",
+        "    vout",
+        "    li t1, 0x%x" % lane8_row(2, 7),
+        "    vadd.r.r s6, t1, 0x20",
+        "    vout",
+        "    vsub.r.l s6, t1, 0x4B",
+        "    vout",
+        "    li t1, 0x%x" % lane8_window(0, 2, 6),
+        "    li t2, 0x%x" % lane8_row(1, 12),
+        "    vmacz.w.r t1, t2, 0",
+        "    vouta",
+        "    li t2, 0x%x" % lane8_row(0, 25),
+        "    vmac.w.l t1, t2, 0",
+        "    vouta last",
+        "    ecall",
+    )
+    return case
+
+
+def lane8_packets():
+    case = Case("eco_packets", 8, "every inbound packet type and its corner cases at 8 lanes", lanes=LANE8)
+    rand = case.random
+    pbase = 0x7A
+    garbage = 0xDEAD_BEEF_0000_0000_0000_0000_0000_0000
+
+    # Write configuration with ignored bits set, and to unused addresses
+    case.load += asm.config_write(0x00, 0x00000000, header_bits=garbage | 0xF0, data_bits=garbage | 0x5500)
+    case.load += asm.config_write(0x01, 0xFFFFFF00 | pbase, header_bits=0x00FF0000)
+    case.load += asm.config_write(0x02, 0xFFFFFFE3)
+    case.load += asm.config_write(0x03, 0x12345678)
+    case.load += asm.config_write(0x08, 0x9ABCDEF0)
+    case.load += asm.config_write(0xFF, 0xFFFFFFFF)
+    for index in range(4):
+        case.load += asm.config_write(0x04 + index, 0x1000 * index + 0x77 if index else 0)
+
+    # Load patterns wrapping past index 127, a few others and a header-only packet
+    case.load += asm.pattern_load(pbase, asm.rotations(LANE8), header_bits=0xFF00, data_bits=garbage)
+    others = []
+    for _ in range(4):
+        selects = list(range(8))
+        rand.shuffle(selects)
+        others.append(selects)
+    case.load += asm.pattern_load(0x40, others)
+    case.load += [(1, 0x4 | (0x41 << 16))]
+
+    # Send an unknown type in the load phase, whose beats look like packets
+    case.load += [(0, 0x0), (0, 0x1 | (0x3 << 8) | (101 << 16)), (0, 0x1111), (1, 0x2222)]
+
+    # Write bank rows, a wrap from row 255 to 0, rows written twice and a header-only packet
+    case.load += asm.bank_write(0, 4, case.random_rows(4), header_bits=garbage | 0xC0F0)
+    case.load += [(1, 0x1 | (0 << 8) | (5 << 16))]
+    case.load += asm.bank_write(1, 254, case.random_rows(3))
+    case.load += asm.bank_write(2, 10, case.random_rows(2))
+    case.load += asm.bank_write(2, 10, case.random_rows(1))
+    case.load += asm.bank_write(2, 20, case.random_rows(2))
+    case.load += asm.bank_write(2, 21, case.random_rows(1))
+    case.load += asm.bank_write(1, 4, case.random_rows(1))
+    case.load += asm.bank_write(3, 100, case.random_rows(2))
+    case.load += asm.bank_write(3, 110, case.random_rows(4))
+
+    # Load words 1020 to 1023 and 0 to 3 in one packet that wraps, with ignored header bits set
+    def load_image(image):
+        wrap_words = [image.pop(1020 + i) for i in range(4)] + [image.pop(i) for i in range(4)]
+        return asm.instruction_load(1020, wrap_words, header_bits=(3 << 16) | garbage) + asm.image_packets(image)
+
+    case.load_image = load_image
+    case.emit(
+        "# Entry and a subroutine, loaded by the wrapping packet",
+        "    .org 0xFF0",
+        "subroutine:",
+        "    addi a0, a0, 0x33",
+        "    ret",
+        "    nop",
+        "    nop",
+        "    .org 0",
+        "    li a0, 0x100",
+        "    j main_start",
+        "    nop",
+        "    nop",
+        "    .org 0x40",
+        "main_start:",
+        "    call subroutine",
+        "    jal ra, report",
+        "    li t0, ARG0",
+        "# Wait for the run phase",
+        "wait:",
+        "    lw t1, 0(t0)",
+        "    beqz t1, wait",
+        "# Send the configuration registers",
+        "    li s7, CONFIG",
+    )
+    for register in (0, 1, 2, 3, 4, 5, 6, 7, 8, 63):
+        case.emit("    lw a0, %d(s7)" % (4 * register), "    jal ra, report")
+    case.emit("# Send the bank rows")
+    for bank, row in ((0, 4), (0, 5), (0, 6), (0, 7), (1, 254), (1, 255), (1, 0), (2, 10), (2, 11),
+                      (2, 20), (2, 21), (3, 100), (3, 101), (3, 110), (3, 111), (3, 112), (3, 113)):
+        case.emit("    li t1, 0x%x" % lane8_row(bank, row), "    vshuf.r.n t1, x0, 0", "    vout")
+    case.emit("# Windows through the wrapped rotations, and the other patterns")
+    for r in range(8):
+        case.emit("    li t1, 0x%x" % lane8_window(0, 8, r), "    vshuf.w.n t1, x0, 0", "    vout")
+    for index in range(4):
+        case.emit("    vshuf.t.n x0, x0, %d" % (0x40 + index), "    vout")
+    case.emit(
+        "    vout last",
+        "    ecall",
+        "",
+    )
+    case.emit(REPORT_ROUTINE)
+
+    # Send unknown types, whose beats would be packets if parsed, then real packets
+    case.run += [(1, 0x7 | garbage)]
+    case.run += [(0, 0xF), (0, 0x2), (0, 0x07 | (0xBAD << 32)), (0, 0x1 | (0x3 << 8) | (111 << 16)),
+                 (0, 0x3333), (1, 0x4444)]
+    case.run += [(0, 0x5), (1, 0x2)]
+    case.run += asm.bank_write(3, 112, case.random_rows(2))
+    case.run += asm.config_write(0x06, 0xA5A5A5A5)
+    case.run += asm.config_write(0x04, 1)
+    return case
+
+
+def lane8_stallvr():
+    case = Case("stallvr", 10, "outbound bursts followed by bank 3 loads during inbound writes, at 8 lanes",
+                lanes=LANE8)
+    case.configure(wb_shift=4)
+    case.rotations_at(0)
+    case.load += asm.bank_write(0, 0, case.random_rows(8))
+    case.load += asm.bank_write(3, 0, case.random_rows(32))
+    case.emit(
+        "    li s3, 0x%x" % lane8_row(3, 0),
+        "    li s4, 0x%x" % lane8_row(3, 128),
+        "    vshuf.r.n x0, x0, 0",
+        "    vmacz.r.r x0, x0, 0x%x" % lane8_row(0, 1),
+    )
+    for rep in range(4):
+        case.emit("# Burst %d" % rep)
+        case.emit(*["    vout", "    vouta"] * 4)
+        for row in range(8 * rep, 8 * rep + 8):
+            case.emit("    vshuf.r.n s3, x0, %d" % (8 * row), "    vout")
+        case.emit(
+            "    vadd.r.s x0, s3, %d" % (0x10 + rep),
+            "    vmac.r.r x0, s3, %d" % (0x18 + 8 * rep),
+        )
+    case.emit(
+        "# Wait for the run phase and send its rows",
+        "    li t0, ARG0",
+        "wait:",
+        "    lw t1, 0(t0)",
+        "    beqz t1, wait",
+    )
+    for row in (0, 1, 2, 31, 63, 64, 126, 127):
+        if row < 32:
+            case.emit("    vshuf.r.n s4, x0, %d" % (8 * row))
+        else:
+            case.emit("    li t1, 0x%x" % lane8_row(3, 128 + row), "    vshuf.r.n t1, x0, 0")
+        case.emit("    vout")
+    case.emit("    vouta last", "    ecall")
+    case.run += asm.bank_write(3, 128, case.random_rows(128))
+    case.run += asm.config_write(0x04, 1)
+    return case
+
+
+def lane8_round_switch():
+    case = Case("eco_roundswitch", 15, "ROUND switched by a configuration packet between 8-lane correlation blocks",
+                lanes=LANE8)
+    rand = case.random
+    taps = 64
+    pbase = 0x20
+    samples = [rand.randint(-4095, 4095) for _ in range(8 * 24)]
+    coefficients = [rand.randint(-4095, 4095) for _ in range(taps)]
+
+    # Pick the shift at which the largest output just fits, then step it down to saturate
+    blocks = 5
+    largest = max(abs(sum(coefficients[k] * samples[n + k] for k in range(taps))) for n in range(8 * blocks))
+    shift = 0
+    while (largest >> shift) > 32767:
+        shift += 1
+    settings = [shift, WB_ROUND | shift, WB_ROUND | (shift - 2), shift - 2, WB_ROUND | shift]
+
+    case.configure(pbase=pbase, wb_shift=settings[0])
+    case.rotations_at(pbase)
+    lane8_correlation_data(case, samples, coefficients)
+    case.fastest_rate = 8.0
+    phases = Phases(case)
+    case.emit(
+        "    li t0, ARG1",
+        "    li s0, 0",
+        "    li s1, 0x%x" % lane8_row(2, 0),
+    )
+    for block, wb_ctrl in enumerate(settings):
+        if block:
+            phases.switch(wb_ctrl)
+        case.emit("# Correlation block %d" % block, "    vmacz.w.l s0, s1, 0")
+        case.emit(*["    vmac.w.l s0, s1, %d" % k for k in range(1, taps)])
+        case.emit("    vouta last" if block == blocks - 1 else "    vouta", "    addi s0, s0, 8")
+    case.emit("    ecall")
+    return case
+
+
+def lane8_lanes():
+    case = Case("lanes", 16, "8-lane element addresses, windows, broadcasts, lane fields and patterns", lanes=LANE8)
+    rand = case.random
+    pbase = 0x7C
+    case.configure(pbase=pbase, wb_shift=0)
+
+    # Load rotations at PBASE, wrapping past 127, with bit 3 of every select and bits [63:32] set
+    rotations = [[select | 8 for select in rotation] for rotation in asm.rotations(LANE8)]
+    case.load += asm.pattern_load(pbase, rotations, data_bits=0xFFFFFFFF << 32)
+    case.load += asm.pattern_load(0x40, [[7, 6, 5, 4, 3, 2, 1, 0], [0] * 8, [8 + lane for lane in range(8)]],
+                                  data_bits=rand.getrandbits(32) << 32)
+
+    # Give every element its own number: pair in bit 15, then 8 x pair row + lane
+    for bank in range(4):
+        rows = []
+        for row in range(256):
+            pair_row = 2 * row + (bank & 1)
+            rows.append([((bank >> 1) << 15) | (8 * pair_row + lane) for lane in range(8)])
+        case.load += asm.bank_write(bank, 0, rows)
+
+    # Take windows at every r, on both sides of a bank row, at the pair's last row and with high bits set
+    case.emit("# Windows at every r in both pairs, across a bank row, a row pair and pair row 511")
+    for pair in range(2):
+        for pair_row in (2 * rand.randrange(1, 250), 2 * rand.randrange(1, 250) + 1, 510, 511):
+            for r in range(8):
+                address = lane8_window(pair, pair_row, r)
+                if r % 3 == 1:
+                    address += LANE8_HIGH_BITS
+                elif r % 3 == 2:
+                    address += 0x2000
+                case.emit("    li t1, 0x%x" % (address & 0xFFFFFFFF), "    vshuf.w.n t1, x0, 0", "    vout")
+
+    # Broadcast every lane of even and odd rows of every bank, by address and by immediate
+    case.emit("# Lane broadcasts at every lane of even and odd rows")
+    for bank in range(4):
+        for row in (2 * rand.randrange(128), 2 * rand.randrange(128) + 1):
+            case.emit("    li t2, 0x%x" % lane8_row(bank, row))
+            for lane in range(8):
+                case.emit("    vbcast.t.l x0, t2, %d" % lane, "    vout")
+    case.emit(
+        "    li t2, 0x%x" % (lane8_row(1, 255) + 0x6000),
+        "    vbcast.t.l x0, t2, 7",
+        "    vout",
+        "    vbcast.t.l x0, t2, 8",
+        "    vout",
+        "    vadd.r.l t2, t2, 13",
+        "    vout",
+    )
+
+    # Take the correlation's steps k = 7 to 16, where EA and EB cross a row
+    case.emit("# Window and broadcast steps across a row, as in the correlation")
+    case.emit("    li s0, 0x%x" % lane8_window(0, 36, 3), "    li s1, 0x%x" % lane8_row(2, 17))
+    for k in range(7, 17):
+        case.emit("    vmacz.w.l s0, s1, %d" % k, "    vouta")
+    case.emit("    vmacz.w.l s0, s1, 0")
+    case.emit(*["    vmac.w.l s0, s1, %d" % k for k in range(1, 24)])
+    case.emit("    vouta")
+
+    # Read every lane of T and ACC with the fourth lane bit clear and set
+    case.emit("# vmvt and vmva of lanes 0 to 15, where lane 8 + j names lane j")
+    case.emit("    li t1, 0x%x" % lane8_window(1, 77, 5), "    vshuf.w.n t1, x0, 0")
+    case.emit("    li t1, 0x%x" % lane8_window(0, 300, 2), "    vlda.w.n t1, x0, 0")
+    for lane in range(16):
+        case.emit("    vmvt a0, %d" % lane, "    jal ra, report")
+        case.emit("    vmva a0, %d" % ((lane + 5) % 16), "    jal ra, report")
+
+    # Reduce a vector to a scalar: three shuffle-and-adds by rotations of 4, 2 and 1
+    case.emit("# Sum of the 8 lanes by rotations of 4, 2 and 1, then lane 0 or 8")
+    case.emit("    li t1, 0x%x" % lane8_row(3, 200), "    vshuf.r.n t1, x0, 0")
+    for r in (4, 2, 1):
+        case.emit("    vadd.t.n x0, x0, %d" % ((pbase + r) % 128))
+    case.emit("    vout", "    vmvt a0, 0", "    jal ra, report", "    vmvt a0, 8", "    jal ra, report")
+
+    # Use the other patterns on T, whose index is EA[6:0]
+    case.emit("# Patterns by EA[6:0] on T, with bit 3 of the selects set")
+    case.emit("    li t3, 0x%x" % (0x80 * 5 + 0x40))
+    for index in range(3):
+        case.emit("    vshuf.t.n t3, x0, %d" % index, "    vout")
+    case.emit("    vout last", "    ecall", "")
+    case.emit(REPORT_ROUTINE)
+    return case
+
+
+def lane8_cases():
+    return [
+        lane8_workload(), case_isa(eco=True, lanes=LANE8), lane8_vecops(), lane8_hazard(),
+        lane8_load_acc(False), lane8_load_acc(True), lane8_shuffle_add(16), lane8_shuffle_add(48),
+        lane8_packets(), case_imemload(lanes=LANE8), lane8_stallvr(), case_idle(lanes=LANE8),
+        case_round(lanes=LANE8), case_round_saturation(lanes=LANE8), case_round_shift(lanes=LANE8),
+        case_round_clear(lanes=LANE8), lane8_round_switch(), lane8_workload(eco=True), lane8_lanes(),
+    ]
+
+
+LANE8_README = """\
+Every file here is generated by model/make_cases.py (python3 model/make_cases.py --lanes 8).
+Edit that script, not the files. These are the cases of the 8-lane derivative, doha_vpe_8lane,
+in the format of tests/cases, and only the testbench of lane8/0002-bench-8lane.patch runs them.
+
+The derivative has ROUND and WB_STATUS, so the cases follow the metal-only database's rules
+at 8 lanes: eco_isa and eco_packets stand for isa and packets, and the eco_ cases of the late
+change are kept by name. lanes is the derivative's own case for its element address, windows,
+lane broadcasts, lane fields and patterns. To check one against the model, give --lanes 8,
+and a pace for a case that writes WB_CTRL while it runs:
+
+    python3 model/vpe_model.py tests/cases/lane8/eco_round --lanes 8 --rate 8 --check
+"""
+
+
+def build_lane8():
+    LANE8_DIR.mkdir(parents=True, exist_ok=True)
+    for case in lane8_cases():
+        build(case)
+    (LANE8_DIR / "README").write_text(LANE8_README)
+    return 0
+
+
 def main():
+    parser = argparse.ArgumentParser(description="Write the test cases of tests/cases from the Doha-VPE model.")
+    parser.add_argument("--lanes", type=int, choices=(16, DERIVATIVE_LANES), default=16,
+                        help="16 for the cases of tests/cases (default), 8 for the derivative's in tests/cases/lane8")
+    if parser.parse_args().lanes == DERIVATIVE_LANES:
+        return build_lane8()
     CASES_DIR.mkdir(parents=True, exist_ok=True)
     cases = [
         case_workload(), case_isa(), case_vecops(), case_hazard(),

@@ -382,11 +382,15 @@ def pack_lanes(lanes):
 
 
 def bank_write(bank, first_row, rows, extra_half=None, header_bits=0):
-    """Write whole rows of 16 lanes, and optionally the low half of one more row."""
+    """Write whole rows, and optionally the low half of one more row.
+
+    A row of 16 lanes takes two beats, and a row of 8 lanes (the 8-lane
+    derivative) takes one.
+    """
     halves = []
     for lanes in rows:
-        halves.append(pack_lanes(lanes[:8]))
-        halves.append(pack_lanes(lanes[8:]))
+        for first in range(0, len(lanes), 8):
+            halves.append(pack_lanes(lanes[first:first + 8]))
     if extra_half is not None:
         halves.append(pack_lanes(extra_half))
     header = header_bits | 1 | (bank << 8) | ((first_row & 0xFF) << 16)
@@ -415,8 +419,8 @@ def pattern_load(first_index, patterns, header_bits=0, data_bits=0):
     return packet(header_bits | 4 | ((first_index & 0x7F) << 16), beats)
 
 
-def rotations():
-    return [[(i + r) % 16 for i in range(16)] for r in range(16)]
+def rotations(lanes=16):
+    return [[(i + r) % lanes for i in range(lanes)] for r in range(lanes)]
 
 
 def image_packets(image, fill=0):

@@ -8,6 +8,7 @@ import sys
 MASK32 = 0xFFFFFFFF
 MASK40 = (1 << 40) - 1
 LANES = 16
+DERIVATIVE_LANES = 8
 BANK_ROWS = 256
 PATTERNS = 128
 IMEM_WORDS = 1024
@@ -117,9 +118,19 @@ class Vpe:
     also stores ROUND (bit 8). Otherwise bit 8 is not stored and reads as 0.
     With wb_status set, the model is the metal-only database, which has ROUND
     and also WB_STATUS (address 0x03). Elsewhere 0x03 reads 0.
+
+    With lanes = 8, the model is the 8-lane derivative: 128-bit vectors, a
+    13-bit element address, one beat a row and a vector, 8 rotations, lane
+    selects of 3 bits in fields of 4, and lane fields of inst[22:20].
     """
 
-    def __init__(self, eco=False, wb_status=False):
+    def __init__(self, eco=False, wb_status=False, lanes=LANES):
+        if lanes not in (LANES, DERIVATIVE_LANES):
+            raise ValueError("the model has 16 or 8 lanes, not %d" % lanes)
+        self.lanes = lanes
+        self.lane_bits = lanes.bit_length() - 1
+        self.address_mask = (1 << (self.lane_bits + 10)) - 1
+        self.beats_per_row = lanes // 8
         self.config_masks = dict(CONFIG_MASKS)
         if eco or wb_status:
             self.config_masks[WB_CTRL] |= WB_ROUND
@@ -130,10 +141,10 @@ class Vpe:
         # Mark state that reset leaves undefined with None
         self.imem = [None] * IMEM_WORDS
         self.dmem = [None] * DMEM_BYTES
-        self.banks = [[[None] * LANES for _ in range(BANK_ROWS)] for _ in range(4)]
+        self.banks = [[[None] * lanes for _ in range(BANK_ROWS)] for _ in range(4)]
         self.patterns = [None] * PATTERNS
-        self.t = [None] * LANES
-        self.acc = [None] * LANES
+        self.t = [None] * lanes
+        self.acc = [None] * lanes
         self.regs = [0] + [None] * 31
         self.config = {address: 0 for address in self.config_masks}
         self.pc = 0
@@ -185,8 +196,8 @@ class Vpe:
     def data_beat(self, data):
         k = self.beat_index
         if self.packet_type == PACKET_BANK:
-            row = (self.packet_first + k // 2) % BANK_ROWS
-            half = k % 2
+            row = (self.packet_first + k // self.beats_per_row) % BANK_ROWS
+            half = k % self.beats_per_row
             lanes = self.banks[self.packet_bank][row]
             for j in range(8):
                 lanes[8 * half + j] = (data >> (16 * j)) & 0xFFFF
@@ -199,7 +210,8 @@ class Vpe:
         else:
             index = (self.packet_first + k) % PATTERNS
             pattern = data & ((1 << 64) - 1)
-            self.patterns[index] = [(pattern >> (4 * i)) & 0xF for i in range(LANES)]
+            select_mask = self.lanes - 1
+            self.patterns[index] = [(pattern >> (4 * i)) & select_mask for i in range(self.lanes)]
 
     def write_config(self, address, value):
         if self.wb_status and address == WB_STATUS:
@@ -451,7 +463,7 @@ class Vpe:
         # Move one lane of T or ACC
         if custom1 and func in (6, 7):
             rd = (inst >> 7) & 0x1F
-            lane = (inst >> 20) & 0xF
+            lane = (inst >> 20) & (self.lanes - 1)
             if func == 6:
                 value = self.t[lane]
                 if value is None:
@@ -470,14 +482,14 @@ class Vpe:
             self.send(lanes, imm & 1)
             return
         if custom1 and func in (2, 3):
-            ea = (self.read_reg(rs1) + imm) & 0x3FFF
+            ea = (self.read_reg(rs1) + imm) & self.address_mask
             lanes = list(self.t) if func == 2 else self.write_back()
-            self.banks[ea >> 12][(ea >> 4) & 0xFF] = lanes
+            self.banks[ea >> (self.lane_bits + 8)][(ea >> self.lane_bits) & 0xFF] = lanes
             return
 
         uses_a = custom1 or func != 6
         uses_b = custom1 or func not in (0, 7)
-        ea = (self.read_reg(rs1) + imm) & 0x3FFF if uses_a else 0
+        ea = (self.read_reg(rs1) + imm) & self.address_mask if uses_a else 0
         a_rows = {}
         a = None
         if uses_a:
@@ -516,22 +528,23 @@ class Vpe:
     def operand_a(self, asrc, ea):
         """Return xbar(A) and the row that A reads in each bank."""
         pbase = self.config[0x01]
+        lane_bits = self.lane_bits
         if asrc == 0:
-            bank = ea >> 12
-            row = (ea >> 4) & 0xFF
+            bank = ea >> (lane_bits + 8)
+            row = (ea >> lane_bits) & 0xFF
             merged = self.banks[bank][row]
             pattern_index = pbase
             rows = {bank: row}
         elif asrc == 1:
-            pair = ea >> 13
-            first = (ea >> 4) & 0x1FF
+            pair = ea >> (lane_bits + 9)
+            first = (ea >> lane_bits) & 0x1FF
             second = (first + 1) % 512
-            r = ea & 0xF
+            r = ea & (self.lanes - 1)
             low_bank = 2 * pair + (first & 1)
             high_bank = 2 * pair + (second & 1)
             row_a = self.banks[low_bank][first >> 1]
             row_b = self.banks[high_bank][second >> 1]
-            merged = [row_a[j] if j >= r else row_b[j] for j in range(LANES)]
+            merged = [row_a[j] if j >= r else row_b[j] for j in range(self.lanes)]
             pattern_index = (pbase + r) % PATTERNS
             rows = {low_bank: first >> 1, high_bank: second >> 1}
         else:
@@ -540,21 +553,21 @@ class Vpe:
             rows = {}
         pattern = self.patterns[pattern_index]
         if pattern is None:
-            return [None] * LANES, rows
-        return [merged[pattern[i]] for i in range(LANES)], rows
+            return [None] * self.lanes, rows
+        return [merged[pattern[i]] for i in range(self.lanes)], rows
 
     def operand_b(self, bsrc, rs2, imm, a_rows):
         if bsrc == 0:
             return list(self.t)
         if bsrc == 3:
-            return [self.read_reg(rs2) & 0xFFFF] * LANES
-        eb = (self.read_reg(rs2) + imm) & 0x3FFF
-        bank = eb >> 12
-        row = a_rows.get(bank, (eb >> 4) & 0xFF)
+            return [self.read_reg(rs2) & 0xFFFF] * self.lanes
+        eb = (self.read_reg(rs2) + imm) & self.address_mask
+        bank = eb >> (self.lane_bits + 8)
+        row = a_rows.get(bank, (eb >> self.lane_bits) & 0xFF)
         lanes = self.banks[bank][row]
         if bsrc == 1:
             return list(lanes)
-        return [lanes[eb & 0xF]] * LANES
+        return [lanes[eb & (self.lanes - 1)]] * self.lanes
 
     def write_back(self):
         shift = self.config[WB_CTRL] & WB_SHIFT_MASK
@@ -574,8 +587,8 @@ class Vpe:
     def send(self, lanes, last):
         if None in lanes:
             raise ModelError("outbound vector holds undefined lanes (pc 0x%03x)" % self.pc)
-        self.out_beats.append((0, lanes_to_int(lanes[:8])))
-        self.out_beats.append((last, lanes_to_int(lanes[8:])))
+        for first in range(0, self.lanes, 8):
+            self.out_beats.append((last if first + 8 == self.lanes else 0, lanes_to_int(lanes[first:first + 8])))
 
 
 # Read and write case files
@@ -599,11 +612,11 @@ def beat_line(beat):
     return "%d%032x" % (beat[0], beat[1])
 
 
-def run_case(prefix, rate=math.inf, eco=False, wb_status=False):
+def run_case(prefix, rate=math.inf, eco=False, wb_status=False, lanes=LANES):
     meta = [int(line, 16) for line in read_hex_lines(prefix + ".meta.hex")]
     load_beats = read_beats(prefix + ".load.hex", meta[0])
     run_beats = read_beats(prefix + ".run.hex", meta[1])
-    model = Vpe(eco, wb_status)
+    model = Vpe(eco, wb_status, lanes)
     for beat in load_beats:
         model.inbound(*beat)
     model.run(run_beats, rate)
@@ -619,9 +632,12 @@ def main():
     parser.add_argument("--eco", action="store_true", help="model the late change's database (WB_CTRL stores ROUND)")
     parser.add_argument("--wb-status", action="store_true",
                         help="model the metal-only database (ROUND and WB_STATUS at 0x03)")
+    parser.add_argument("--lanes", type=int, choices=(LANES, DERIVATIVE_LANES), default=LANES,
+                        help="lane count: 16, or 8 for the 8-lane derivative, which also has ROUND and WB_STATUS")
     arguments = parser.parse_args()
 
-    meta, model = run_case(arguments.case, arguments.rate, arguments.eco, arguments.wb_status)
+    wb_status = arguments.wb_status or arguments.lanes == DERIVATIVE_LANES
+    meta, model = run_case(arguments.case, arguments.rate, arguments.eco, wb_status, arguments.lanes)
 
     # Print outbound beats and events
     for beat in model.out_beats:
