@@ -419,3 +419,97 @@ the register and its read was stuck at 0, stuck at 1 or inverted, in every
 lane and in lanes 0, 7 and 15 alone, each bit of the two address constants
 was inverted, and the register's reset was lost or inverted. ``wbstatus``
 failed on every one.
+
+8-lane derivative
+-----------------
+
+The 8-lane derivative, ``doha_vpe_8lane``, has the function of the
+metal-only database at 8 lanes (*Doha-VPE 8-lane derivative*). Its testbench
+is the metal-only database's with ``lane8/0002-bench-8lane.patch``, applied
+after the derivative's RTL patch to the copy in ``build/lane8/src``
+(``make lane8-src``). The patched testbench drives ``doha_vpe_8lane`` and
+reads the cases of ``tests/cases/lane8``, so the locked testbench and cases
+stay as they are.
+
+The reference model takes the lane count as an option (``lanes`` in
+``Vpe``, ``--lanes 8`` on the command line). At 8 lanes it has ROUND and
+``WB_STATUS`` and follows the derivative's rules: a 13-bit element address,
+one beat a row and a vector, 8 rotations, lane selects of 3 bits in fields
+of 4 bits, and lane fields of ``inst``\ [22:20]. At 16 lanes it is unchanged,
+and ``python3 model/make_cases.py`` still writes every file of
+``tests/cases`` byte for byte. ``python3 model/make_cases.py --lanes 8``
+writes the derivative's cases. ``model/test_model_8lane.py`` checks the
+model's 8-lane rules against values worked out from the specification, and
+checks that the case ``lanes`` fails on models that keep a 4-bit lane field,
+a 14-bit element address, 4-bit lane selects or a broadcast lane from the
+wrong bits.
+
+Every case of the metal-only database has an 8-lane counterpart of the same
+name. The derivative has ``ROUND``, so ``eco_isa`` and ``eco_packets`` stand
+for ``isa`` and ``packets``. The cases keep their programs and change their
+addresses (a row is 8 elements and a bank 0x800), lane numbers, pattern
+tables and packets. The points below differ from a plain
+translation.
+
+* ``workload`` runs twelve blocks of 8 outputs with the window in banks 0
+  and 1 and the coefficients broadcast from bank 2, while the inbound port
+  writes all 256 rows of bank 3 at one beat a cycle.
+* ``vecops`` adds bits above bit 12 to half of its base addresses, sets
+  bit 3 in some lane selects and bits [63:32] of every pattern, and reads
+  ``vmvt`` and ``vmva`` lanes 0 to 15.
+* ``eco_packets`` writes a row twice where the 16-lane case wrote half a
+  row, since a beat is a whole row.
+* ``eco_roundshift`` sends the ties and stores the remainders of one list at
+  each shift, and takes the sticky values of lanes 0 to 7, to keep its
+  program in the instruction memory.
+
+The new case ``lanes`` covers finding D1 of the design review. It joins the
+``vecops`` run (``+test=vecops,lanes``), so the derivative keeps twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Part of ``lanes``
+     - Covers
+   * - Windows at every *r* from 0 to 7 in both pairs, at an even and an odd
+       pair row, at pair row 510 and at 511, which wraps to pair row 0, with
+       bit 13 or bits 13 to 27 set in a third of the addresses
+     - window rows, rotations, the 13-bit address
+   * - Lane broadcasts of every lane of an even and an odd row of every
+       bank, and at an immediate of 8, which is lane 0 of the next row
+     - the broadcast lane *EB*\ [2:0]
+   * - ``vmacz.w.l`` at steps 7 to 16 of a correlation, and 24 steps of
+       ``vmac``, where *EA* and *EB* cross a row
+     - the failing case of D1
+   * - ``vmvt`` and ``vmva`` of lanes 0 to 15, which must give lane *j* for
+       lane 8 + *j* and never an illegal instruction
+     - the fourth lane bit
+   * - A sum of the 8 lanes by rotations of 4, 2 and 1, read by ``vmvt`` of
+       lanes 0 and 8
+     - the reduction
+   * - Rotations at ``PBASE`` 0x7C, which wrap past 127, with bit 3 of every
+       select and bits [63:32] set, and three patterns on T by *EA*\ [6:0]
+     - lane selects of 3 bits
+
+The bench patch changes the bench where the derivative differs. An outbound
+vector is one beat, so the check that the second beat follows the first at
+once is removed, and a run that holds the outbound port expects the program
+to back up beyond two beats. ``corr_cycles`` is the largest number of cycles
+between the last beats of blocks two apart, over the twelve blocks, with the
+limit of 540. The idle and stall windows count 11 macros. ``wbstatus`` writes
+its operand rows as one beat each and sets ``SAT`` in each of the 8 lanes
+at both ends of the range, by ``vsta`` and by ``vouta``. Its ``vmva`` names
+lane 11, which is lane 3 here. The four-state reset check and the scan shift
+simulation drive ``doha_vpe_8lane``. The gate watch binds to the clock gate
+cell, so it needs no change, and ``+gates=11`` holds.
+
+With the derivative's RTL patch, the sign-off command's function checks
+(``--only lock,design,bench,coverage,mutants`` on
+``signoff/doha_vpe_8lane.toml``) pass. All twelve runs and both gate-watch
+runs pass, with ``corr_cycles`` 522, ``load_acc_cycles`` 6 and
+``shuffle_add_cycles`` 1. Coverage reaches 99.3% of lines and branches, and
+the mutants of the default draw are caught, 30 of 30 and 20 of 20. The
+four-state reset check passes on the RTL. The scan shift simulation needs a
+netlist with its chains stitched, so it has not been run on the derivative
+yet.
