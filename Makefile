@@ -981,3 +981,8 @@ lane8-units: lane8-src
 synth-units:
 	$(RUN_SYNTH_UNITS)
 	grep -E "^=== |cells$$" $(SYNTH_DIR)/units.rpt
+
+# Congestion map of the derivative's final global route
+.PHONY: lane8-congestion-map
+lane8-congestion-map: lane8-src
+	$(LANE8_MAKE) congestion-map
