@@ -471,3 +471,39 @@ results are those of the derivative's bench, trials and sign-off
      - The estimate is 32,000 cells and the core about 194 x 146 um. The
        locked cell limit is 64,000.
      - the first synthesis's count against the estimate
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Id
+     - Result
+   * - D1
+     - The model's 78 tests at 8 lanes pass, and the bench's case ``lanes``
+       passes on the derivative's RTL in the ``vecops`` run: windows at every
+       *r* from 0 to 7 in both pairs and across pair row 511, lane broadcasts
+       of every lane of even and odd rows, the correlation's steps 7 to 16
+       where the addresses cross a row, and ``vmvt`` and ``vmva`` of lanes 0
+       to 15 with lane 8 + *j* reading lane *j*. The workload gives
+       ``corr_cycles`` 522 against 540.
+   * - D2
+     - The data macros stand in the south-west corner and the pattern macro in
+       the south-east corner. Before the outline was frozen, 673 nets crossed
+       the band's middle against 1,738 usable M4 and M6 tracks (38.7%), and
+       760 (43.7%) on the signed-off placement. Every trial's final global
+       route had no overflow (``runs/lane8.rst``).
+   * - D3
+     - *Doha-VPE 8-lane derivative* states every difference from the 16-lane
+       PE in one table, the 16 KB of vector memory and 2,048 samples a bank
+       among them.
+   * - D4
+     - 14 small clusters stand in the five macro pin channels and 33 more
+       fill the row area that the 40 x 20 um grid leaves beyond 19 um, 68
+       clusters and 890 spares in all. On the signed-off layout every one of
+       30,167 standard cells lies within 20 um of a cluster (largest
+       19.6 um), and the 6,960 cells in the channels within 17.1 um
+       (``make lane8-spares``).
+   * - D5
+     - The first synthesis counted 27,731 cells, 13% under the estimate of
+       32,000, with 4,090 um2 of cells after scan. The derived core is
+       187.92 x 142.56 um.
