@@ -218,3 +218,15 @@ saturate select qualified by a VM2 write-back from ACC to a bank or the
 outbound port (``wb_sat_enable`` from ``vpe_vec`` to every lane). The capture
 flops and ``SAT`` in ``vpe_cfg`` run on the free-running ``clk``, which
 ``vpe_vec`` passes to each lane as ``clk_cfg``.
+
+The 8-lane derivative keeps these units and names at ``LANES`` = 8, with
+these differences in the signals:
+
+* ``disp_ea`` and ``disp_eb`` are 13 bits, and ``mv_lane`` is 3 bits
+  (``inst``\ [22:20]).
+* ``ib_half`` is gone, since a bank-write beat writes a whole row.
+* ``ob_data`` is 128 bits, one beat, and ``ob_free`` counts two slots of one
+  vector each.
+* Each bank wraps one macro, ``u_vec.u_bankN.u_sram.u_macro``.
+* ``clk_lane_lo`` clocks lanes 0 to 3 and ``clk_lane_hi`` lanes 4 to 7.
+* ``wb_sat`` is the OR of 8 capture flops.
