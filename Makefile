@@ -869,9 +869,15 @@ LANE8_SIGNOFF_RUN := $(SIGNOFF_DIR)/$(LANE8_TOP)
 LANE8_OWN := $(LANE8)/own
 # Core outline in um, frozen from the first synthesis (runs/lane8.rst)
 LANE8_CORE := 187.92 142.56
+# Chain ends may lie up to 110 um from their scan pins, not 60. A chain must start and end on a
+# free-running-clock flop, and on the derivative only 18 of them stand within 60 um of the scan
+# pins at the south centre, against 32 chain ends, since gated lane and core logic fills that
+# area. A scan port's wire costs nothing at 100 MHz, and sign-off times both modes and the skew
+# at port registers
+LANE8_END_DISTANCE := 110
 LANE8_MAKE = $(MAKE) --no-print-directory TOP=$(LANE8_TOP) BUILD=$(LANE8_BUILD) FLOW_CONFIG=$(LANE8_CONFIG) \
 	FROZEN_CORE="$(LANE8_CORE)" FLOORPLAN_SCRIPT=flow/floorplan_8lane.py FLOORPLAN_IMPORTS=flow/floorplan.py \
-	SYNTH_KEEP_NETS='$(GRADE_KEEP_NETS)' CHECK_FLOORPLAN_ARGS="--plan lane8" \
+	SYNTH_KEEP_NETS='$(GRADE_KEEP_NETS)' CHECK_FLOORPLAN_ARGS="--plan lane8 --end-distance $(LANE8_END_DISTANCE)" \
 	FLOW_SDC=$(LANE8_SRC)/$(FLOW_SDC) RTL_FILES="$$(echo $(LANE8_SRC)/rtl/*.sv)" OWN=$(LANE8_OWN)
 
 .PHONY: lane8-synth lane8-floorplan lane8-place lane8-final lane8-check-floorplan lane8-equivalence lane8-early

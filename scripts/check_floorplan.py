@@ -383,7 +383,7 @@ def free_clock_nets(design):
     return nets
 
 
-def check_chains(checker, design, spare_prefix, spread):
+def check_chains(checker, design, spare_prefix, spread, end_distance):
     clock_nets = free_clock_nets(design)
     flops = {name for name, (master, _) in design.components.items() if master.startswith("SDFH")}
     seen = set()
@@ -416,7 +416,7 @@ def check_chains(checker, design, spare_prefix, spread):
             location, pin_location = design.components[end][1], design.pins[pin][1]
             if location and pin_location:
                 distance = abs(location[0] - pin_location[0]) + abs(location[1] - pin_location[1])
-                checker.check(distance <= END_DISTANCE, f"chain {chain} end {end} is {distance:.1f} um from {pin}")
+                checker.check(distance <= end_distance, f"chain {chain} end {end} is {distance:.1f} um from {pin}")
     checker.check(len(lengths) == CHAINS, f"{len(lengths)} of {CHAINS} chains traced")
     if lengths:
         print(f"check_floorplan: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, {len(seen)} of {len(flops)} scan flops")
@@ -454,6 +454,8 @@ def main():
     parser.add_argument("--max-utilization", type=float, help="a ceiling on the starting utilization, for a larger netlist in the frozen core")
     parser.add_argument("--spare-prefix", default="spare_", help="name prefix of spare cells")
     parser.add_argument("--spread", type=int, default=1, help="most flops by which two chains may differ")
+    parser.add_argument("--end-distance", type=float, default=END_DISTANCE,
+                        help="farthest a chain's first or last flop may lie from its scan pin, in um")
     parser.add_argument("--plan", choices=("block", "lane8"), default="block", help="macro plan to hold the layout to")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
@@ -475,7 +477,7 @@ def main():
     else:
         check_macros(checker, design, sizes, core, halo, read_places(args.macro_places))
     check_pins(checker, design)
-    check_chains(checker, design, args.spare_prefix, args.spread)
+    check_chains(checker, design, args.spare_prefix, args.spread, args.end_distance)
 
     for fault in checker.faults:
         print(f"check_floorplan: FAIL {fault}")
