@@ -60,6 +60,26 @@ doha_vpe_1ghz_meco,setup_slack_ns,0.024172
 doha_vpe_1ghz_meco,synth_cells,48135
 doha_vpe_1ghz_meco,timed_endpoints,28910
 doha_vpe_1ghz_meco,wire_length_um,589831
+doha_vpe_8lane,bench_corr_cycles,522
+doha_vpe_8lane,bench_full_end_ns,4165.62
+doha_vpe_8lane,bench_full_start_ns,576.875
+doha_vpe_8lane,bench_idle_end_ns,2591.88
+doha_vpe_8lane,bench_idle_start_ns,91.875
+doha_vpe_8lane,bench_load_acc_cycles,6
+doha_vpe_8lane,bench_shuffle_add_cycles,1
+doha_vpe_8lane,bench_workload_end_ns,6095.62
+doha_vpe_8lane,cell_area_um2,4493.19
+doha_vpe_8lane,core_area_um2,26789.9
+doha_vpe_8lane,die_area_um2,28236.2
+doha_vpe_8lane,excepted_endpoints,0
+doha_vpe_8lane,exceptions,2
+doha_vpe_8lane,hold_slack_ns,0.015448
+doha_vpe_8lane,period_ns,1.25
+doha_vpe_8lane,power_mw,72.731
+doha_vpe_8lane,setup_slack_ns,0.03458
+doha_vpe_8lane,synth_cells,27720
+doha_vpe_8lane,timed_endpoints,19138
+doha_vpe_8lane,wire_length_um,322470
 doha_vpe_eco,bench_corr_cycles,261
 doha_vpe_eco,bench_full_end_ns,2219.38
 doha_vpe_eco,bench_full_start_ns,588.125
