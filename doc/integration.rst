@@ -9,7 +9,8 @@ its south edge. The pins and their behaviour are specified in *Doha-VPE
 interface*, and the block's own design in *Doha-VPE design*.
 
 The block is handed off as two databases at 800 MHz, and a third at 1 GHz
-for the same slots (`1 GHz grade`_). The signed-off database comes
+for the same slots (`1 GHz grade`_). The 8-lane derivative is a smaller
+block of its own (`8-lane derivative`_). The signed-off database comes
 first. The ECO database follows with the late change, which adds rounding and
 saturation to the lane write-back under a new configuration bit, and a record
 of the change. Both have the same outline, pins and macros, so a chip
@@ -395,6 +396,57 @@ describes the register and when a load sees it. For integration:
 ``make meco-views`` writes its views into ``build/views/meco``, and its
 abstract and timing models are committed under ``views/meco``. The abstract
 equals the grade's.
+
+8-lane derivative
+-----------------
+
+``doha_vpe_8lane`` is a block of its own, with its own outline, and does not
+fit the 16-lane PE's slot. It has the 16-lane PE's pins, widths, edges and
+port budgets, its clock, modes and configuration registers, and the
+function of the metal-only database at 8 lanes (*Doha-VPE 8-lane
+derivative*). Software and the modem interconnect see these differences.
+
+=========================  ============================  ============================
+Item                       16-lane PE                    8-lane derivative
+=========================  ============================  ============================
+Die                        245.376 x 185.76 um           192.24 x 146.88 um
+Core                       241.056 x 181.44 um           187.92 x 142.56 um
+SRAM macros                15                            11
+Vector                     256 bits, two outbound        128 bits, one outbound beat
+                           beats
+Bank-write packet          two beats a row               one beat a row
+Vector memory              32 KB                         16 KB
+Element address            14 bits                       13 bits
+``func`` period            1.25 ns (block, ECO)          1.25 ns
+Power at full load, SS     113.1 mW (block)              72.7 mW
+SRAM power estimate        62 mW                         38 mW
+Static drop, SS            2.59% (VSS)                   2.85% (VSS), 2.51% (VDD)
+Spare cells                none (block), 1,220 (grade)   890 in 68 clusters
+=========================  ============================  ============================
+
+The pins keep their edges and order: the inbound port on the west edge
+between y = 48.72 and 142.72 um, the outbound port on the east edge over the
+same span, and clock, reset, control and scan on the south edge about the
+centre, with ``clk`` at x = 96.12 um. The macros are
+the bank macros (``u_vec.u_bankN.u_sram.u_macro``) and the instruction
+macros in one row along the north edge, the data macros in the south-west
+corner and the pattern macro in the south-east corner. The LEF abstract
+gives them as obstructions on M1 to M4. The power grid is the block's (M8
+and M9 straps of 1.6 um at the block's pitch), and the package feed points
+follow the block's rule on the smaller die: VDD at x = 8.16 + 40 *i* um and
+y = 30, 70 and 110 um, VSS at x = 28.16 + 40 *i* um and y = 10, 50, 90 and
+130 um, 15 and 20 points.
+
+Scan has 16 chains of 271 or 272 flops on the same pins. The idle share is
+9.41% of full load, against 6.69% for the 16-lane block, because the
+configuration registers and the port and control interfaces stay clocked
+and do not shrink with the lanes.
+
+``make lane8-views`` writes the derivative's views into
+``build/views/lane8`` after ``make lane8-final``: ``doha_vpe_8lane.gds``,
+``.v``, ``.spef``, ``.lef``, ``_func.sdc``, ``_shift.sdc`` and the timing
+models ``doha_vpe_8lane_ss.lib``, ``_tt.lib`` and ``_ff.lib``. The abstract
+and timing models are committed under ``views/lane8``.
 
 Idle
 ----
