@@ -510,6 +510,6 @@ With the derivative's RTL patch, the sign-off command's function checks
 runs pass, with ``corr_cycles`` 522, ``load_acc_cycles`` 6 and
 ``shuffle_add_cycles`` 1. Coverage reaches 99.3% of lines and branches, and
 the mutants of the default draw are caught, 30 of 30 and 20 of 20. The
-four-state reset check passes on the RTL. The scan shift simulation needs a
-netlist with its chains stitched, so it has not been run on the derivative
-yet.
+four-state reset check passes on the RTL and on the final netlist, and the
+scan shift simulation passes through all 16 chains of the final netlist
+(``make lane8-own-checks``, ``runs/lane8.rst``).
