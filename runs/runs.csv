@@ -61,3 +61,10 @@ grade_spares,2026-12-21,5ae74b24f46c,sign-off,41.2,,14.8,0,0,54806,7674,commit 2
 meco_t8m,2026-12-21,5ae74b24f46c,sign-off timing,24.2,,15.6,0,0,,,metal-only change on trial t8 after five runs; frozen and equivalence pass; 0 cells added; 94 spares used
 release_2_1_record,2026-12-21,5ae74b24f46c,sign-off,24.2,,15.6,0,0,,,make signoff --record in a clean clone of c98f4ec (block; ECO; grade) and of e58a521 (metal-only); SIGNOFF PASS on the four; every own check passed; grade 41.2 / 14.8 ps; DEFs byte-identical to the local builds and to release 2.0 for the 800 MHz databases
 release_2_1,2026-12-21,5ae74b24f46c,release,24.2,,15.6,0,0,,,signoff run --release on the four configurations in that clone; SIGNOFF PASS with the record compared (31 checks each)
+lane8_synth,2026-12-21,eed075b0316b,synthesis,5,,,,,27731,3599,first synthesis of the derivative at 1.25 ns; 4342 registers; area without the 11 macros' 8086 um2; estimate 32000 cells
+lane8_l1,2026-12-21,eed075b0316b,global placement,89.5,0,,,,,,judged after a repair in its own session; outline derived 187.92 x 142.56 um; 673 nets across the band's middle
+lane8_l1,2026-12-21,eed075b0316b,detailed route,,,,0,2,,,M4 spacing at the abutting stacked instruction macros
+lane8_l2,2026-12-21,eed075b0316b,global route,,,,,,,,upper instruction macros mirrored; stopped: 150 macro pins off the M4 tracks (DRT-0073)
+lane8_l3,2026-12-21,eed075b0316b,detailed route,,,,0,2,,,lower instruction macros one M4 track down; M4 spacing between the macros
+lane8_l4,2026-12-21,eed075b0316b,global placement,105.9,0,,,,,,frozen outline; lower instruction macros two M4 tracks down; 760 nets across the band's middle; 68 spare clusters, 890 spares
+lane8_l4,2026-12-21,eed075b0316b,sign-off,34.6,,15.4,0,0,31057,4493,make lane8-signoff --record at f19dbb6 inputs; SIGNOFF PASS 29; drop 2.51% VDD 2.85% VSS; 72.7 mW; idle 9.41%; 2583 cells added

@@ -6,15 +6,19 @@ operations to 16 lanes, each with a 16x16 multiplier, a 40-bit accumulator
 and a 16-bit ALU, which read four vector memory banks through a shuffle
 crossbar. Samples and programs arrive on a 128-bit valid/ready port on the
 west edge and results leave on the east edge. The block is built flat in
-ASAP7 at 800 MHz around 15 SRAM macros. Release 2.1 hands over four
+ASAP7 at 800 MHz around 15 SRAM macros. Release 3.0 hands over five
 databases: the signed-off block, the same block with the late change
 (write-back rounding, `WB_CTRL` bit 8) taken as an ECO, the 1 GHz grade,
-which carries the late change in its RTL, fits the same slots and from this
-release has spare cells in its base layers, and the grade's first change
-after masks, made on those spares in metal only (`WB_STATUS`, a sticky flag
-of saturated write-backs).
+which carries the late change in its RTL, fits the same slots and has spare
+cells in its base layers, the grade's first change after masks, made on
+those spares in metal only (`WB_STATUS`, a sticky flag of saturated
+write-backs), and from this release the 8-lane derivative `doha_vpe_8lane`,
+a smaller PE of its own with half the lanes and vector memory, 11 macros and
+spare cells, at 800 MHz (`doc/derivative.rst`).
 
 ![Routed layout: bank macros along the north edge, lanes and crossbar in the middle band, scalar core, instruction, data and pattern macros on the south edge](doc/images/layout.png)
+
+![Routed layout of the 8-lane derivative: banks and stacked instruction macros in one north row, data macros south-west, pattern macro south-east](doc/images/layout_8lane.png)
 
 ## Targets and results
 
@@ -24,25 +28,28 @@ databases to GDS. The grade's and the metal-only database's figures come from
 the recorded run of release 2.1 (`runs/release_2_1.rst`), which gave the
 same figures as the sign-off runs of the grade with spares at commit
 `29b2e51` (`runs/spares_1ghz.rst`) and of the metal-only database built at
-commit `c37fcda` (`runs/meco_1ghz.rst`).
-Timing, power and drop are at SS, 0.63 V and 100 C, and hold also at FF.
+commit `c37fcda` (`runs/meco_1ghz.rst`). The 8-lane derivative's figures
+come from its recorded sign-off run (`runs/lane8.rst`, recorded at commit
+`654de60`), which the release run of release 3.0 repeated
+(`runs/release_3_0.rst`). Timing, power and drop are at SS, 0.63 V and
+100 C, and hold also at FF.
 
-| Target (specification) | Limit | Signed-off block | ECO database | 1 GHz grade with spares | Metal-only database |
-|---|---|---|---|---|---|
-| Setup with 5% OCV, both modes | slack >= 0 | +56.5 ps at 800 MHz | +45.0 ps at 800 MHz | +41.2 ps at 1 GHz | +24.2 ps at 1 GHz |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +11.7 ps (FF) | +15.6 ps (FF) | +14.8 ps (FF) | +15.6 ps (FF) |
-| SLVT share of cells | at most 35% | 0% | 0% | 0% | 0% |
-| Static IR drop per rail, package feed points | at most 3% | 2.59% (VSS), 2.12% (VDD) | 2.59% (VSS), 2.13% (VDD) | 2.58% (VSS), 2.31% (VDD) | 2.58% (VSS), 2.31% (VDD) |
-| Idle standard-cell power against full load | at most 15% | 6.69% | 6.58% | 5.92% | 6.06% |
-| Shuffle-and-add (`shuffle_add_cycles`) | 1 cycle | 1 | 1 | 1 | 1 |
-| Vector load to accumulator (`load_acc_cycles`) | at most 7 cycles | 6 | 6 | 6 | 6 |
-| 16 outputs of a 256-tap correlation (`corr_cycles`) | at most 270 cycles | 261 | 261, rounding on and off | 261, rounding on and off | 261, rounding on and off |
-| Die area of the frozen outline | 45,581 um2 | 45,581 um2 | 45,581 um2 | 45,581 um2 | 45,581 um2 |
-| Outline and pins against the start | unchanged | | unchanged, macros too (frozen check) | unchanged against release 1.1 (frozen check) | base layers, outline and pins unchanged against the grade (frozen check) |
-| DRC (kit deck), LVS, routing | none | none | none | none | none |
-| Global-route overflow before detailed routing | none | none | none (both incremental routes) | none | none (incremental route) |
-| Cells added by the layout (plan, review finding R8) | 3,000 to 6,000 | 5,389 | | 5,718, and 1,220 spares | none added, removed, moved or resized; 94 spares used |
-| Power at full load (of it, SRAM macros) | | 113.1 mW (96.3 mW) | 113.5 mW (96.3 mW) | 141.6 mW (120.0 mW) | 141.7 mW (120.0 mW) |
+| Target (specification) | Limit | Signed-off block | ECO database | 1 GHz grade with spares | Metal-only database | 8-lane derivative |
+|---|---|---|---|---|---|---|
+| Setup with 5% OCV, both modes | slack >= 0 | +56.5 ps at 800 MHz | +45.0 ps at 800 MHz | +41.2 ps at 1 GHz | +24.2 ps at 1 GHz | +34.6 ps at 800 MHz |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +11.7 ps (FF) | +15.6 ps (FF) | +14.8 ps (FF) | +15.6 ps (FF) | +15.4 ps (FF) |
+| SLVT share of cells | at most 35% | 0% | 0% | 0% | 0% | 0% |
+| Static IR drop per rail, package feed points | at most 3% | 2.59% (VSS), 2.12% (VDD) | 2.59% (VSS), 2.13% (VDD) | 2.58% (VSS), 2.31% (VDD) | 2.58% (VSS), 2.31% (VDD) | 2.85% (VSS), 2.51% (VDD) |
+| Idle standard-cell power against full load | at most 15% | 6.69% | 6.58% | 5.92% | 6.06% | 9.41% |
+| Shuffle-and-add (`shuffle_add_cycles`) | 1 cycle | 1 | 1 | 1 | 1 | 1 |
+| Vector load to accumulator (`load_acc_cycles`) | at most 7 cycles | 6 | 6 | 6 | 6 | 6 |
+| 16 outputs of a 256-tap correlation (`corr_cycles`) | at most 270 cycles | 261 | 261, rounding on and off | 261, rounding on and off | 261, rounding on and off | 522 in two blocks of 8, limit 540 |
+| Die area of the frozen outline | 45,581 um2 | 45,581 um2 | 45,581 um2 | 45,581 um2 | 45,581 um2 | 28,236 um2, its own outline |
+| Outline and pins against the start | unchanged | | unchanged, macros too (frozen check) | unchanged against release 1.1 (frozen check) | base layers, outline and pins unchanged against the grade (frozen check) | outline frozen from the first synthesis |
+| DRC (kit deck), LVS, routing | none | none | none | none | none | none |
+| Global-route overflow before detailed routing | none | none | none (both incremental routes) | none | none (incremental route) | none |
+| Cells added by the layout (plan, review finding R8) | 3,000 to 6,000 | 5,389 | | 5,718, and 1,220 spares | none added, removed, moved or resized; 94 spares used | 2,583 (the range is the 16-lane plan's), and 890 spares |
+| Power at full load (of it, SRAM macros) | | 113.1 mW (96.3 mW) | 113.5 mW (96.3 mW) | 141.6 mW (120.0 mW) | 141.7 mW (120.0 mW) | 72.7 mW (63.2 mW) |
 
 The ECO adds 3,366 cells and removes one, moves none of the
 signed-off layout's cells, and reroutes 5,676 nets. The grade is laid out
@@ -142,7 +149,7 @@ their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and script tests, the function sign-off (bench, coverage, mutants), the flow through global placement with its checks, equivalence, early sign-off, the floorplan and scan check, the reset and scan simulations, and the patched copies of the late change, of the 1 GHz grade and of the metal-only change with their lock, design and bench checks |
+| `make ci` | the test command: model and script tests, the function sign-off (bench, coverage, mutants), the flow through global placement with its checks, equivalence, early sign-off, the floorplan and scan check, the reset and scan simulations, the patched copies of the late change, of the 1 GHz grade and of the metal-only change with their lock, design and bench checks, and the 8-lane derivative's lock, design and bench checks, flow through global placement, floorplan and scan check, equivalence and early sign-off |
 | `make final` | synthesis to GDS of the signed-off block; each stage redoes itself when its inputs' content changes |
 | `make eco` | the late change: patched copy, synthesis and the ECO on the routed database |
 | `make grade-final` | the 1 GHz grade: patched copy, synthesis to GDS in `build/grade` |
@@ -151,9 +158,12 @@ their versions and steps.
 | `make meco` | the metal-only change: patched copy, reference synthesis, plan on the grade's spares, pin moves and incremental routing on the grade's routed database |
 | `make meco-equivalence`, `make meco-masks`, `make meco-paths`, `make meco-record` | the change's netlist against the patched RTL, its masks against the grade's, the slack of its new paths, and its record in `runs/` |
 | `make views`, `make eco-views`, `make grade-views`, `make meco-views` | hand-off views of each database in `build/views/base`, `build/views/eco`, `build/views/grade` and `build/views/meco` |
-| `make signoff` | the four databases to GDS, their views, the sign-off command on the four configurations and the own checks on each |
+| `make signoff` | the five databases to GDS, their views, the sign-off command on the five configurations and the own checks on each |
 | `make release` | `make signoff` under the release bars |
-| `make power-tt`, `make eco-power-tt`, `make grade-power-tt` | power, drop and idle share of each database at TT, for the run records |
+| `make lane8-final`, `make lane8-views` | the 8-lane derivative: patched copy, synthesis to GDS in `build/lane8`, and its views in `build/views/lane8` |
+| `make lane8-groups`, `make lane8-crossing`, `make lane8-spares` | the derivative's setup slack by path group at placement, the nets across its lane band's middle against the tracks, and its spare record with every cell's distance to a cluster |
+| `make lane8-signoff`, `make lane8-own-checks`, `make lane8-final-equivalence` | the derivative's sign-off, own checks, and its final netlist against its patched RTL |
+| `make power-tt`, `make eco-power-tt`, `make grade-power-tt`, `make lane8-power-tt` | power, drop and idle share of each database at TT, for the run records |
 
 Make `build/` a link to a folder outside the checkout before a long run.
 
@@ -162,10 +172,12 @@ Make `build/` a link to a folder outside the checkout before a long run.
 - `doc/design.rst`: the specification, with floorplan, clocking and budgets
 - `doc/interface.rst`: ports, packets, registers, instructions and latencies
 - `doc/units.rst`: the RTL units and the signals between them
-- `doc/integration.rst`: notes for chip integration, for the four databases
+- `doc/derivative.rst`: the 8-lane derivative's specification, every difference from the 16-lane PE
+- `doc/integration.rst`: notes for chip integration, for the five databases
 - `doc/verification.rst`: the reference model, the bench and the checks
 - `doc/design_review.rst`: the review of the plan and what covers each finding
 - `eco/README.rst`: the late change's patches
 - `grade_1ghz/README.rst`: the 1 GHz grade's patches
 - `meco/README.rst`: the metal-only change's patches
+- `lane8/README.rst`: the 8-lane derivative's patches
 - `runs/`: the table of runs and a record of each run that decided something
