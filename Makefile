@@ -141,8 +141,9 @@ check-floorplan: place
 	  --config flow/config.mk --outline $(FLOORPLAN_DIR)/floorplan.mk --macro-places $(FLOORPLAN_DIR)/macro_places.tcl \
 	  $(CHECK_FLOORPLAN_ARGS)
 
+SPARE_PREFIX ?= spare_
 ci-flow: place
-	DB=$(RESULTS)/3_place.odb SDC=$(FLOW_SDC) $(CHECK_PLACED)
+	DB=$(RESULTS)/3_place.odb SDC=$(FLOW_SDC) SPARE_PREFIX=$(SPARE_PREFIX) $(CHECK_PLACED)
 
 equivalence: place
 	$(RUN_EQUIVALENCE)

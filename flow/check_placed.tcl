@@ -19,6 +19,29 @@ estimate_parasitics -placement
 with_output_to_variable setup_report {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
 }
+
+# Leave out the spare flops, whose clock pins sit on their cluster's tie net until a change
+# after masks uses them; any other unclocked register still counts
+set prefix $::env(SPARE_PREFIX)
+set kept {}
+set spares 0
+foreach line [split $setup_report "\n"] {
+  if {[regexp {^\s+(\S+)/CLK$} $line -> name] && [string match "${prefix}*" $name]} {
+    set net [[[$block findInst $name] findITerm CLK] getNet]
+    if {$net ne "NULL" && [string match "${prefix}*_tie" [$net getName]]} {
+      incr spares
+      continue
+    }
+  }
+  lappend kept $line
+}
+set setup_report [join $kept "\n"]
+if {$spares > 0 && ![regexp {\n\s+\S+/CLK} "\n$setup_report"]} {
+  regsub {Warning: There are \d+ unclocked register/latch pins\.\n?} $setup_report "" setup_report
+}
+if {$spares > 0} {
+  puts "check_placed: $spares spare flops with their clock on a tie net left out"
+}
 puts $setup_report
 if {[string trim $setup_report] ne ""} {
   puts "check_placed: the constraints leave gaps"
