@@ -235,6 +235,10 @@ shrink with the lanes.
 Timing through the SRAMs, power and drop rest on the macros' typical-only
 views and the specification's SRAM power estimates, so they are estimates.
 
+At TT, 0.70 V and 25 C (``make lane8-power-tt`` on the same layout), the
+derivative draws 75.2 mW (63.2 mW of it the SRAM macros), drops 2.05% on VDD
+and 2.34% on VSS, and idles at 8.52% of full load.
+
 Own checks
 ----------
 
