@@ -142,6 +142,16 @@ flops between chains, since each chain took at most two new flops), SLVT is
 counted 17 spare flops on the chains and 105 off them, and the spare record
 found 94 spares used and 1,126 unused.
 
+Typical corner
+--------------
+
+Release 2.1 left the metal-only database unrun at TT. ``make power-tt
+SIGNOFF_CONFIG=signoff/doha_vpe_1ghz_meco.toml`` on its database, rebuilt
+from release 2.1's inputs in a clean clone of commit f8172df
+(``runs/release_3_0.rst``), gave 147.2 mW at 1 GHz (119.9 mW of it the SRAM
+macros), 1.88% drop on VDD and 2.14% on VSS, and an idle share of 5.19%,
+against 147.2 mW, 1.88%, 2.14% and 5.05% for the grade with spares.
+
 Not checked
 -----------
 

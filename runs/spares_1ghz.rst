@@ -148,6 +148,16 @@ flops off them. Both checks were seen to fail on a flop that is not a spare:
 The tests in ``tests/test_scan_check.py`` and ``tests/test_check_floorplan.py``
 show the same on small cases, and that a tied-off spare flop passes.
 
+Typical corner
+--------------
+
+Release 2.1 left the grade with spares unrun at TT. ``make grade-power-tt``
+on its database, rebuilt from release 2.1's inputs in a clean clone of
+commit f8172df (``runs/release_3_0.rst``), gave 147.2 mW at 1 GHz (119.9 mW
+of it the SRAM macros), 1.88% drop on VDD and 2.14% on VSS, and an idle
+share of 5.05%. Release 2.0's grade without spares gave 147.1 mW, 1.89%,
+2.14% and 5.05% (``runs/grade_1ghz.rst``).
+
 Not checked
 -----------
 
