@@ -22,17 +22,15 @@ spare cells, at 800 MHz (`doc/derivative.rst`).
 
 ## Targets and results
 
-The 800 MHz figures come from one `make signoff` run from a clean checkout of
-commit `22865f6` (`runs/release_1_1.rst`), which rebuilt both 800 MHz
-databases to GDS. The grade's and the metal-only database's figures come from
-the recorded run of release 2.1 (`runs/release_2_1.rst`), which gave the
-same figures as the sign-off runs of the grade with spares at commit
-`29b2e51` (`runs/spares_1ghz.rst`) and of the metal-only database built at
-commit `c37fcda` (`runs/meco_1ghz.rst`). The 8-lane derivative's figures
-come from its recorded sign-off run (`runs/lane8.rst`, recorded at commit
-`654de60`), which the release run of release 3.0 repeated
-(`runs/release_3_0.rst`). Timing, power and drop are at SS, 0.63 V and
-100 C, and hold also at FF.
+The timing, drop, power, idle and cycle figures of the table come from the
+release run of release 3.0: `make release` (the whole `make signoff` under
+the release bars) in a clean clone of commit `654de60`
+(`runs/release_3_0.rst`). For the four released databases it gave the
+figures of their recorded runs (`runs/release_1_1.rst`,
+`runs/release_2_1.rst`), and for the derivative those of its recorded run
+(`runs/lane8.rst`). The counts of cells added come from those records, on
+final DEFs that the release run rebuilt byte for byte. Timing, power and
+drop are at SS, 0.63 V and 100 C, and hold also at FF.
 
 | Target (specification) | Limit | Signed-off block | ECO database | 1 GHz grade with spares | Metal-only database | 8-lane derivative |
 |---|---|---|---|---|---|---|
@@ -68,36 +66,55 @@ release clone's databases), the block draws 117.2 mW, drops 2.13% on its worst
 rail and idles at 5.50% of full load. The ECO database draws 117.7 mW,
 drops 2.14% and idles at 5.39% (`runs/release_1_1.rst`). Release 2.0's grade,
 without spares, drew 147.1 mW at 1 GHz, dropped 2.14% and idled at 5.05%
-(`runs/grade_1ghz.rst`); the grade with spares has not been run at TT.
+(`runs/grade_1ghz.rst`). On release 2.1's databases rebuilt on this machine,
+the grade with spares draws 147.2 mW, drops 2.14% and idles at 5.05%
+(`runs/spares_1ghz.rst`), and the metal-only database draws 147.2 mW, drops
+2.14% and idles at 5.19% (`runs/meco_1ghz.rst`). The 8-lane derivative
+draws 75.2 mW, drops 2.34% and idles at 8.52% (`runs/lane8.rst`).
 
 ## Status
 
-Release 2.1 is the commit that adds `runs/release_2_1.rst`, whose design
-inputs are those of commit `e58a521`. `make signoff SIGNOFF_FLAGS=--record`
-in a clean clone gave SIGNOFF PASS on the four configurations and every own
-check passed on the four databases, and `signoff run --release` then passed
-on all four (31 checks each, the record included). The block, the ECO and the
-grade were built from commit `c98f4ec` and the metal-only database from
-`e58a521` in the same clone; nothing that the first three read changed
-between them (`runs/release_2_1.rst`). The block's and the ECO's databases
-are byte for byte those of release 2.0.
+Release 3.0 is the commit that adds `runs/release_3_0.rst`, whose design
+inputs are those of commit `654de60`. It adds the 8-lane derivative to the
+four databases of release 2.1, which stay as released. `make release` in a
+clean clone of `654de60` rebuilt the five
+databases to GDS, gave SIGNOFF PASS on the five configurations and ran every
+own check on each (`runs/release_3_0.rst`). The four released databases'
+final DEFs were byte for byte those that release 2.1's inputs give on this
+machine. The commits after `654de60` change documents, run records, CI's
+placed design check and the README, and no input of a database.
 
-Release 2.0 (commit `7571b6c`) handed over the block, the ECO and the grade
-without spares. From release 2.1 the grade carries 1,220 spare cells in 61
+The derivative, `doha_vpe_8lane`, has its own specification
+(`doc/derivative.rst`): the metal-only database's function at 8 lanes, with a
+13-bit element address, one-beat rows and vectors, four banks of one macro
+each and 11 macros in all. Its RTL, bench and constraints are patches in
+`lane8/` on the metal-only database's sources, its cases are generated into
+`tests/cases/lane8`, and the reference model takes either lane count. Its
+outline (core 187.92 x 142.56 um, die 192.24 x 146.88 um) was derived from
+its first synthesis at 46% and 4:3 and frozen before closure. Its layout,
+trials, spare cells and sign-off are in `runs/lane8.rst`. Nothing stands in
+`signoff/pending`.
+
+Release 2.1 (the commit that added `runs/release_2_1.rst`, with the design
+inputs of `e58a521`) added the grade with spare cells and the metal-only
+database. From release 2.1 the grade carries 1,220 spare cells in 61
 clusters on a staggered grid (`doc/design.rst`, section Spare cells), keeps
 each lane's write-back saturate select as a net of its own, and was laid out
 and signed off again (`runs/spares_1ghz.rst`). Its first change after masks,
 `WB_STATUS` (`doc/interface.rst`, section Write-back status), was made on 94
 of those spares in metal only and signed off as `doha_vpe_1ghz_meco`
 (`runs/meco_1ghz.rst`). The change's RTL and bench are patches in `meco/`.
-Nothing stands in `signoff/pending`.
+
+Release 2.0 (commit `7571b6c`) handed over the block, the ECO and the grade
+without spares.
 
 The 800 MHz block and its ECO are those of release 1.1 (commit `08980f3`),
 which followed release 1.0 (commit `ca02f70`, `runs/release_1_0.rst`).
 Release 1.1's placer keeps none of its own timing repair, which took the
 cells that the layout adds from 6,039 to 5,389 and setup slack from +44.9 to
-+56.5 ps (`runs/release_1_1.rst`). Releases 2.0 and 2.1 rebuild both byte
-for byte: their flow changes take effect only under the grade's settings.
++56.5 ps (`runs/release_1_1.rst`). Releases 2.0 to 3.0 rebuild both byte
+for byte: their flow changes take effect only under the grade's and the
+derivative's settings.
 
 The grade is the late change's RTL with one structural change, a
 parallel-prefix adder in each lane's accumulate, which its first sign-off
@@ -108,7 +125,8 @@ path group from the first placement to sign-off are in
 
 The RTL of the 800 MHz block has been frozen since its first sign-off; the
 late change is kept as patches in `eco/`, the grade's own changes as patches
-in `grade_1ghz/`, and the metal-only change's as patches in `meco/`. The
+in `grade_1ghz/`, the metal-only change's as patches in `meco/`, and the
+derivative's as patches in `lane8/`. The
 frozen outline is a core of 241.056 x 181.44 um (43,737 um2) in a die of
 245.376 x 185.76 um (45,581 um2).
 
@@ -117,14 +135,31 @@ Open, and left as they are:
 * The global route has no overflow with 10% of M6 and M7 kept back for the
   detailed router; at the router's stock 25% a fresh route of the release
   1.1 netlist overflows on 36 gcell edges, and one of a closure trial's
-  netlist did on 21 (`runs/closure_routing.rst`). The grade uses the same
-  reserve. With spares, the grade's final global route runs in a session of
-  its own: in the repair's session it left two or three M7 edges over at via
-  stacks in the bus rows (`runs/spares_1ghz.rst`).
-* The spare plan asks for every standard cell within about 20 um of a
-  cluster and for no cluster in the macro channels. Both cannot hold: 81.4%
-  of the cells are within 20 um, and 9,663 of the 11,823 cells in the
-  channels are farther, up to 104 um.
+  netlist did on 21 (`runs/closure_routing.rst`). The grade and the
+  derivative use the same reserve. With spares, the grade's final global
+  route runs in a session of its own: in the repair's session it left two or
+  three M7 edges over at via stacks in the bus rows (`runs/spares_1ghz.rst`).
+* The grade's spare plan asks for every standard cell within about 20 um of
+  a cluster and for no cluster in the macro channels. Both cannot hold:
+  81.4% of the grade's cells are within 20 um, and 9,663 of the 11,823 cells
+  in its channels are farther, up to 104 um. The derivative's plan puts
+  coverage first, and every one of its cells is within 20 um.
+* The derivative needs 890 spares in 68 clusters for that coverage, against
+  the plan's estimate of about 700 in 35, because a grid clipped by the
+  macros leaves the core's edges and the strips beside the macros thin
+  (`runs/lane8.rst`).
+* The derivative's placement does not follow the plan's drawing: the scalar
+  core sits in the south-west quarter and the eight lanes in the band's
+  centre and east half, two of them in macro channels. It meets every
+  target, so no fence was added.
+* The derivative's stacked instruction macros stand 0.096 um apart rather
+  than abutting, an exception to the plan's rule for macro gaps, because an
+  abutting pair breaks the kit's M4 spacing at the upper macro's first pin.
+* The derivative's floorplan and scan check lets chain ends lie up to 110 um
+  from their scan pins, where the 16-lane block's holds 60 um, since only 18
+  free-running-clock flops stand within 60 um of its scan pins.
+* The derivative's worst drop is 2.85% on VSS, at the data macro in the
+  south-west corner, with 0.15% to spare.
 * The metal-only change takes about 21 ps off the write-back paths, since
   each lane's saturate select now also drives a capture gate (+37.0 to
   +15.7 ps in the flow's timer on the sign-off parasitics); sign-off reads
