@@ -60,11 +60,12 @@ earlier database, so it has no ``[frozen]`` table, and like the ECO, the
 grade and the metal-only database it plants no ``[[fault]]``, which the
 block's configuration does.
 
-The serial run reaches the derivative last. To have its result early, the
-derivative's part (``make lane8-final lane8-views``, ``make lane8-signoff
-SIGNOFF_FLAGS=--release`` and ``make lane8-own-checks``) also ran in a second
-clean clone of 654de60, alongside, and gave the row above and every own
-check passing. Its final DEF was byte-identical to the first clone's.
+The serial run reaches the derivative last, so its part (``make lane8-final
+lane8-views``, ``make lane8-signoff SIGNOFF_FLAGS=--release`` and ``make
+lane8-own-checks``) also ran alongside in a second clean clone of 654de60.
+Both clones gave the row above and every own check passing, and their final
+DEFs of the derivative were byte-identical. ``make release`` in the first
+clone ended with exit status 0.
 
 Every own check passed on the five databases: the four-state reset check on
 the RTL and the final netlist, the scan shift through every chain, the SLVT
@@ -92,6 +93,6 @@ doha_vpe_8lane          75.2 mW    2.05%        2.34%        8.52%
 CI
 --
 
-CI (``.ci/run``) passed on a clean clone of commit afa7546 in 14m43s with an
-empty HOME, while two sign-off runs shared the machine. The commits after
-afa7546 change documents and run records only.
+CI (``.ci/run``) passed on a clean clone of commit afa7546 in 14m43s and on
+one of ee9c5b9 in 18m00s, with an empty HOME, each while a sign-off run
+shared the machine.
