@@ -507,3 +507,75 @@ results are those of the derivative's bench, trials and sign-off
      - The first synthesis counted 27,731 cells, 13% under the estimate of
        32,000, with 4,090 um2 of cells after scan. The derived core is
        187.92 x 142.56 um.
+
+Compact PE
+----------
+
+The plan of the compact PE was reviewed before its specification, RTL or
+layout was written. Each finding below came with its failing case. The
+results are those of the compact PE's bench, trials and sign-off
+(``runs/compact.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Every T and A bus wire (512) has a pin in all 16 lanes, so it crosses
+       every north-south cut of the lane band. With the small macros in the
+       south corners (facing pairs, about 63 um wide each), the band is
+       36 um high over 126 of its 216 um, with 547 usable M4 and 492 usable
+       M6 tracks, and the buses alone take 49% of them before the pattern
+       bits, the port data and the B operands.
+     - serious
+     - The lanes fill the band between the corner groups at its full 78 um
+       and the bank pin channels, and the corner strips take the core, the
+       ports and the configuration. The floorplan generator counts M4 and
+       M6 tracks at cuts every 10 um, M6 over the corner macros included,
+       against the nets of a trial placement, with at most 50% taken at any
+       cut.
+     - the cut count in the run record, with a test that fails on a made-up
+       layout, and the global-route overflow of every trial
+   * - C2
+     - On a 166 um die the block's feed rows leave VSS four rows from 10 to
+       130 um, 36 um below the bank row's top edge, where 48 of the 62 mW of
+       macro power is drawn, with fewer points a net for the same current.
+       The block's trial with VSS rows from 30 um dropped 3.11%.
+     - serious
+     - Feed points are chosen for this die, each net with a row within about
+       20 um of the north and of the south edge, and the candidate row sets
+       are judged by the sign-off drop check on a placed trial before the
+       grid is fixed.
+     - the sign-off drop check on the placed trial and at sign-off, with the
+       candidates in the run record
+   * - C3
+     - The bank row is 8 x 16.72 + 4 x 15.12 = 194.24 um. Centred in a
+       214.7 um core it leaves about 10 um at each end, under the 14 um
+       rule, and the inbound and outbound pins, which span the block's top
+       94 um beside the row, would have no room for their flops.
+     - minor
+     - The row stands flush with the west edge and leaves about 20 um at the
+       east end, and both port spans move below the row, at the same height
+       on both edges.
+     - the floorplan generator's gap check, the pin-side check in CI and the
+       handshake rows of the placement judgement
+   * - C4
+     - The generator snaps the height up to the 2.16 um row grid, so a
+       216 x 161 um core becomes 216 x 162 um and the die 220.32 x
+       166.32 um, 36,644 um2, over the goal of 36,465 um2.
+     - minor
+     - The core is 214.704 x 162.0 um, the die 219.024 x 166.32 um
+       (36,428 um2).
+     - the die area goal of the sign-off, and the generator's printout
+   * - C5
+     - The specification fixes a 46% starting utilization, and the floorplan
+       check holds 46% within 1.5 points, so it fails at about 61%.
+     - minor
+     - The compact PE's own specification states the departure and its
+       outline, and the check holds it to a utilization ceiling.
+     - the floorplan check in CI
