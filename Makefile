@@ -993,3 +993,158 @@ synth-units:
 .PHONY: lane8-congestion-map
 lane8-congestion-map: lane8-src
 	$(LANE8_MAKE) congestion-map
+
+# Compact PE: the metal-only database's patches and then the compact PE's own on a copy of the sources,
+# laid out afresh in a smaller outline under its own settings, top module and floorplan, in its own build folder
+COMPACT ?= build/compact
+COMPACT_TOP := doha_vpe_compact
+COMPACT_SRC := $(COMPACT)/src
+COMPACT_STAMPS := $(COMPACT)/stamps
+COMPACT_PATCHES := $(MECO_PATCHES) $(sort $(wildcard compact/*.patch))
+
+.PHONY: compact-src
+
+# Copy the sources and apply the metal-only database's patches, then the compact PE's, each in order
+$(COMPACT_STAMPS)/src.hash: FORCE
+	$(call stamp,$(ECO_COPIED),$(shell find $(ECO_COPIED) -type f | sort) $(COMPACT_PATCHES))
+
+$(COMPACT_STAMPS)/src.done: $(COMPACT_STAMPS)/src.hash
+	rm -rf $(COMPACT_SRC)
+	mkdir -p $(COMPACT_SRC)
+	cp -r $(ECO_COPIED) $(COMPACT_SRC)/
+	@for patch in $(COMPACT_PATCHES); do \
+	  echo "compact-src: applying $$patch"; \
+	  patch -p1 -d $(COMPACT_SRC) --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || \
+	    { echo "compact-src: $$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+compact-src: $(COMPACT_STAMPS)/src.done
+
+# Lay out the compact PE by the same flow under its own settings, outline and floorplan generator
+COMPACT_BUILD := $(COMPACT)/flow
+COMPACT_CONFIG := flow/config_compact.mk
+COMPACT_RESULTS := $(COMPACT_BUILD)/orfs/results/asap7/$(COMPACT_TOP)/base
+COMPACT_NETLIST := $(COMPACT_BUILD)/$(COMPACT_TOP)_final.v
+COMPACT_DEF := $(COMPACT_BUILD)/$(COMPACT_TOP)_final.def
+COMPACT_GDS := $(COMPACT_RESULTS)/6_final.gds
+COMPACT_SIGNOFF_RUN := $(SIGNOFF_DIR)/$(COMPACT_TOP)
+COMPACT_OWN := $(COMPACT)/own
+# Core outline in um, fixed before the first layout from the slot (doc/compact.rst)
+COMPACT_CORE := 214.704 162.0
+COMPACT_MAX_UTILIZATION := 0.66
+COMPACT_MAKE = $(MAKE) --no-print-directory TOP=$(COMPACT_TOP) BUILD=$(COMPACT_BUILD) FLOW_CONFIG=$(COMPACT_CONFIG) \
+	FROZEN_CORE="$(COMPACT_CORE)" FLOORPLAN_ARGS="--max-utilization $(COMPACT_MAX_UTILIZATION)" \
+	FLOORPLAN_SCRIPT=flow/floorplan_compact.py FLOORPLAN_IMPORTS="flow/floorplan.py flow/floorplan_8lane.py" \
+	SYNTH_KEEP_NETS='$(GRADE_KEEP_NETS)' CHECK_FLOORPLAN_ARGS="--plan compact --max-utilization $(COMPACT_MAX_UTILIZATION)" \
+	FLOW_SDC=$(COMPACT_SRC)/$(FLOW_SDC) RTL_FILES="$$(echo $(COMPACT_SRC)/rtl/*.sv)" OWN=$(COMPACT_OWN)
+
+.PHONY: compact-synth compact-floorplan compact-place compact-final compact-check-floorplan compact-equivalence \
+	compact-early compact-units
+
+# Run a stage of the flow on the compact PE's copy
+compact-synth: compact-src
+	$(COMPACT_MAKE) synth
+
+compact-floorplan: compact-src
+	$(COMPACT_MAKE) floorplan
+
+compact-place: compact-src
+	$(COMPACT_MAKE) place
+
+compact-final: compact-src
+	$(COMPACT_MAKE) final
+
+compact-check-floorplan: compact-src
+	$(COMPACT_MAKE) check-floorplan
+
+compact-equivalence: compact-src
+	$(COMPACT_MAKE) equivalence
+
+compact-early: compact-src
+	$(COMPACT_MAKE) place
+	signoff run signoff/$(COMPACT_TOP).toml --early $(COMPACT_BUILD)/$(COMPACT_TOP)_placed.def --out $(SIGNOFF_DIR)/early_compact
+
+# Cell count and area by unit of the compact PE's RTL, for the record of its first synthesis
+compact-units: compact-src
+	$(COMPACT_MAKE) --no-print-directory synth-units
+
+# Equivalence of the final netlist with the compact PE's RTL
+compact-final-equivalence: compact-src
+	$(COMPACT_MAKE) final
+	$(COMPACT_MAKE) equivalence EQ_NETLIST=$(COMPACT_NETLIST) EQ_DIR=$(COMPACT)/equivalence
+
+# Views, picture and cells added by the layout
+compact-views: VIEW_DIR := build/views/compact
+compact-views: VIEW_NAME := $(COMPACT_TOP)
+compact-views: VIEW_TITLE := Doha-VPE compact PE
+compact-views: VIEW_SRC := $(COMPACT_SRC)
+compact-views: VIEW_DB := $(COMPACT_RESULTS)/6_final.odb
+compact-views: VIEW_GDS := $(COMPACT_GDS)
+compact-views: VIEW_SPEF := $(COMPACT_RESULTS)/6_final.spef
+compact-views: VIEW_NETLIST := $(COMPACT_NETLIST)
+compact-views: compact-final
+
+.PHONY: compact-views compact-picture compact-cell-breakdown compact-spares compact-signoff compact-own-checks \
+	compact-power-tt compact-final-equivalence compact-groups compact-cuts compact-centroids compact-congestion-map
+
+compact-picture: compact-final
+	GDS=$(COMPACT_GDS) DEF=$(COMPACT_DEF) IMAGE=$(CURDIR)/doc/images/layout_compact.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  klayout -zz -r flow/picture.py
+
+compact-cell-breakdown: compact-src
+	$(COMPACT_MAKE) cell-breakdown
+
+# Record the compact PE's spares, tied off, open and fixed, with every standard cell within
+# 20 um of a cluster. The layout is not rebuilt first: a missing DEF fails the record.
+COMPACT_SPARE_DISTANCE := 20
+compact-spares:
+	mkdir -p $(COMPACT)
+	$(PYTHON) scripts/spare_report.py --def $(COMPACT_DEF) $(foreach lef,$(CELL_LEFS) $(MACRO_LEFS),--lef $(lef)) \
+	  --expect-unused --lanes 16 --max-distance $(COMPACT_SPARE_DISTANCE) --out $(COMPACT)/spares.txt
+
+compact-signoff: compact-final
+	mkdir -p $(SIGNOFF_DIR)
+	signoff run signoff/$(COMPACT_TOP).toml $(SIGNOFF_FLAGS) --out $(COMPACT_SIGNOFF_RUN)
+
+compact-own-checks: compact-final
+	status=0; \
+	$(MAKE) xcheck OWN=$(COMPACT_OWN) NETLIST=$(COMPACT_NETLIST) XCHECK_RTL="$$(echo $(COMPACT_SRC)/rtl/*.sv)" \
+	  XCHECK_TB=$(COMPACT_SRC)/tb/reset_xcheck_tb.sv || status=1; \
+	$(MAKE) scan-sim OWN=$(COMPACT_OWN) NETLIST=$(COMPACT_NETLIST) SCAN_TB=$(COMPACT_SRC)/tb/scan_shift_tb.sv || status=1; \
+	$(MAKE) slvt CHECK_LAYOUT=compact-final CHECK_DEF=$(COMPACT_DEF) || status=1; \
+	$(MAKE) idle-ratio SIGNOFF_CONFIG=signoff/$(COMPACT_TOP).toml SIGNOFF_RUN=$(COMPACT_SIGNOFF_RUN) \
+	  IDLE_RUN=$(COMPACT_SIGNOFF_RUN)_idle || status=1; \
+	$(MAKE) clock-report OWN=$(COMPACT_OWN) CHECK_LAYOUT=compact-final CHECK_RESULTS=$(COMPACT_RESULTS) CHECK_SRC=$(COMPACT_SRC) || status=1; \
+	$(MAKE) compact-check-floorplan || status=1; \
+	$(MAKE) compact-cell-breakdown || status=1; \
+	$(MAKE) compact-spares || status=1; \
+	$(MAKE) compact-final-equivalence || status=1; \
+	exit $$status
+
+compact-power-tt: compact-final
+	$(MAKE) power-tt SIGNOFF_CONFIG=signoff/$(COMPACT_TOP).toml TT_RUN=$(SIGNOFF_DIR)/$(COMPACT_TOP)_tt
+
+# Setup slack by path group at placement, after a repair in the session alone, or on the final
+# layout with the parasitics of a sign-off run (GROUPS_SPEF)
+compact-groups: compact-src
+	$(COMPACT_MAKE) place
+	cd $(COMPACT_SRC) && DB=$(abspath $(if $(GROUPS_SPEF),$(COMPACT_RESULTS)/6_final.odb,$(COMPACT_RESULTS)/3_place.odb)) \
+	  SPEF=$(if $(GROUPS_SPEF),$(abspath $(GROUPS_SPEF))) REPAIR=$(if $(GROUPS_SPEF),0,1) \
+	  SDC=constraints/$(TOP)_func.sdc FLOW_HOME=$(FLOW_HOME) \
+	  $(PNR_RUN) $(CURDIR)/flow/report_groups.tcl > $(abspath $(COMPACT))/groups.log 2>&1 \
+	  || { tail -5 $(abspath $(COMPACT))/groups.log; exit 1; }
+	grep -E "^(group|port|worst|tns)" $(COMPACT)/groups.log
+
+# Nets across north-south cuts every 10 um, against the M4 and M6 tracks at each cut
+compact-cuts: compact-place
+	$(PYTHON) scripts/crossing_count.py --def $(COMPACT_BUILD)/$(COMPACT_TOP)_placed.def \
+	  --cuts $(COMPACT_BUILD)/floorplan/cuts.txt
+
+# Cell count and centroid of each unit on the placed layout, against the plan
+compact-centroids: compact-place
+	$(PYTHON) scripts/unit_centroids.py $(COMPACT_BUILD)/$(COMPACT_TOP)_placed.def
+
+# Congestion map of the compact PE's final global route
+compact-congestion-map: compact-src
+	$(COMPACT_MAKE) congestion-map

@@ -46,13 +46,21 @@ proc spread {names layer edge from to} {
   }
 }
 
-# Put the inbound port on the west edge, beside the inbound logic at the west end of the bank row
-set inbound [concat [ports_of in_valid] [ports_of in_last] [ports_of in_ready] [ports_of in_data*]]
-spread $inbound M4 west [expr {$core_y1 - 96}] [expr {$core_y1 - 2}]
+# Span the inbound and outbound ports beside the bank row's ends, or where the floorplan
+# generator puts them (PORT_SPAN, lower and upper end in um)
+set span_bottom [expr {$core_y1 - 96}]
+set span_top [expr {$core_y1 - 2}]
+if {[info exists ::env(PORT_SPAN)]} {
+  lassign $::env(PORT_SPAN) span_bottom span_top
+}
 
-# Put the outbound port on the east edge, beside the outbound FIFO at the east end of the bank row
+# Put the inbound port on the west edge, beside the inbound logic
+set inbound [concat [ports_of in_valid] [ports_of in_last] [ports_of in_ready] [ports_of in_data*]]
+spread $inbound M4 west $span_bottom $span_top
+
+# Put the outbound port on the east edge, beside the outbound FIFO
 set outbound [concat [ports_of out_valid] [ports_of out_last] [ports_of out_ready] [ports_of out_data*]]
-spread $outbound M4 east [expr {$core_y1 - 96}] [expr {$core_y1 - 2}]
+spread $outbound M4 east $span_bottom $span_top
 
 # Put the clock at the south centre
 place_pin -pin_name clk -layer M5 -location [list $centre $::die_y0] -force_to_die_boundary

@@ -28,6 +28,9 @@ LANE8_MACROS = {
 }
 LANE8_COUNTS = {"bank": 4, "instruction": 4, "data": 2, "pattern": 1}
 STACK_GAP = 0.096
+COMPACT_MACROS = {"bank": BANKS, "instruction": INSTRUCTION, "data": DATA, "pattern": [PATTERN]}
+SPAN_TOLERANCE = 0.05
+SPAN_MATCH = 1.0
 
 
 class Design:
@@ -330,6 +333,95 @@ def check_macros_8lane(checker, design, sizes, core, halo, places):
     check_keep_outs(checker, design, sizes, boxes, halo)
 
 
+def check_macros_compact(checker, design, sizes, core, halo, places):
+    """Hold the compact PE's macros to its plan: the bank row flush north and west, the instruction macros in the
+    south-west corner, the pattern and data macros in the south-east corner."""
+    macros = {name for name, (master, _) in design.components.items() if master.startswith("fakeram")}
+    names = [name for group in COMPACT_MACROS.values() for name in group]
+    checker.check(not macros - set(names), f"macros outside the plan: {sorted(macros - set(names))}")
+    for kind, group in COMPACT_MACROS.items():
+        found = [name for name in group if name in macros]
+        if not checker.check(len(found) == len(group), f"{len(found)} {kind} macros, planned {len(group)}"):
+            return
+    for name in names:
+        if not checker.check(design.components[name][1], f"macro {name} is unplaced"):
+            return
+    boxes = {name: macro_box(design, sizes, name) for name in names}
+    orient = {name: ORIENT.get(design.components[name][1][2], design.components[name][1][2]) for name in names}
+
+    # Compare with the generated places
+    for name in names:
+        if not checker.check(name in places, f"{name} has no generated place"):
+            continue
+        x, y, planned = places[name]
+        checker.check(abs(boxes[name][0] - x) < 0.01 and abs(boxes[name][1] - y) < 0.01 and orient[name] == planned,
+                      f"{name} at {boxes[name][0]:.3f} {boxes[name][1]:.3f} {orient[name]}, planned {x} {y} {planned}")
+
+    # Hold the bank row to the north edge from the west edge, low west of high, in facing pairs
+    row = sorted(BANKS, key=lambda name: boxes[name][0])
+    for name in BANKS:
+        checker.check(abs(boxes[name][3] - core[3]) < 0.01, f"{name} is not flush with the north edge")
+    checker.check(abs(boxes[row[0]][0] - core[0]) < 0.01, "bank row is not flush with the west edge")
+    checker.check(set(row[:4]) == set(BANKS[:4]), "low bank macros are not the west half of the bank row")
+
+    # Hold the instruction macros to the south-west corner as two facing pairs
+    west = sorted(INSTRUCTION, key=lambda name: boxes[name][0])
+    checker.check(abs(boxes[west[0]][0] - core[0]) < 0.01, "instruction macros are not flush with the west edge")
+
+    # Hold the pattern macro back to back with data macro 0, and data macro 1 to the east edge
+    east = [PATTERN, DATA[0], DATA[1]]
+    checker.check(abs(boxes[DATA[1]][2] - core[2]) < 0.01, f"{DATA[1]} is not flush with the east edge")
+    checker.check(abs(boxes[DATA[0]][0] - boxes[PATTERN][2]) < 0.01, f"pattern macro and {DATA[0]} do not abut back to back")
+    checker.check(orient[PATTERN] == "R0", f"pattern macro is {orient[PATTERN]}, its pins do not face west")
+    for name in west + east:
+        checker.check(abs(boxes[name][1] - core[1]) < 0.01, f"{name} is not flush with the south edge")
+
+    # Hold each row of macros to facing pairs: a channel inside a pair, backs abutting between pairs
+    for group in (row, west, east[1:]):
+        for index, name in enumerate(group):
+            checker.check(orient[name] == ("MY" if index % 2 == 0 else "R0"), f"{name} is {orient[name]}, not in a facing pair")
+        for index in range(len(group) - 1):
+            gap = boxes[group[index + 1]][0] - boxes[group[index]][2]
+            if index % 2 == 0:
+                checker.check(14.0 <= gap <= 16.0, f"channel of {gap:.2f} um between {group[index]} and {group[index + 1]}")
+            else:
+                checker.check(abs(gap) < 0.01, f"{group[index]} and {group[index + 1]} do not abut back to back")
+
+    check_gaps(checker, boxes, core, set())
+    check_keep_outs(checker, design, sizes, boxes, halo)
+
+
+def read_span(outline):
+    """The generated port span, lower and upper end in um, or None."""
+    words = outline.get("PORT_SPAN", "").split()
+    try:
+        bottom, top = (float(word) for word in words)
+    except ValueError:
+        return None
+    return (bottom, top) if bottom < top else None
+
+
+def check_port_spans(checker, design, span):
+    """Hold the inbound and outbound pins inside the port span, at the same height on both edges."""
+    bottom, top = span
+    heights = {"in_": [], "out_": []}
+    for name, (_, location) in design.pins.items():
+        prefix = next((prefix for prefix in heights if name.startswith(prefix)), None)
+        if prefix is None or location is None:
+            continue
+        heights[prefix].append(location[1])
+        checker.check(bottom - SPAN_TOLERANCE <= location[1] <= top + SPAN_TOLERANCE,
+                      f"pin {name} at y = {location[1]:.2f} um is outside the port span of {bottom} to {top} um")
+    inbound, outbound = heights["in_"], heights["out_"]
+    if not checker.check(inbound and outbound, f"{len(inbound)} inbound and {len(outbound)} outbound pins placed"):
+        return
+    print(f"check_floorplan: inbound pins from {min(inbound):.2f} to {max(inbound):.2f} um, outbound from "
+          f"{min(outbound):.2f} to {max(outbound):.2f} um, port span {bottom} to {top} um")
+    checker.check(abs(min(inbound) - min(outbound)) <= SPAN_MATCH and abs(max(inbound) - max(outbound)) <= SPAN_MATCH,
+                  f"inbound pins from {min(inbound):.2f} to {max(inbound):.2f} um and outbound from "
+                  f"{min(outbound):.2f} to {max(outbound):.2f} um do not face each other within {SPAN_MATCH} um")
+
+
 def check_pins(checker, design):
     x0, y0, x1, y1 = design.die
     for name, (layer, location) in design.pins.items():
@@ -456,7 +548,7 @@ def main():
     parser.add_argument("--spread", type=int, default=1, help="most flops by which two chains may differ")
     parser.add_argument("--end-distance", type=float, default=END_DISTANCE,
                         help="farthest a chain's first or last flop may lie from its scan pin, in um")
-    parser.add_argument("--plan", choices=("block", "lane8"), default="block", help="macro plan to hold the layout to")
+    parser.add_argument("--plan", choices=("block", "lane8", "compact"), default="block", help="macro plan to hold the layout to")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
 
@@ -471,12 +563,22 @@ def main():
     print(f"check_floorplan: reading {args.def_file}")
     design = Design(args.def_file)
     start = Design(args.floorplan_def) if args.floorplan_def else design
+
+    # Hold the compact PE to a ceiling, since its outline departs from the planned utilization
+    if args.plan == "compact":
+        checker.check(args.max_utilization, "the compact plan takes a utilization ceiling (--max-utilization)")
     check_utilization(checker, start, sizes, core, args.max_utilization)
     if args.plan == "lane8":
         check_macros_8lane(checker, design, sizes, core, halo, read_places(args.macro_places))
+    elif args.plan == "compact":
+        check_macros_compact(checker, design, sizes, core, halo, read_places(args.macro_places))
     else:
         check_macros(checker, design, sizes, core, halo, read_places(args.macro_places))
     check_pins(checker, design)
+    if args.plan == "compact":
+        span = read_span(outline)
+        if checker.check(span, f"the outline gives no PORT_SPAN of a lower and an upper end ({args.outline})"):
+            check_port_spans(checker, design, span)
     check_chains(checker, design, args.spare_prefix, args.spread, args.end_distance)
 
     for fault in checker.faults:

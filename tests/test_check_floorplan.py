@@ -49,13 +49,14 @@ def read_places(path):
             for name, x, y, orient in re.findall(r"\{(\S+) (\S+) (\S+) (\w+)\}", path.read_text())]
 
 
-def make_def(path, die, core, places):
+def make_def(path, die, core, places, port_start=None, port_step=0.6):
     """A placed layout as the flow would leave it: macros as planned, pins on their edges, chains stitched."""
     centre = (die[0] + die[2]) / 2
     pins = [("clk", "INPUT", "M5", centre, die[1])]
+    port_start = core[3] - 90 if port_start is None else port_start
     for index in range(128):
-        pins.append((f"in_data[{index}]", "INPUT", "M4", die[0], core[3] - 90 + index * 0.6))
-        pins.append((f"out_data[{index}]", "OUTPUT", "M4", die[2], core[3] - 90 + index * 0.6))
+        pins.append((f"in_data[{index}]", "INPUT", "M4", die[0], port_start + index * port_step))
+        pins.append((f"out_data[{index}]", "OUTPUT", "M4", die[2], port_start + index * port_step))
     for chain in range(CHAINS):
         side = -1 if chain < 8 else 1
         offset = 8 + (chain % 8) * 2.4
@@ -280,3 +281,150 @@ def test_lane8_abutting_instruction_macros_fail(lane8):
     result = run_lane8_check(lane8, lane8 / "abutting.def")
     assert result.returncode == 1
     assert "u_imem.u_sram1.u_macro is not stacked on u_imem.u_sram3.u_macro two M4 tracks apart" in result.stdout
+
+
+COMPACT_CORE = ("214.704", "162.0")
+
+
+def read_span(path):
+    for line in path.read_text().splitlines():
+        if line.startswith("export PORT_SPAN = "):
+            return [float(word) for word in line.split(" = ")[1].split()]
+    raise AssertionError(f"{path} gives no PORT_SPAN")
+
+
+@pytest.fixture(scope="module")
+def compact(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("compact")
+    print("test_check_floorplan: generating the compact outline and a placed layout")
+    make_netlist(folder / "netlist.v")
+    lefs = [str(LEF_DIR / f"{master}.lef") for master in MACROS] + [str(LEF_DIR / "asap7sc7p5t_28_R_1x_220121a.lef")]
+    subprocess.run([sys.executable, str(ROOT / "flow/floorplan_compact.py"), "--netlist", str(folder / "netlist.v"),
+                    "--lef", *lefs, "--out-dir", str(folder), "--frozen-core", *COMPACT_CORE,
+                    "--max-utilization", "0.66"], check=True)
+    die, core = read_outline(folder / "floorplan.mk")
+    bottom, top = read_span(folder / "floorplan.mk")
+    masters = {name: master for master, names in MACROS.items() for name in names}
+    places = [(name, masters[name], x, y, orient) for name, x, y, orient in read_places(folder / "macro_places.tcl")]
+    make_def(folder / "good.def", die, core, places, port_start=bottom + 0.12, port_step=(top - bottom) / 128)
+    return folder
+
+
+def run_compact_check(folder, def_file, outline="floorplan.mk", ceiling=("--max-utilization", "0.66"),
+                      places="macro_places.tcl"):
+    command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--def", str(def_file),
+               "--config", str(ROOT / "flow/config.mk"), "--outline", str(folder / outline),
+               "--macro-places", str(folder / places), "--lef-dir", str(LEF_DIR), "--plan", "compact",
+               *ceiling]
+    result = subprocess.run(command, capture_output=True, text=True)
+    print(result.stdout)
+    return result
+
+
+def move_pin(text, name, x, y):
+    pattern = rf"(- {re.escape(name)} .*?\+ PLACED \( )-?\d+ -?\d+"
+    moved = re.sub(pattern, rf"\g<1>{um(x)} {um(y)}", text)
+    assert moved != text
+    return moved
+
+
+def pin_place(text, name):
+    match = re.search(rf"- {re.escape(name)} .*?\+ PLACED \( (-?\d+) (-?\d+)", text)
+    return int(match.group(1)) / DBU, int(match.group(2)) / DBU
+
+
+def test_compact_layout_passes(compact):
+    result = run_compact_check(compact, compact / "good.def")
+    assert result.returncode == 0
+    assert "check_floorplan: utilization 0.574" in result.stdout
+    assert "port span 46.32 to 78.0 um" in result.stdout
+    assert "check_floorplan: PASS" in result.stdout
+
+
+def test_compact_layout_fails_the_block_plan(compact):
+    result = run_check(compact, compact / "good.def")
+    assert result.returncode == 1
+    assert "starting utilization 0.574, planned 0.46" in result.stdout
+    assert "pin in_data[0] at y" not in result.stdout
+
+
+def test_compact_plan_without_ceiling_fails(compact):
+    result = run_compact_check(compact, compact / "good.def", ceiling=())
+    assert result.returncode == 1
+    assert "the compact plan takes a utilization ceiling (--max-utilization)" in result.stdout
+
+
+def test_compact_utilization_over_ceiling_fails(compact):
+    result = run_compact_check(compact, compact / "good.def", ceiling=("--max-utilization", "0.55"))
+    assert result.returncode == 1
+    assert "starting utilization 0.574, above the ceiling of 0.55" in result.stdout
+
+
+def test_compact_port_outside_span_fails(compact):
+    text = (compact / "good.def").read_text()
+    x, _ = pin_place(text, "out_data[5]")
+    (compact / "port_outside_span.def").write_text(move_pin(text, "out_data[5]", x, 100.0))
+    result = run_compact_check(compact, compact / "port_outside_span.def")
+    assert result.returncode == 1
+    assert "pin out_data[5] at y = 100.00 um is outside the port span of 46.32 to 78.0 um" in result.stdout
+    assert "not on the east edge" not in result.stdout
+
+
+def test_compact_spans_apart_fail(compact):
+    text = (compact / "good.def").read_text()
+    for index in range(120, 128):
+        x, _ = pin_place(text, f"out_data[{index}]")
+        text = move_pin(text, f"out_data[{index}]", x, 50.0 + index * 0.048)
+    (compact / "spans_apart.def").write_text(text)
+    result = run_compact_check(compact, compact / "spans_apart.def")
+    assert result.returncode == 1
+    assert "outside the port span" not in result.stdout
+    assert "do not face each other within 1.0 um" in result.stdout
+
+
+def test_compact_inbound_pin_on_east_edge_fails(compact):
+    text = (compact / "good.def").read_text()
+    _, y = pin_place(text, "in_data[7]")
+    die = read_outline(compact / "floorplan.mk")[0]
+    (compact / "inbound_east.def").write_text(move_pin(text, "in_data[7]", die[2], y))
+    result = run_compact_check(compact, compact / "inbound_east.def")
+    assert result.returncode == 1
+    assert "pin in_data[7] is not on the west edge" in result.stdout
+
+
+def test_compact_bank_row_off_west_edge_fails(compact):
+    # Move the bank row 2.16 um east in the layout and in the generated places alike
+    text = (compact / "good.def").read_text()
+    places = (compact / "macro_places.tcl").read_text()
+    for name in MACROS["fakeram_256x128"]:
+        match = re.search(rf"- {re.escape(name)} fakeram_256x128 \+ FIXED \( (\d+) (\d+) \)", text)
+        text = text.replace(match.group(0), match.group(0).replace(f"( {match.group(1)} ",
+                                                                   f"( {int(match.group(1)) + 2160} "))
+        match = re.search(rf"\{{{re.escape(name)} (\S+) ", places)
+        places = places.replace(match.group(0), f"{{{name} {float(match.group(1)) + 2.16:.4f} ")
+    (compact / "bank_row_east.def").write_text(text)
+    (compact / "bank_row_east.tcl").write_text(places)
+    result = run_compact_check(compact, compact / "bank_row_east.def", places="bank_row_east.tcl")
+    assert result.returncode == 1
+    assert "bank row is not flush with the west edge" in result.stdout
+    assert "u_vec.u_bank0.u_sram_lo.u_macro is 2.16 um from a core edge" in result.stdout
+    assert "planned" not in result.stdout
+    assert "not flush with the north edge" not in result.stdout
+
+
+def test_compact_missing_data_macro_fails(compact):
+    text = (compact / "good.def").read_text()
+    removed = re.sub(r"- u_dmem\.u_sram1\.u_macro fakeram7_256x32 [^\n]*\n", "", text)
+    assert removed != text
+    (compact / "no_data_macro.def").write_text(removed)
+    result = run_compact_check(compact, compact / "no_data_macro.def")
+    assert result.returncode == 1
+    assert "1 data macros, planned 2" in result.stdout
+
+
+def test_compact_missing_port_span_fails(compact):
+    lines = (compact / "floorplan.mk").read_text().splitlines()
+    (compact / "no_span.mk").write_text("".join(line + "\n" for line in lines if "PORT_SPAN" not in line))
+    result = run_compact_check(compact, compact / "good.def", outline="no_span.mk")
+    assert result.returncode == 1
+    assert "the outline gives no PORT_SPAN of a lower and an upper end" in result.stdout

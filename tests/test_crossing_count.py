@@ -53,3 +53,74 @@ def test_unreadable_crossing_file_fails(tmp_path):
     result = run(tmp_path)
     assert result.returncode == 2
     assert "FAIL" in result.stdout
+
+
+def write_cuts(folder, lines):
+    (folder / "cuts.txt").write_text("# x, M4 tracks, M4 after the reserve, M6 tracks, M6 after the reserve\n"
+                                     + "".join(line + "\n" for line in lines))
+
+
+def run_cuts(folder):
+    result = subprocess.run([sys.executable, str(SCRIPT), "--def", str(folder / "top.def"), "--cuts",
+                             str(folder / "cuts.txt")], capture_output=True, text=True)
+    print(result.stdout)
+    return result
+
+
+# Two nets cross x = 50, one of them and a port net cross x = 95, none crosses x = 5
+CUT_NETS = NETS + [("port", [("east_b", "Y"), ("PIN", "out")])]
+
+
+def add_port(folder):
+    text = (folder / "top.def").read_text()
+    port = ("PINS 1 ;\n    - out + NET port + DIRECTION OUTPUT + USE SIGNAL + LAYER M4 ( -12 -12 ) ( 12 12 ) "
+            "+ PLACED ( 100000 60000 ) N ;\nEND PINS\nNETS")
+    (folder / "top.def").write_text(text.replace("NETS", port, 1))
+
+
+def test_cuts_within_share_pass(tmp_path):
+    write_case(tmp_path, CUT_NETS, 4)
+    add_port(tmp_path)
+    write_cuts(tmp_path, ["cut 5.000 8 6 4 4", "cut 50.000 6 4 2 1", "cut 95.000 4 3 2 1"])
+    result = run_cuts(tmp_path)
+    assert result.returncode == 0
+    assert "cut at x = 5.00 um: 0 nets, 10 usable M4 and M6 tracks, 0.0%" in result.stdout
+    assert "cut at x = 50.00 um: 2 nets, 5 usable M4 and M6 tracks, 40.0%" in result.stdout
+    assert "cut at x = 95.00 um: 1 nets, 4 usable M4 and M6 tracks, 25.0%" in result.stdout
+    assert "worst cut at x = 50.00 um: 2 nets, 40.0% of 5 usable tracks" in result.stdout
+    assert "crossing_count: PASS 3 cuts" in result.stdout
+
+
+def test_one_crowded_cut_fails(tmp_path):
+    write_case(tmp_path, CUT_NETS, 4)
+    add_port(tmp_path)
+    write_cuts(tmp_path, ["cut 5.000 8 6 4 4", "cut 50.000 6 3 2 0", "cut 95.000 4 3 2 1"])
+    result = run_cuts(tmp_path)
+    assert result.returncode == 1
+    assert "FAIL the cut at x = 50.00 um needs 66.7% of its tracks, more than 50%" in result.stdout
+    assert "x = 95.00 um needs" not in result.stdout
+    assert "PASS" not in result.stdout
+
+
+def test_malformed_cuts_file_fails(tmp_path):
+    write_case(tmp_path, CUT_NETS, 4)
+    add_port(tmp_path)
+    write_cuts(tmp_path, ["cut 5.000 8 6 4 4", "cut 50.000 6 four 2 1"])
+    result = run_cuts(tmp_path)
+    assert result.returncode == 2
+    assert "cuts.txt:3: cannot parse: cut 50.000 6 four 2 1" in result.stdout
+
+
+def test_cuts_file_without_cuts_fails(tmp_path):
+    write_case(tmp_path, CUT_NETS, 4)
+    write_cuts(tmp_path, [])
+    result = run_cuts(tmp_path)
+    assert result.returncode == 2
+    assert "gives no cut" in result.stdout
+
+
+def test_missing_cuts_file_fails(tmp_path):
+    write_case(tmp_path, CUT_NETS, 4)
+    result = run_cuts(tmp_path)
+    assert result.returncode == 2
+    assert "FAIL" in result.stdout
