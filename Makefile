@@ -211,6 +211,11 @@ ci:
 	signoff run signoff/$(LANE8_TOP).toml --only lock,design,bench --out $(SIGNOFF_DIR)/lane8_bench
 	$(LANE8_MAKE) ci-flow check-floorplan equivalence
 	$(MAKE) lane8-early
+	$(MAKE) compact-src
+	signoff run signoff/$(COMPACT_TOP).toml --only lock,design,bench --out $(SIGNOFF_DIR)/compact_bench
+	$(COMPACT_MAKE) ci-flow check-floorplan equivalence
+	$(MAKE) compact-cuts
+	$(MAKE) compact-early
 	@echo "ci: every step passed"
 
 # Hand-off views: GDS, netlist, SPEF, SDC by mode, LEF abstract and Liberty at SS, TT and FF.
@@ -265,7 +270,7 @@ define view_lib
 endef
 
 .PHONY: eco-views update-views
-views eco-views grade-views meco-views lane8-views:
+views eco-views grade-views meco-views lane8-views compact-views:
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
 	cp $(VIEW_GDS) $(VIEW_DIR)/$(VIEW_NAME).gds
@@ -289,6 +294,8 @@ update-views:
 	cp $(addprefix build/views/meco/,$(COMMITTED_VIEWS)) views/meco/
 	mkdir -p views/lane8
 	cp $(addprefix build/views/lane8/,$(subst $(TOP),$(LANE8_TOP),$(COMMITTED_VIEWS))) views/lane8/
+	mkdir -p views/compact
+	cp $(addprefix build/views/compact/,$(subst $(TOP),$(COMPACT_TOP),$(COMMITTED_VIEWS))) views/compact/
 
 # Layout picture of the final GDS
 picture: final
@@ -382,7 +389,8 @@ own-checks: final
 	exit $$status
 
 # Whole sign-off from committed files: layout to GDS, views, the command and the own checks, for the
-# 800 MHz block, its late change, the 1 GHz grade, its metal-only change and the 8-lane derivative in turn
+# 800 MHz block, its late change, the 1 GHz grade, its metal-only change, the 8-lane derivative and
+# the compact PE in turn
 signoff: final views
 	mkdir -p $(SIGNOFF_DIR)
 	status=0; \
@@ -400,6 +408,9 @@ signoff: final views
 	$(MAKE) lane8-final lane8-views || status=1; \
 	$(MAKE) lane8-signoff || status=1; \
 	$(MAKE) lane8-own-checks || status=1; \
+	$(MAKE) compact-final compact-views || status=1; \
+	$(MAKE) compact-signoff || status=1; \
+	$(MAKE) compact-own-checks || status=1; \
 	exit $$status
 
 # The same run with the release bars, under which nothing may be open
@@ -1136,10 +1147,18 @@ compact-groups: compact-src
 	  || { tail -5 $(abspath $(COMPACT))/groups.log; exit 1; }
 	grep -E "^(group|port|worst|tns)" $(COMPACT)/groups.log
 
-# Nets across north-south cuts every 10 um, against the M4 and M6 tracks at each cut
+# Nets across north-south cuts every 10 um, against the M4 and M6 tracks at each cut. A count
+# over its share passes only while signoff/pending lists it as a miss under cut_count, and a
+# listed miss that no longer fails fails, so that its row is removed
 compact-cuts: compact-place
-	$(PYTHON) scripts/crossing_count.py --def $(COMPACT_BUILD)/$(COMPACT_TOP)_placed.def \
-	  --cuts $(COMPACT_BUILD)/floorplan/cuts.txt
+	@status=0; $(PYTHON) scripts/crossing_count.py --def $(COMPACT_BUILD)/$(COMPACT_TOP)_placed.def \
+	  --cuts $(COMPACT_BUILD)/floorplan/cuts.txt || status=$$?; \
+	listed=$$(grep -c '^cut_count ' signoff/pending 2>/dev/null); \
+	if [ $$status -eq 1 ] && [ "$$listed" = 1 ]; then \
+	  echo "compact-cuts: listed miss: $$(grep '^cut_count ' signoff/pending)"; status=0; \
+	elif [ $$status -eq 0 ] && [ "$$listed" != 0 ] && [ -n "$$listed" ]; then \
+	  echo "compact-cuts: the count passes, so the cut_count row in signoff/pending must go"; status=1; fi; \
+	exit $$status
 
 # Cell count and centroid of each unit on the placed layout, against the plan
 compact-centroids: compact-place

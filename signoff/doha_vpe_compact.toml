@@ -56,7 +56,8 @@ from_ns = "$power_from"
 to_ns = "$power_to"
 
 # Package feed points on the M9 straps, 40 um apart for each net, VDD 20 um from VSS both ways.
-# VDD takes five rows from 4 um to 164 um, one at each edge, and VSS the four rows between
+# VDD takes five rows from 4 um to 164 um, one at each edge, and VSS the four rows between. With
+# the rows swapped, VDD dropped 3.04% at the pattern macro on a trial layout (runs/compact.rst)
 sources.VDD = [
   ["M9", 8.16, 4.0], ["M9", 48.16, 4.0], ["M9", 88.16, 4.0], ["M9", 128.16, 4.0], ["M9", 168.16, 4.0], ["M9", 208.16, 4.0],
   ["M9", 8.16, 44.0], ["M9", 48.16, 44.0], ["M9", 88.16, 44.0], ["M9", 128.16, 44.0], ["M9", 168.16, 44.0], ["M9", 208.16, 44.0],

@@ -1,0 +1,120 @@
+Compact PE
+==========
+
+This record covers the layout of ``doha_vpe_compact`` from its first
+synthesis to sign-off: the count against the plan, the outline, the track
+count at the cuts (review finding C1), the feed points (C2), each trial with
+its placement judgement and routes, and the sign-off figures. The compact
+PE is specified in *Doha-VPE compact PE*, and its patches and area table are
+in ``compact/README.rst``.
+
+First synthesis
+---------------
+
+The first synthesis of the compact PE's RTL (patches 0001 to 0003, the
+metal-only database's RTL under its new name at 1.25 ns) gave 46,752 cells,
+6,589 of them registers, and 19,784.6 um2 with the 15 macros (13,703.7 um2),
+so 6,080.9 um2 of standard cells before scan and 6,849 um2 with every flop
+counted as a scan flop. The plan had estimated 48,000 cells and 7,700 um2
+after scan, and the locked limit is 96,000.
+
+Two patches then took area out of the lanes, with the bench passing in full
+(``compact/README.rst``). The flow's synthesis counted:
+
+=====================================  =======  =========  ==============  ==========
+RTL                                    Cells    Registers  Area with       Cells with
+                                                           macros (um2)    scan (um2)
+=====================================  =======  =========  ==============  ==========
+0001 to 0003 (first synthesis)         46,752   6,589      19,784.6        6,849
+with 0004, the plain accumulate sum    43,678   6,589      19,491.7
+with 0005, no constant product flops   42,580   6,269      19,334.9        6,376
+=====================================  =======  =========  ==============  ==========
+
+By unit, from the synthesis that keeps the hierarchy (``make compact-units``,
+where nothing is shared across module boundaries, so the totals are higher),
+the 16 lanes went from 35,552 cells (4,253.1 um2) to 32,688 (3,889.4 um2).
+The lanes are 66% of the cells, the scalar core 14% and the vector control,
+operand selects and banks 11%.
+
+Outline
+-------
+
+The outline was fixed before the first layout, from the slot rather than
+from a synthesis (commit 25da632): a core of 214.704 x 162.0 um (497 columns
+of 0.432 um, 75 rows of 2.16 um) and a die of 219.024 x 166.32 um,
+36,428 um2 against the goal of 36,465 um2. ``flow/floorplan_compact.py``
+prints it and stops if the cells with scan fill the core beyond 66%:
+
+.. code-block:: text
+
+   floorplan: 42565 standard cells, cell area 6376 um2 with scan, macro area 13704 um2
+   floorplan: core 214.704 x 162.0 um, die 219.024 x 166.320 um (36428 um2), utilization 0.577
+   floorplan: bank row 194.24 um from the west edge, 20.46 um free east
+   floorplan: corner groups 63.68 and 48.56 um wide, lane band 102.46 um wide at its full 78.00 um, 36.00 um over the corners
+   floorplan: inbound and outbound spans from 46.32 to 78.00 um
+
+Track count at the cuts (C1)
+----------------------------
+
+The generator counts the east-west tracks at 21 north-south cuts, every
+10 um from x = 12.16 um: 562 usable M4 tracks above a corner group and 1,218
+in the band between the groups, and 2,162 to 2,184 usable M6 tracks over the
+whole height. ``make compact-cuts`` counts the nets of the placed design
+whose pins lie on both sides of each cut. The plan allows at most 50% of the
+usable tracks at any cut. Three arrangements were counted:
+
+=====  ====================================================  ==============  ===============
+Trial  Arrangement                                           Cuts over 50%   Worst cut
+=====  ====================================================  ==============  ===============
+t1     first RTL, placement free                             8 of 21         63.7% at 122.16
+t2     first RTL, core, inbound and outbound FIFO fenced     12 of 21        80.4% at 62.16
+       into the corner strips
+t3     final RTL, placement free                             11 of 21        68.6% at 122.16
+=====  ====================================================  ==============  ===============
+
+No arrangement met the count. In t1 the placer put the scalar core in the
+band's south middle, between the instruction macros in the south-west and
+the data macros in the south-east, and four lanes in each corner strip. At
+the worst cut 2,164 nets crossed, 493 of them wholly in the bank row's
+height over M6. t2 held the plan's drawing with exclusive regions: the core's
+and the ports' registers, and the gates between them that fed nothing else,
+were fenced into the strips above the corner groups (770 um2 in 2,292 um2
+in the west, 237 um2 in 3,467 um2 in the east), so that the lanes kept the
+band. The count rose at every cut, to 80.4%, since the fenced core packed
+its own nets into 36 um of height, and its memory buses then crossed the
+whole band to the data macros. The regions were dropped, and the script
+that made them was not kept. On t3, 2,328 nets cross the worst cut: 604 of
+them span less than 10 um and 794 more than 50 um.
+
+The count is a forecast, and the routes did not bear it out. Every trial's
+global route had no overflow under the block's reserves (25% of M2 to M5 and
+10% of M6 and M7), and detailed routing of t1 and t3 ended with no
+violation. The die area goal is therefore kept, and the count's miss stands
+in ``signoff/pending`` under ``cut_count``, which ``make compact-cuts`` reads.
+
+Unit places
+-----------
+
+``make compact-centroids`` gives the mean place of each unit's named cells
+(synthesis names registers and a few gates by their unit) on the signed-off
+placement, t3:
+
+==================  =====  =============  ===========================================
+Unit                Cells  Centroid (um)  Plan
+==================  =====  =============  ===========================================
+u_core              1,382  137.9, 19.8    strip above the south-west group
+u_inbound           276    25.0, 62.0     strip above the south-west group
+u_outbound          650    132.8, 87.8    strip above the south-east group
+u_cfg               152    159.2, 34.6    corner strips, by the south pins
+u_cpif              14     109.8, 6.3     by the south pins
+u_clock_gates       23     109.7, 37.4    by the south pins
+lanes 0 to 7        174    38.7 to 90.5   band, west half
+lanes 8 to 15       174    118.9 to 193.2 band, east half
+==================  =====  =============  ===========================================
+
+The inbound logic and the lanes keep the plan's halves, and lanes 6, 14 and
+15 stand in bank pin channels, where the plan allows them. Lanes 4, 5 and 7
+lie above the south-west group and lanes 9 to 12 above the south-east group,
+and the scalar core sits in the band's south middle, between the instruction
+and the data macros, as on t1. The outbound FIFO sits in the bank pin
+channels of the east half, which its read data comes from.
