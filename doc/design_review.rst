@@ -579,3 +579,42 @@ results are those of the compact PE's bench, trials and sign-off
      - The compact PE's own specification states the departure and its
        outline, and the check holds it to a utilization ceiling.
      - the floorplan check in CI
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Id
+     - Result
+   * - C1
+     - Not met. The generator's count at 21 cuts was taken on three
+       arrangements, and none kept every cut at or under 50% of the usable
+       M4 and M6 tracks: 8 cuts over (worst 63.7%) with the placement free,
+       12 (80.4%) with the scalar core, inbound logic and outbound FIFO
+       fenced into the corner strips as the plan draws them, and 11 (68.6%)
+       on the signed-off placement. The fences raised the count at every
+       cut and were dropped. Every trial's final global route had no
+       overflow and detailed routing ended with no violation, so the die
+       area goal is kept, and the miss stands in ``signoff/pending`` under
+       ``cut_count`` (``runs/compact.rst``). The count fails on a made-up
+       layout in ``tests/test_crossing_count.py``.
+   * - C2
+     - The sign-off drop check judged two row sets on the routed trial.
+       With VDD rows at 4 and 164 um and VSS rows between, the drop was
+       2.53% on VDD and 1.96% on VSS. With the rows swapped, VDD dropped
+       3.04% at the pattern macro, over the limit. The first set is the
+       one signed off.
+   * - C3
+     - The bank row stands flush with the west edge with 20.46 um free at
+       the east end, and the generator's gap check passes. Both port spans
+       lie between 46.32 and 78.0 um, and the floorplan check holds them
+       there (``make compact-check-floorplan``, in CI). The handshake rows
+       of the placement judgement read +199.7 ps for ``in_valid`` and
+       +176.7 ps for ``out_ready``.
+   * - C4
+     - The die is 219.024 x 166.32 um, 36,428 um2, under the goal of
+       36,465 um2, and the sign-off's goal check passes.
+   * - C5
+     - *Doha-VPE compact PE* states the outline and the departure from 46%.
+       The floorplan check holds the compact PE under a ceiling of 66%
+       (59.8% at sign-off) and fails it under the block's plan.

@@ -448,6 +448,52 @@ and do not shrink with the lanes.
 models ``doha_vpe_8lane_ss.lib``, ``_tt.lib`` and ``_ff.lib``. The abstract
 and timing models are committed under ``views/lane8``.
 
+Compact PE
+----------
+
+``doha_vpe_compact`` is the 16-lane PE for a slot of at most 36,465 um2. It
+has the block's pins, widths, edges and port budgets, its clock, modes and
+configuration registers, and the function of the metal-only database
+(*Doha-VPE compact PE*), so software sees the metal-only database. The
+chip sees these differences.
+
+=========================  ============================  ============================
+Item                       Block                         Compact PE
+=========================  ============================  ============================
+Die                        245.376 x 185.76 um           219.024 x 166.32 um
+Core                       241.056 x 181.44 um           214.704 x 162.0 um
+Die area                   45,581 um2                    36,428 um2
+Inbound and outbound pins  y = 87.936 to 181.248 um      y = 46.43 to 77.87 um
+``clk`` on the south edge  x = 122.688 um                x = 109.5 um
+Power at full load, SS     113.1 mW                      112.2 mW
+Static drop, SS            2.59% (VSS)                   2.53% (VDD), 1.96% (VSS)
+Package feed points        VDD 30, VSS 20                VDD 30, VSS 20
+Spare cells                none                          960 in 77 clusters
+Scan chains                16 of 404 or 405 flops        16 of 391 or 392 flops
+=========================  ============================  ============================
+
+The pins keep their edges and order. The inbound port is on the west edge
+and the outbound port on the east edge, both spread over y = 46.32 to 78.0 um
+on M4, 131 pins 0.242 um apart, so the outbound span of one compact PE faces
+the inbound span of the next when they abut. Clock, reset, control and scan
+are on the south edge about the centre. The bank macros stand in one row
+along the north edge from the west edge, the instruction macros in the
+south-west corner, and the pattern and data macros in the south-east
+corner. The LEF abstract gives them as obstructions on M1 to M4.
+
+The power grid is the grade's, with M8 and M9 straps of 2 um. The package
+feeds the compact PE at VDD x = 8.16 + 40 *i* um (*i* = 0 to 5) and y = 4,
+44, 84, 124 and 164 um, and at VSS x = 28.16 + 40 *i* um (*i* = 0 to 4) and
+y = 24, 64, 104 and 144 um, 30 and 20 points. The SRAM power and drop are
+estimates, as for the block.
+
+``make compact-views`` writes the compact PE's views into
+``build/views/compact`` after ``make compact-final``:
+``doha_vpe_compact.gds``, ``.v``, ``.spef``, ``.lef``, ``_func.sdc``,
+``_shift.sdc`` and the timing models ``doha_vpe_compact_ss.lib``,
+``_tt.lib`` and ``_ff.lib``. The abstract and timing models are committed
+under ``views/compact``.
+
 Idle
 ----
 

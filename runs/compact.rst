@@ -67,8 +67,8 @@ usable tracks at any cut. Three arrangements were counted:
 Trial  Arrangement                                           Cuts over 50%   Worst cut
 =====  ====================================================  ==============  ===============
 t1     first RTL, placement free                             8 of 21         63.7% at 122.16
-t2     first RTL, core, inbound and outbound FIFO fenced     12 of 21        80.4% at 62.16
-       into the corner strips
+t2     RTL with 0004, core, inbound and outbound FIFO        12 of 21        80.4% at 62.16
+       fenced into the corner strips
 t3     final RTL, placement free                             11 of 21        68.6% at 122.16
 =====  ====================================================  ==============  ===============
 

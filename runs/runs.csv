@@ -68,3 +68,10 @@ lane8_l2,2026-12-21,eed075b0316b,global route,,,,,,,,upper instruction macros mi
 lane8_l3,2026-12-21,eed075b0316b,detailed route,,,,0,2,,,lower instruction macros one M4 track down; M4 spacing between the macros
 lane8_l4,2026-12-21,eed075b0316b,global placement,105.9,0,,,,,,frozen outline; lower instruction macros two M4 tracks down; 760 nets across the band's middle; 68 spare clusters, 890 spares
 lane8_l4,2026-12-21,eed075b0316b,sign-off,34.6,,15.4,0,0,31057,4493,make lane8-signoff --record at f19dbb6 inputs; SIGNOFF PASS 29; drop 2.51% VDD 2.85% VSS; 72.7 mW; idle 9.41%; 2583 cells added
+compact_synth,2026-12-21,5db816cb5f9e,synthesis,7,,,,,46752,6081,first synthesis of the compact PE at 1.25 ns; 6589 registers; area without the 15 macros' 13704 um2; estimate 48000 cells
+compact_t1,2026-12-21,5db816cb5f9e,global placement,61.8,0,,,,,,judged after a repair in its own session; fixed outline 214.704 x 162.0 um; 8 of 21 cuts over 50% of the tracks (worst 63.7%); 77 spare clusters, 960 spares
+compact_t1,2026-12-21,5db816cb5f9e,detailed route,,,,0,0,,,no overflow in the fresh final global route; flow setup +47.1 ps and hold +16.0 ps after the tree
+compact_t2,2026-12-21,,global placement,63.7,0,,,,,,RTL with patch 0004 and not 0005 (no commit has it); core, inbound and outbound FIFO fenced into the corner strips; 12 of 21 cuts over 50% (worst 80.4%); dropped
+compact_synth,2026-12-21,083895dde4ca,synthesis,-1,,,,,42580,5631,after patches 0004 and 0005; 6269 registers; area without the macros
+compact_t3,2026-12-21,083895dde4ca,global placement,71.5,0,,,,,,placement free; 11 of 21 cuts over 50% (worst 68.6%); 77 spare clusters, 960 spares
+compact_t3,2026-12-21,083895dde4ca,detailed route,,,,0,0,,,no overflow in the fresh final global route; flow setup +29.4 ps and hold +16.0 ps

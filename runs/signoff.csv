@@ -80,6 +80,26 @@ doha_vpe_8lane,setup_slack_ns,0.03458
 doha_vpe_8lane,synth_cells,27720
 doha_vpe_8lane,timed_endpoints,19138
 doha_vpe_8lane,wire_length_um,322470
+doha_vpe_compact,bench_corr_cycles,261
+doha_vpe_compact,bench_full_end_ns,2219.38
+doha_vpe_compact,bench_full_start_ns,588.125
+doha_vpe_compact,bench_idle_end_ns,2591.88
+doha_vpe_compact,bench_idle_start_ns,91.875
+doha_vpe_compact,bench_load_acc_cycles,6
+doha_vpe_compact,bench_shuffle_add_cycles,1
+doha_vpe_compact,bench_workload_end_ns,3188.12
+doha_vpe_compact,cell_area_um2,6945.43
+doha_vpe_compact,core_area_um2,34782
+doha_vpe_compact,die_area_um2,36428.1
+doha_vpe_compact,excepted_endpoints,0
+doha_vpe_compact,exceptions,2
+doha_vpe_compact,hold_slack_ns,0.015928
+doha_vpe_compact,period_ns,1.25
+doha_vpe_compact,power_mw,112.244
+doha_vpe_compact,setup_slack_ns,0.04238
+doha_vpe_compact,synth_cells,42565
+doha_vpe_compact,timed_endpoints,28270
+doha_vpe_compact,wire_length_um,534386
 doha_vpe_eco,bench_corr_cycles,261
 doha_vpe_eco,bench_full_end_ns,2219.38
 doha_vpe_eco,bench_full_start_ns,588.125
