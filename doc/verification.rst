@@ -513,3 +513,37 @@ the mutants of the default draw are caught, 30 of 30 and 20 of 20. The
 four-state reset check passes on the RTL and on the final netlist, and the
 scan shift simulation passes through all 16 chains of the final netlist
 (``make lane8-own-checks``, ``runs/lane8.rst``).
+
+Compact PE
+----------
+
+The compact PE, ``doha_vpe_compact``, has the function of the metal-only
+database at 16 lanes and 800 MHz (*Doha-VPE compact PE*). Its testbench is
+the metal-only database's with ``compact/0002-bench-compact.patch``, applied
+to the copy in ``build/compact/src`` (``make compact-src``). The patch only
+makes the testbench, the four-state reset check and the scan shift
+simulation instantiate ``doha_vpe_compact``. Every check, run and case
+stays as the metal-only database has it, and the bench reads the released
+cases of ``tests/cases``.
+
+Two RTL patches take area out of the lanes. ``0004`` brings back the plain
+accumulate sum of the late change's RTL in place of the grade's
+parallel-prefix adder, and ``0005`` stops registering the 20 bits of each
+lane's product that are constant for every pair of operands. Both were
+checked equal to the lane before them by a sequential equivalence check of
+the lane alone, with a deliberately wrong lane caught, and the constant bits
+by a proof on the multiplier alone, with bits that do change failing that
+proof. These checks ran in a scratch folder and are not part of the
+repository. The design's bench then passes in full.
+
+The sign-off command's function checks (``--only
+lock,design,bench,coverage,mutants`` on ``signoff/doha_vpe_compact.toml``)
+pass on the final RTL. All twelve runs and both gate-watch runs pass, with
+``corr_cycles`` 261, ``load_acc_cycles`` 6 and ``shuffle_add_cycles`` 1.
+Coverage reaches 99.3% of lines and branches, and the mutants of the
+default draw are caught, 30 of 30 and 20 of 20. By the design's bench alone
+29 of 30 are caught. The one left is the lane-gate mutant (``rst`` inverted
+in ``vec_en | rst``), which only the gate watch catches, as on every other
+configuration. The four-state reset check passes on the RTL and on the
+final netlist, and the scan shift simulation passes through all 16 chains
+of the final netlist (``make compact-own-checks``, ``runs/compact.rst``).

@@ -118,3 +118,114 @@ lie above the south-west group and lanes 9 to 12 above the south-east group,
 and the scalar core sits in the band's south middle, between the instruction
 and the data macros, as on t1. The outbound FIFO sits in the bank pin
 channels of the east half, which its read data comes from.
+
+Feed points (C2)
+----------------
+
+The sign-off drop check needs a routed layout for its extraction: on the
+placed trial it stopped with "extraction found no routed net". The two row
+sets were therefore judged on the routed t3 layout, with the grade's grid
+and the straps at 2 um:
+
+====================================================  ==========  ==========  ================
+Row set                                               VDD drop    VSS drop    Worst point
+====================================================  ==========  ==========  ================
+VDD at y = 4 to 164 um (five rows), VSS at 24 to      2.53%       1.96%       VDD at
+144 um (four rows), 30 and 20 points                                          instruction
+                                                                              macro 1
+VSS at y = 4 to 164 um, VDD at 24 to 144 um, 25 and   3.04%       1.80%       VDD at the
+24 points                                                                     pattern macro
+====================================================  ==========  ==========  ================
+
+.. code-block:: text
+
+   fail drop/VDD: 3.0383 % (at most 3), 19.1 mV at u_vec.u_pat.u_macro (176.664, 12.96)
+
+The first set has VDD rows 4 um from both edges and keeps both rails under
+3%. With the rows swapped, VDD has no row within 24 um of the south edge,
+where the instruction, data and pattern macros draw their current, and the
+drop rises over the limit. The sign-off configuration names the first set.
+Both rails' worst points lie at the south corner macros, not at the bank
+row.
+
+Sign-off
+--------
+
+``make compact-signoff SIGNOFF_FLAGS=--record`` on the t3 layout (inputs of
+commit 6450db0) gave SIGNOFF PASS on 29 checks, with frozen, antenna, levels,
+faults and record not applicable. Its figures are the record in
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS doha_vpe_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+=====================================  =============================
+Figure                                 Value
+=====================================  =============================
+setup slack, SS, ``func``              +42.4 ps
+hold slack, FF                         +15.9 ps
+clock latency, SS, and skew            284.2 ps, 23.0 ps
+port-register skew                     14.9 ps
+static drop, SS                        2.53% VDD, 1.96% VSS
+power at full load, SS                 112.2 mW, 96.3 mW of it SRAM
+die area                               36,428 um2
+utilization (sign-off's count)         59.8%
+wire length                            534,386 um
+cells after layout                     46,963, 42,565 synthesized
+DRC, LVS, router violations            none
+=====================================  =============================
+
+``make compact-own-checks`` passed every check on the same layout: the
+four-state reset check on the RTL and on the final netlist, the scan shift
+through all 16 chains (391 or 392 flops), SLVT 0% (6,091 LVT and 40,872 RVT
+cells), an idle share of 6.84% at SS, every root clock gate's enable with at
+least 737.0 ps to spare, the floorplan and scan check, the cells added by the
+layout (3,490 added and 52 synthesized buffers and ties removed: 1,971 for
+design repair, 842 hold buffers, 367 in the clock tree and 309 port
+buffers), the spare record, and the final netlist's equivalence with the
+patched RTL (EQUIVALENT).
+
+Spares
+------
+
+``flow/spares.tcl`` under the compact PE's settings laid 22 small clusters
+in the 7 macro pin channels, 19 on the 40 x 20 um grid and 36 fill clusters
+where the row area was still farther than 19 um from a cluster: 77 clusters
+and 960 spares, against the plan's estimate of about 1,000. On the signed-off
+layout every one of 46,003 standard cells lies within 20 um of a cluster
+(largest 18.7 um, median 8.4 um), the 8,956 cells in the macro channels
+within 17.2 um (``make compact-spares``). The 96 spare flops stand off the
+scan chains.
+
+Against the block
+-----------------
+
+The block's figures are those of its recorded run (release 1.1, rebuilt byte
+for byte since), the metal-only database's those of its recorded run
+(release 2.1), whose function the compact PE has at 1 GHz, and the compact
+PE's those of the run above.
+
+=============================  =================  ====================  =================
+Figure                         Block              Metal-only database   Compact PE
+=============================  =================  ====================  =================
+clock                          800 MHz            1 GHz                 800 MHz
+die                            45,581 um2         45,581 um2            36,428 um2
+utilization (sign-off count)   47.5%              49.4%                 59.8%
+wire length                    569,095 um         589,831 um            534,386 um
+cells synthesized              40,962             48,135                42,565
+cells after layout             46,351             54,806 with spares    46,963 with spares
+power at full load, SS         113.1 mW           141.7 mW              112.2 mW
+static drop, SS                2.59% VSS,         2.58% VSS,            2.53% VDD,
+                               2.12% VDD          2.31% VDD             1.96% VSS
+idle share, SS                 6.69%              6.06%                 6.84%
+worst setup slack              +56.5 ps           +24.2 ps              +42.4 ps
+worst hold slack, FF           +11.7 ps           +15.6 ps              +15.9 ps
+=============================  =================  ====================  =================
+
+The compact PE takes 79.9% of the block's die with 6% less wire, because
+the same nets run over a smaller outline. It draws about the same power as
+the block, and its drop is lower on 50 feed points against the block's 54,
+since its straps are 2 um wide rather than 1.6 um and each net has a row
+near both the north and the south edges. The drop figures rest on the SRAM
+power estimates.

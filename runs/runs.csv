@@ -75,3 +75,4 @@ compact_t2,2026-12-21,,global placement,63.7,0,,,,,,RTL with patch 0004 and not 
 compact_synth,2026-12-21,083895dde4ca,synthesis,-1,,,,,42580,5631,after patches 0004 and 0005; 6269 registers; area without the macros
 compact_t3,2026-12-21,083895dde4ca,global placement,71.5,0,,,,,,placement free; 11 of 21 cuts over 50% (worst 68.6%); 77 spare clusters, 960 spares
 compact_t3,2026-12-21,083895dde4ca,detailed route,,,,0,0,,,no overflow in the fresh final global route; flow setup +29.4 ps and hold +16.0 ps
+compact_t3,2026-12-21,083895dde4ca,sign-off,42.4,,15.9,0,0,46963,6945,make compact-signoff --record at 6450db0 inputs; SIGNOFF PASS 29; drop 2.53% VDD 1.96% VSS; 112.2 mW; idle 6.84%; 3490 cells added; 960 spares
