@@ -119,6 +119,19 @@ and the scalar core sits in the band's south middle, between the instruction
 and the data macros, as on t1. The outbound FIFO sits in the bank pin
 channels of the east half, which its read data comes from.
 
+The congestion map of t3's final global route (``make
+compact-congestion-map``, ``runs/images/congestion_compact.png``, M4 on the
+left and M6 on the right) shows where the demand lies. M4 is busiest in the
+lane band below the bank row and M6 over the middle bank pairs, where the
+bank interface crosses the row.
+
+.. code-block:: text
+
+   congestion_map: M4 mean demand 26.4% of tracks, busiest 1% of bins 138.0%
+   congestion_map: M6 mean demand 30.7% of tracks, busiest 1% of bins 127.2%
+
+.. image:: images/congestion_compact.png
+
 Feed points (C2)
 ----------------
 
