@@ -242,3 +242,11 @@ the block, and its drop is lower on 50 feed points against the block's 54,
 since its straps are 2 um wide rather than 1.6 um and each net has a row
 near both the north and the south edges. The drop figures rest on the SRAM
 power estimates.
+
+Typical corner
+--------------
+
+At TT, 0.70 V and 25 C (``make compact-power-tt`` on the signed-off
+layout), the compact PE draws 116.2 mW at full load, drops 2.08% on VDD and
+1.60% on VSS, both at the instruction macros in the south-west corner, and
+idles at 5.74% of full load.
