@@ -6,48 +6,53 @@ operations to 16 lanes, each with a 16x16 multiplier, a 40-bit accumulator
 and a 16-bit ALU, which read four vector memory banks through a shuffle
 crossbar. Samples and programs arrive on a 128-bit valid/ready port on the
 west edge and results leave on the east edge. The block is built flat in
-ASAP7 at 800 MHz around 15 SRAM macros. Release 3.0 hands over five
+ASAP7 at 800 MHz around 15 SRAM macros. Release 3.1 hands over six
 databases: the signed-off block, the same block with the late change
 (write-back rounding, `WB_CTRL` bit 8) taken as an ECO, the 1 GHz grade,
 which carries the late change in its RTL, fits the same slots and has spare
 cells in its base layers, the grade's first change after masks, made on
 those spares in metal only (`WB_STATUS`, a sticky flag of saturated
-write-backs), and from this release the 8-lane derivative `doha_vpe_8lane`,
-a smaller PE of its own with half the lanes and vector memory, 11 macros and
-spare cells, at 800 MHz (`doc/derivative.rst`).
+write-backs), the 8-lane derivative `doha_vpe_8lane`, a smaller PE of its
+own with half the lanes and vector memory, 11 macros and spare cells, at
+800 MHz (`doc/derivative.rst`), and from this release the compact PE
+`doha_vpe_compact`, the 16-lane PE with the metal-only database's function
+at 800 MHz in 79.9% of the block's die area (`doc/compact.rst`).
 
 ![Routed layout: bank macros along the north edge, lanes and crossbar in the middle band, scalar core, instruction, data and pattern macros on the south edge](doc/images/layout.png)
 
 ![Routed layout of the 8-lane derivative: banks and stacked instruction macros in one north row, data macros south-west, pattern macro south-east](doc/images/layout_8lane.png)
 
+![Routed layout of the compact PE: bank row flush west along the north edge, instruction macros south-west, pattern and data macros south-east, lanes between and in the bank channels, scalar core in the south middle](doc/images/layout_compact.png)
+
 ## Targets and results
 
 The timing, drop, power, idle and cycle figures of the table come from the
-release run of release 3.0: `make release` (the whole `make signoff` under
-the release bars) in a clean clone of commit `654de60`
-(`runs/release_3_0.rst`). For the four released databases it gave the
-figures of their recorded runs (`runs/release_1_1.rst`,
-`runs/release_2_1.rst`), and for the derivative those of its recorded run
-(`runs/lane8.rst`). The counts of cells added come from those records, on
-final DEFs that the release run rebuilt byte for byte. Timing, power and
-drop are at SS, 0.63 V and 100 C, and hold also at FF.
+release runs of release 3.1 (`runs/release_3_1.rst`): `make release` (the
+whole `make signoff` under the release bars) in a clean clone of commit
+`a895416` for the five released databases, which gave the figures of their
+recorded runs (`runs/release_1_1.rst`, `runs/release_2_1.rst`,
+`runs/lane8.rst`), and the compact PE's part of it in a clean clone of
+commit `eb10e26`, which gave those of its recorded run (`runs/compact.rst`).
+The counts of cells added come from those records, on final DEFs that the
+release runs rebuilt byte for byte. Timing, power and drop are at SS, 0.63 V
+and 100 C, and hold also at FF.
 
-| Target (specification) | Limit | Signed-off block | ECO database | 1 GHz grade with spares | Metal-only database | 8-lane derivative |
-|---|---|---|---|---|---|---|
-| Setup with 5% OCV, both modes | slack >= 0 | +56.5 ps at 800 MHz | +45.0 ps at 800 MHz | +41.2 ps at 1 GHz | +24.2 ps at 1 GHz | +34.6 ps at 800 MHz |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +11.7 ps (FF) | +15.6 ps (FF) | +14.8 ps (FF) | +15.6 ps (FF) | +15.4 ps (FF) |
-| SLVT share of cells | at most 35% | 0% | 0% | 0% | 0% | 0% |
-| Static IR drop per rail, package feed points | at most 3% | 2.59% (VSS), 2.12% (VDD) | 2.59% (VSS), 2.13% (VDD) | 2.58% (VSS), 2.31% (VDD) | 2.58% (VSS), 2.31% (VDD) | 2.85% (VSS), 2.51% (VDD) |
-| Idle standard-cell power against full load | at most 15% | 6.69% | 6.58% | 5.92% | 6.06% | 9.41% |
-| Shuffle-and-add (`shuffle_add_cycles`) | 1 cycle | 1 | 1 | 1 | 1 | 1 |
-| Vector load to accumulator (`load_acc_cycles`) | at most 7 cycles | 6 | 6 | 6 | 6 | 6 |
-| 16 outputs of a 256-tap correlation (`corr_cycles`) | at most 270 cycles | 261 | 261, rounding on and off | 261, rounding on and off | 261, rounding on and off | 522 in two blocks of 8, limit 540 |
-| Die area of the frozen outline | 45,581 um2 | 45,581 um2 | 45,581 um2 | 45,581 um2 | 45,581 um2 | 28,236 um2, its own outline |
-| Outline and pins against the start | unchanged | | unchanged, macros too (frozen check) | unchanged against release 1.1 (frozen check) | base layers, outline and pins unchanged against the grade (frozen check) | outline frozen from the first synthesis |
-| DRC (kit deck), LVS, routing | none | none | none | none | none | none |
-| Global-route overflow before detailed routing | none | none | none (both incremental routes) | none | none (incremental route) | none |
-| Cells added by the layout (plan, review finding R8) | 3,000 to 6,000 | 5,389 | | 5,718, and 1,220 spares | none added, removed, moved or resized; 94 spares used | 2,583 (the range is the 16-lane plan's), and 890 spares |
-| Power at full load (of it, SRAM macros) | | 113.1 mW (96.3 mW) | 113.5 mW (96.3 mW) | 141.6 mW (120.0 mW) | 141.7 mW (120.0 mW) | 72.7 mW (63.2 mW) |
+| Target (specification) | Limit | Signed-off block | ECO database | 1 GHz grade with spares | Metal-only database | 8-lane derivative | Compact PE |
+|---|---|---|---|---|---|---|---|
+| Setup with 5% OCV, both modes | slack >= 0 | +56.5 ps at 800 MHz | +45.0 ps at 800 MHz | +41.2 ps at 1 GHz | +24.2 ps at 1 GHz | +34.6 ps at 800 MHz | +42.4 ps at 800 MHz |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +11.7 ps (FF) | +15.6 ps (FF) | +14.8 ps (FF) | +15.6 ps (FF) | +15.4 ps (FF) | +15.9 ps (FF) |
+| SLVT share of cells | at most 35% | 0% | 0% | 0% | 0% | 0% | 0% |
+| Static IR drop per rail, package feed points | at most 3% | 2.59% (VSS), 2.12% (VDD) | 2.59% (VSS), 2.13% (VDD) | 2.58% (VSS), 2.31% (VDD) | 2.58% (VSS), 2.31% (VDD) | 2.85% (VSS), 2.51% (VDD) | 2.53% (VDD), 1.96% (VSS) |
+| Idle standard-cell power against full load | at most 15% | 6.69% | 6.58% | 5.92% | 6.06% | 9.41% | 6.84% |
+| Shuffle-and-add (`shuffle_add_cycles`) | 1 cycle | 1 | 1 | 1 | 1 | 1 | 1 |
+| Vector load to accumulator (`load_acc_cycles`) | at most 7 cycles | 6 | 6 | 6 | 6 | 6 | 6 |
+| 16 outputs of a 256-tap correlation (`corr_cycles`) | at most 270 cycles | 261 | 261, rounding on and off | 261, rounding on and off | 261, rounding on and off | 522 in two blocks of 8, limit 540 | 261, rounding on and off |
+| Die area of the frozen outline | 45,581 um2 | 45,581 um2 | 45,581 um2 | 45,581 um2 | 45,581 um2 | 28,236 um2, its own outline | 36,428 um2, goal at most 36,465 um2 |
+| Outline and pins against the start | unchanged | | unchanged, macros too (frozen check) | unchanged against release 1.1 (frozen check) | base layers, outline and pins unchanged against the grade (frozen check) | outline frozen from the first synthesis | outline fixed by the slot before the first layout |
+| DRC (kit deck), LVS, routing | none | none | none | none | none | none | none |
+| Global-route overflow before detailed routing | none | none | none (both incremental routes) | none | none (incremental route) | none | none |
+| Cells added by the layout (plan, review finding R8) | 3,000 to 6,000 | 5,389 | | 5,718, and 1,220 spares | none added, removed, moved or resized; 94 spares used | 2,583 (the range is the 16-lane plan's), and 890 spares | 3,490, and 960 spares |
+| Power at full load (of it, SRAM macros) | | 113.1 mW (96.3 mW) | 113.5 mW (96.3 mW) | 141.6 mW (120.0 mW) | 141.7 mW (120.0 mW) | 72.7 mW (63.2 mW) | 112.2 mW (96.3 mW) |
 
 The ECO adds 3,366 cells and removes one, moves none of the
 signed-off layout's cells, and reroutes 5,676 nets. The grade is laid out
@@ -70,30 +75,47 @@ without spares, drew 147.1 mW at 1 GHz, dropped 2.14% and idled at 5.05%
 the grade with spares draws 147.2 mW, drops 2.14% and idles at 5.05%
 (`runs/spares_1ghz.rst`), and the metal-only database draws 147.2 mW, drops
 2.14% and idles at 5.19% (`runs/meco_1ghz.rst`). The 8-lane derivative
-draws 75.2 mW, drops 2.34% and idles at 8.52% (`runs/lane8.rst`).
+draws 75.2 mW, drops 2.34% and idles at 8.52% (`runs/lane8.rst`), and the
+compact PE draws 116.2 mW, drops 2.08% and idles at 5.74% (`runs/compact.rst`).
 
 ## Status
 
-Release 3.0 is the commit that adds `runs/release_3_0.rst`, whose design
-inputs are those of commit `654de60`. It adds the 8-lane derivative to the
-four databases of release 2.1, which stay as released. `make release` in a
-clean clone of `654de60` rebuilt the five
-databases to GDS, gave SIGNOFF PASS on the five configurations and ran every
-own check on each (`runs/release_3_0.rst`). The four released databases'
-final DEFs were byte for byte those that release 2.1's inputs give on this
-machine. The commits after `654de60` change documents, run records, CI's
-placed design check and the README, and no input of a database.
+Release 3.1 is the commit that adds `runs/release_3_1.rst`. It adds the
+compact PE to the five databases of release 3.0, which stay as released:
+`make release` in a clean clone of `a895416` rebuilt them to GDS, gave
+SIGNOFF PASS on their five configurations and ran every own check on each,
+and their final DEFs were byte for byte those of release 3.0. The compact
+PE's part of `make release` (its flow to GDS, views, the sign-off command
+under the release bars and its own checks) ran in a clean clone of
+`eb10e26` and gave SIGNOFF PASS with every own check passing. The commits
+between `a895416` and `eb10e26` change only the compact PE's files, the
+`Makefile`'s compact and CI targets, `signoff/pending`, documents and run
+records, and no input of the five released databases.
 
-The derivative, `doha_vpe_8lane`, has its own specification
-(`doc/derivative.rst`): the metal-only database's function at 8 lanes, with a
-13-bit element address, one-beat rows and vectors, four banks of one macro
-each and 11 macros in all. Its RTL, bench and constraints are patches in
-`lane8/` on the metal-only database's sources, its cases are generated into
-`tests/cases/lane8`, and the reference model takes either lane count. Its
-outline (core 187.92 x 142.56 um, die 192.24 x 146.88 um) was derived from
-its first synthesis at 46% and 4:3 and frozen before closure. Its layout,
-trials, spare cells and sign-off are in `runs/lane8.rst`. Nothing stands in
-`signoff/pending`.
+The compact PE, `doha_vpe_compact`, has its own specification
+(`doc/compact.rst`): the metal-only database's function at 16 lanes and
+800 MHz in a core of 214.704 x 162.0 um and a die of 219.024 x 166.32 um
+(36,428 um2, 79.9% of the block's), fixed by the slot before the first
+layout and starting at 57.7% utilization. The bank row stands flush with
+the west edge, the small macros in two south corner groups, and both port
+spans below the bank row. Its RTL, bench and constraints are patches in
+`compact/` on the metal-only database's sources, two of which take 4,172
+cells (8.9%) out of the synthesized netlist, all in the lanes. Its layout, trials, feed points, spares and
+sign-off are in `runs/compact.rst`.
+
+One item stands in `signoff/pending`, a check of the project's own
+(`cut_count`): the compact PE's track count at north-south cuts, which the
+plan holds to 50% of the usable M4 and M6 tracks, is over that at 11 of 21
+cuts (worst 68.6%), and no arrangement of three met it. The global route of
+every trial had no overflow, and the die area goal is met.
+
+Release 3.0 (the commit that added `runs/release_3_0.rst`, with the design
+inputs of `654de60`) added the 8-lane derivative, `doha_vpe_8lane`, with
+its own specification (`doc/derivative.rst`): the metal-only database's
+function at 8 lanes in 11 macros, its RTL, bench and constraints as patches
+in `lane8/`, its cases in `tests/cases/lane8`, and its outline (core
+187.92 x 142.56 um) derived from its first synthesis at 46% and frozen before
+closure (`runs/lane8.rst`).
 
 Release 2.1 (the commit that added `runs/release_2_1.rst`, with the design
 inputs of `e58a521`) added the grade with spare cells and the metal-only
@@ -126,7 +148,7 @@ path group from the first placement to sign-off are in
 The RTL of the 800 MHz block has been frozen since its first sign-off; the
 late change is kept as patches in `eco/`, the grade's own changes as patches
 in `grade_1ghz/`, the metal-only change's as patches in `meco/`, and the
-derivative's as patches in `lane8/`. The
+derivative's as patches in `lane8/` and the compact PE's in `compact/`. The
 frozen outline is a core of 241.056 x 181.44 um (43,737 um2) in a die of
 245.376 x 185.76 um (45,581 um2).
 
@@ -160,6 +182,22 @@ Open, and left as they are:
   free-running-clock flops stand within 60 um of its scan pins.
 * The derivative's worst drop is 2.85% on VSS, at the data macro in the
   south-west corner, with 0.15% to spare.
+* The compact PE's track count at north-south cuts exceeds the plan's 50%
+  of the usable M4 and M6 tracks at 11 of 21 cuts, worst 68.6% at the
+  band's middle, on the signed-off placement, and at 8 and 12 cuts on two
+  other arrangements. It stands in `signoff/pending` under `cut_count`.
+  Every trial's global route had no overflow and detailed routing ended
+  clean, so the count is kept as a forecast that the routes did not bear
+  out (`runs/compact.rst`).
+* The compact PE's placement does not follow the plan's drawing: the scalar
+  core sits in the lane band's south middle, between the instruction macros
+  in the south-west and the data macros in the south-east, and seven lanes
+  lie in the corner strips. Fences that held the core, the inbound logic
+  and the outbound FIFO in the corner strips raised the track count at
+  every cut, so they were dropped.
+* The compact PE's feed-point candidates were judged on the routed trial,
+  not on a placed one, since the sign-off drop check needs routed nets for
+  its extraction.
 * The metal-only change takes about 21 ps off the write-back paths, since
   each lane's saturate select now also drives a capture gate (+37.0 to
   +15.7 ps in the flow's timer on the sign-off parasitics); sign-off reads
@@ -167,7 +205,7 @@ Open, and left as they are:
 * The lane clock gate whose reset term is inverted is caught only by the
   second bench, which binds a watch into the gate cell; no port shows it.
   At a release only the design's bench counts, and it catches 29 of 30
-  mutants on each configuration.
+  mutants on each configuration, the compact PE's included.
 * Power, drop and timing through the SRAMs rest on typical-only macro views
   and the specification's power estimates.
 * The sign-off DRC check passes, but lists markers in rules that it does not
@@ -184,7 +222,7 @@ their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and script tests, the function sign-off (bench, coverage, mutants), the flow through global placement with its checks, equivalence, early sign-off, the floorplan and scan check, the reset and scan simulations, the patched copies of the late change, of the 1 GHz grade and of the metal-only change with their lock, design and bench checks, and the 8-lane derivative's lock, design and bench checks, flow through global placement, floorplan and scan check, equivalence and early sign-off |
+| `make ci` | the test command: model and script tests, the function sign-off (bench, coverage, mutants), the flow through global placement with its checks, equivalence, early sign-off, the floorplan and scan check, the reset and scan simulations, the patched copies of the late change, of the 1 GHz grade and of the metal-only change with their lock, design and bench checks, the 8-lane derivative's lock, design and bench checks, flow through global placement, floorplan and scan check, equivalence and early sign-off, and the same for the compact PE with its track count at the cuts |
 | `make final` | synthesis to GDS of the signed-off block; each stage redoes itself when its inputs' content changes |
 | `make eco` | the late change: patched copy, synthesis and the ECO on the routed database |
 | `make grade-final` | the 1 GHz grade: patched copy, synthesis to GDS in `build/grade` |
@@ -193,12 +231,15 @@ their versions and steps.
 | `make meco` | the metal-only change: patched copy, reference synthesis, plan on the grade's spares, pin moves and incremental routing on the grade's routed database |
 | `make meco-equivalence`, `make meco-masks`, `make meco-paths`, `make meco-record` | the change's netlist against the patched RTL, its masks against the grade's, the slack of its new paths, and its record in `runs/` |
 | `make views`, `make eco-views`, `make grade-views`, `make meco-views` | hand-off views of each database in `build/views/base`, `build/views/eco`, `build/views/grade` and `build/views/meco` |
-| `make signoff` | the five databases to GDS, their views, the sign-off command on the five configurations and the own checks on each |
+| `make signoff` | the six databases to GDS, their views, the sign-off command on the six configurations and the own checks on each |
 | `make release` | `make signoff` under the release bars |
 | `make lane8-final`, `make lane8-views` | the 8-lane derivative: patched copy, synthesis to GDS in `build/lane8`, and its views in `build/views/lane8` |
 | `make lane8-groups`, `make lane8-crossing`, `make lane8-spares` | the derivative's setup slack by path group at placement, the nets across its lane band's middle against the tracks, and its spare record with every cell's distance to a cluster |
 | `make lane8-signoff`, `make lane8-own-checks`, `make lane8-final-equivalence` | the derivative's sign-off, own checks, and its final netlist against its patched RTL |
-| `make power-tt`, `make eco-power-tt`, `make grade-power-tt`, `make lane8-power-tt` | power, drop and idle share of each database at TT, for the run records |
+| `make compact-final`, `make compact-views` | the compact PE: patched copy, synthesis to GDS in `build/compact`, and its views in `build/views/compact` |
+| `make compact-groups`, `make compact-cuts`, `make compact-centroids`, `make compact-spares` | the compact PE's setup slack by path group at placement, the nets across its cuts against the tracks, its units' places, and its spare record |
+| `make compact-signoff`, `make compact-own-checks`, `make compact-final-equivalence` | the compact PE's sign-off, own checks, and its final netlist against its patched RTL |
+| `make power-tt`, `make eco-power-tt`, `make grade-power-tt`, `make lane8-power-tt`, `make compact-power-tt` | power, drop and idle share of each database at TT, for the run records |
 
 Make `build/` a link to a folder outside the checkout before a long run.
 
@@ -208,11 +249,13 @@ Make `build/` a link to a folder outside the checkout before a long run.
 - `doc/interface.rst`: ports, packets, registers, instructions and latencies
 - `doc/units.rst`: the RTL units and the signals between them
 - `doc/derivative.rst`: the 8-lane derivative's specification, every difference from the 16-lane PE
-- `doc/integration.rst`: notes for chip integration, for the five databases
+- `doc/compact.rst`: the compact PE's specification, its outline, floorplan, pins and feed points
+- `doc/integration.rst`: notes for chip integration, for the six databases
 - `doc/verification.rst`: the reference model, the bench and the checks
 - `doc/design_review.rst`: the review of the plan and what covers each finding
 - `eco/README.rst`: the late change's patches
 - `grade_1ghz/README.rst`: the 1 GHz grade's patches
 - `meco/README.rst`: the metal-only change's patches
 - `lane8/README.rst`: the 8-lane derivative's patches
+- `compact/README.rst`: the compact PE's patches, with their area table
 - `runs/`: the table of runs and a record of each run that decided something
