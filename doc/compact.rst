@@ -14,7 +14,7 @@ macros and both ports.
 The block's specification fixes a starting utilization of 46%, and the
 block's outline follows from it. The compact PE departs from that on
 purpose: its outline is fixed by the slot, not derived from a synthesis, and
-it starts at about 59%. This page is the compact PE's specification. What it
+it starts at about 58%. This page is the compact PE's specification. What it
 does not name is exactly as *Doha-VPE interface* and *Doha-VPE design*
 give it for the block.
 
@@ -41,7 +41,7 @@ Differences from the block
      - 219.024 x 166.32 um, 36,428 um2 (79.9%)
    * - starting utilization
      - 46%, derived from the first synthesis
-     - about 59%, held under a ceiling of 66%
+     - 57.7%, held under a ceiling of 66%
    * - bank row
      - centred on the north edge
      - flush with the west edge of the core, 20.46 um free at the east end
@@ -51,11 +51,6 @@ Differences from the block
      - two south corner groups: the four instruction macros in the
        south-west, the pattern macro and the two data macros in the
        south-east
-   * - placement regions
-     - none
-     - the scalar core and inbound logic above the south-west group, the
-       outbound FIFO above the south-east group and beside the bank row's
-       east end
    * - inbound and outbound pin spans
      - the top 94 um of the west and east edges, beside the bank row
      - 46.32 to 78.0 um on both edges, below the bank row
@@ -82,8 +77,10 @@ Floorplan
 
 The macros take 13,704 um2. The first synthesis gave 6,849 um2 of standard
 cells with every register counted as a scan flop, so the core of 34,782 um2
-starts at 59.1%. The floorplan check holds the starting utilization under
-66%, which leaves room for about 1,100 um2 of spares, clock tree and repair.
+starts at 59.1%. The two patches that take area out of the lanes bring it
+to 6,376 um2 and 57.7%. The floorplan check holds the starting utilization
+under 66%, which leaves room for about 1,100 um2 of spares, clock tree and
+repair.
 
 The eight bank macros keep the block's facing pairs along the north edge,
 low halves west and high halves east: 8 x 16.72 + 4 x 15.12 = 194.24 um of
@@ -103,15 +100,15 @@ width. Above each group a strip of 36 um remains.
 
 Every T and A bus wire has a pin in all 16 lanes, so the buses cross every
 north-south cut of the lane band. The lanes and their crossbar selects take
-the band between the groups and the bank pin channels. The strip above the
-south-west group takes the scalar core, whose instruction memory lies below
-it, and the inbound logic beside the inbound pins. The strip above the
-south-east group and the 20 um beside the bank row's east end take the
-outbound FIFO beside the outbound pins. Both strips are placement fences:
-their units' registers, and the gates between those registers that drive
-nothing else, must stay inside, and all other cells stay out. Gates that
-also take other units' data, such as the ALU's operand selects, are left
-free, so that they can sit where their inputs come from.
+the band between the groups and the bank pin channels, and the strips above
+the groups are meant for the scalar core and the inbound logic in the
+south-west and the outbound FIFO in the south-east. The placer is left free
+all the same. A trial that fenced those units into the strips raised the
+track count at every cut below (``runs/compact.rst``), so the layout has no
+placement regions. The placer puts the scalar core in the band's south
+middle, between its instruction macros and its data macros, the inbound
+logic by the inbound pins, the outbound FIFO in the bank pin channels of
+the east half, and some lanes in the corner strips.
 
 The floorplan generator counts the east-west tracks at north-south cuts
 every 10 um from the west edge. M4 counts below the bank row and above the
@@ -121,7 +118,9 @@ via stacks remain (every row of each net, but every other row in the bus
 rows and over the bank macros' upper halves). The global route keeps 25% of
 M4 and 10% of M6 free. The nets that cross each cut on a placement, by the
 places of their pins, must need at most 50% of the usable tracks at every
-cut.
+cut. No arrangement that was tried met this, while every global route had
+no overflow (``runs/compact.rst``), and the miss is listed in
+``signoff/pending``.
 
 Pins
 ----
@@ -172,8 +171,9 @@ x = 4.16 + 8k um. The bank row draws 48 of the 62 mW of macro power within
 north edge and one near the south edge. With rows 40 um apart on a 166 um
 die, one net can have rows 4 and 164 um from the south edge, and the other
 net then lies 20 um inside both. The candidate row sets were judged by the
-sign-off drop check on a trial layout (``runs/compact.rst``), and the
-sign-off configuration names the chosen set.
+sign-off drop check on a trial layout (``runs/compact.rst``). The chosen
+set gives VDD five rows at y = 4, 44, 84, 124 and 164 um and VSS four rows
+at y = 24, 64, 104 and 144 um, and the sign-off configuration names it.
 
 The limits are the block's: drop at most 3% a rail, idle power at most 15%
 of full load and SLVT at most 35% of cells, all at SS.
@@ -185,9 +185,9 @@ The root clock gates, their enables one cycle ahead and the idle and stall
 states are the block's (*Doha-VPE interface*, section Clock gating and macro
 enables). Scan has 16 chains of equal length at 100 MHz, each starting and
 ending on a free-running-clock flop within 60 um of its scan pin, the
-block's rule. The configuration registers, the control interface and the
-clock gates' enable flops are left unfenced, so that they gather by the
-south pins.
+block's rule. The control interface and the clock gates' enable flops
+gather by the south pins, and the chains start and end on free-running
+flops there.
 
 The spares follow the 8-lane derivative's plan (*Doha-VPE 8-lane derivative*
 and *Doha-VPE design*, section Spare cells): the grade's kinds and tie-off,
