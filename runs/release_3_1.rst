@@ -83,4 +83,5 @@ CI
 35 min 3 s, while two sign-off runs shared the machine (a load of about 30
 on 15 cores). The commits after 6450db0 change documents, run records,
 ``tools/README.rst`` and the compact PE's recorded figures, and no input of
-CI.
+CI. It passed again on a clean clone of commit b1288f8, with the machine
+otherwise idle, in 18 min 41 s.
