@@ -618,3 +618,102 @@ results are those of the compact PE's bench, trials and sign-off
      - *Doha-VPE compact PE* states the outline and the departure from 46%.
        The floorplan check holds the compact PE under a ceiling of 66%
        (59.8% at sign-off) and fails it under the block's plan.
+
+Quad cluster
+------------
+
+The plan of the quad cluster was reviewed before its specification, RTL or
+layout was written. Each finding below came with its failing case. The
+results are those of the cluster's bench, flow, own checks and sign-off
+(``runs/quad.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The sign-off counts port budgets from the mean clock arrival at the
+       design's own registers and leaves out hardened blocks. A cluster with
+       no register of its own counts them from its clock pin, 284 ps plus the
+       cluster's tree before the PEs' registers. The PE's timing view asks
+       ``in_data`` to hold 163 to 212 ps (SS) after its clock pin,
+       ``out_ready`` 180 ps and ``rst_n`` 213 ps, so every input fails hold
+       by the cluster tree's delay plus about 200 ps, and ``out_valid``
+       leaves about 162 ps minus the cluster tree at the east port.
+     - serious
+     - The cluster has registers of its own in the strip (a reset flop for
+       each PE and a register on every control port bit), clocked with the
+       PEs' internal registers: the tree takes each PE clock pin as a sink
+       with its insertion delay and balances the cluster's flops to it
+       within about 25 ps at SS. Hold chains are the costed fallback.
+     - the flat timing run with its crossing table, the sign-off timing at
+       the cluster, and the clock script's balance figure
+   * - Q2
+     - With the PEs edge to edge at 219.024 um, each PE's feed points moved
+       with it put PE k's last VDD column and PE k+1's first 19 um apart;
+       a regular map instead shifts each PE's points, so the released drop
+       no longer covers PEs 1 to 3. The cluster's drop check takes each PE
+       as a load at its pins, so a cluster figure under 3% could stand with
+       a combined drop over 3%.
+     - serious
+     - The PEs stand at a pitch of 240 um, six feed-point pitches, so every
+       PE keeps its released feed points; the project's own check adds each
+       PE's signed-off worst drop to the cluster's drop at that PE, at most
+       3% a rail.
+     - the sign-off drop check at the cluster, and the combined drop check,
+       seen to fail once on a made-up input
+   * - Q3
+     - A PE's ``in_ready`` falls only on bank contention, and a ``vout``
+       waiting on back-pressure neither reads a bank nor stops the inbound
+       writer. With ``out_ready`` held low, PE 3 stalls but keeps taking
+       beats, and PE 2's next result packets overwrite rows of PE 3 that
+       were never sent; a PE stopped by an error in mid-chain is overwritten
+       the same way.
+     - serious
+     - The chain protocol gives flow control to the control processor: a PE
+       raises an event when it has taken a block, and the upstream PE's next
+       block starts only after it.
+     - bench runs with a long ``out_ready`` stall at the east port and an
+       error in a middle PE, with every output beat checked against the
+       model
+   * - Q4
+     - A ``vout`` sets ``out_last`` only on a vector's second beat, so a
+       chained packet has an even number of beats: a bank write of m rows
+       takes 1 + 2m beats plus a pad half-row, and a result vector sent
+       after a header lands half a row off.
+     - minor
+     - The specification states the chained packet format with its pad and
+       alignment, and the programs' cost is counted in the cycle figure.
+     - the model's tests of the chained format, and ``corr_cycles`` at the
+       cluster
+   * - Q5
+     - ``corr_cycles`` is defined on outbound beats, which for PEs 0 to 2
+       are wires inside the cluster that the bench may not watch.
+     - minor
+     - Each PE marks the end of each block with an event, and the figure is
+       taken from the cluster's ``cp_event`` ports, with the event's cost
+       stated.
+     - the cluster bench's ``FIGURE corr_cycles``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Id
+     - Result
+   * - Q1
+     - Open: filled in as the flat timing run, the sign-off and the clock
+       script report.
+   * - Q2
+     - Open: filled in as the drop checks report.
+   * - Q3
+     - Open: filled in as the bench reports.
+   * - Q4
+     - Open: filled in as the model's tests and the bench report.
+   * - Q5
+     - Open: filled in as the bench reports.
