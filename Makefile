@@ -280,6 +280,7 @@ views eco-views grade-views meco-views lane8-views compact-views:
 	$(call view_sdc,shift)
 	grep -v "^set_driving_cell" $(VIEW_DIR)/$(VIEW_NAME)_func.sdc > $(VIEW_DIR)/liberty.sdc
 	$(call view_lib,ss,$(SYNTH_LIBS),LEF_OUT=$(VIEW_DIR)/$(VIEW_NAME).lef)
+	$(VIEW_POST)
 	$(call view_lib,tt,$(subst _SS_,_TT_,$(SYNTH_LIBS)))
 	$(call view_lib,ff,$(subst _SS_,_FF_,$(SYNTH_LIBS)))
 	ls -l $(VIEW_DIR)
@@ -1094,6 +1095,8 @@ compact-views: VIEW_DB := $(COMPACT_RESULTS)/6_final.odb
 compact-views: VIEW_GDS := $(COMPACT_GDS)
 compact-views: VIEW_SPEF := $(COMPACT_RESULTS)/6_final.spef
 compact-views: VIEW_NETLIST := $(COMPACT_NETLIST)
+# Leave the M9 straps open in the abstract, so that the quad cluster's straps can lie on them
+compact-views: VIEW_POST = $(PYTHON) scripts/abstract_straps.py $(VIEW_DIR)/$(VIEW_NAME).lef
 compact-views: compact-final
 
 .PHONY: compact-views compact-picture compact-cell-breakdown compact-spares compact-signoff compact-own-checks \
