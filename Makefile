@@ -33,6 +33,7 @@ space := $(empty) $(empty)
 
 include tools/tools.mk
 include tools/units.mk
+include tools/proofs.mk
 
 EQ_LIBS = $(SYNTH_LIBS)
 MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -134,11 +135,11 @@ cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 final gds: $(STAMPS)/final.done
 
-# Check the placed design
+# Check the placed design, and the settings that the configuration's flow runs with
 CHECK_FLOORPLAN_ARGS ?=
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOORPLAN_DEF) \
-	  --config flow/config.mk --outline $(FLOORPLAN_DIR)/floorplan.mk --macro-places $(FLOORPLAN_DIR)/macro_places.tcl \
+	  --config $(FLOW_CONFIG) --outline $(FLOORPLAN_DIR)/floorplan.mk --macro-places $(FLOORPLAN_DIR)/macro_places.tcl \
 	  $(CHECK_FLOORPLAN_ARGS)
 
 SPARE_PREFIX ?= spare_
@@ -775,7 +776,7 @@ meco-signoff: meco
 .PHONY: meco-check-floorplan
 meco-check-floorplan: meco
 	$(PYTHON) scripts/check_floorplan.py --def $(MECO_DEF) --floorplan-def $(GRADE_BUILD)/$(TOP)_floorplan.def \
-	  --config flow/config.mk --outline $(GRADE_BUILD)/floorplan/floorplan.mk \
+	  --config $(GRADE_CONFIG) --outline $(GRADE_BUILD)/floorplan/floorplan.mk \
 	  --macro-places $(GRADE_BUILD)/floorplan/macro_places.tcl --spread 3 --max-utilization 0.50
 
 # The spares that the change uses, by kind and place, against the grade
@@ -1163,6 +1164,19 @@ compact-cuts: compact-place
 	  echo "compact-cuts: the count passes, so the cut_count row in signoff/pending must go"; status=1; fi; \
 	exit $$status
 
+# The same count on the 800 MHz block's placement, whose routes were clean, against the tracks that
+# the compact PE's generator code gives for the block's floorplan. It calibrates the bound, so a
+# cut over its share is reported and does not fail. The layout is not rebuilt first: a missing DEF
+# fails the count
+BLOCK_CUTS ?= $(FLOORPLAN_DIR)/cuts.txt
+.PHONY: block-cuts
+block-cuts:
+	$(PYTHON) scripts/cut_tracks.py --def $(FLOORPLAN_DEF) --outline $(FLOORPLAN_DIR)/floorplan.mk --config $(FLOW_CONFIG) \
+	  --lef $(MACRO_LEFS) --out $(BLOCK_CUTS)
+	@status=0; $(PYTHON) scripts/crossing_count.py --def $(PLACED_DEF) --cuts $(BLOCK_CUTS) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "block-cuts: cuts over the share on a layout that routed clean"; status=0; fi; \
+	exit $$status
+
 # Cell count and centroid of each unit on the placed layout, against the plan
 compact-centroids: compact-place
 	$(PYTHON) scripts/unit_centroids.py $(COMPACT_BUILD)/$(COMPACT_TOP)_placed.def
@@ -1170,3 +1184,36 @@ compact-centroids: compact-place
 # Congestion map of the compact PE's final global route
 compact-congestion-map: compact-src
 	$(COMPACT_MAKE) congestion-map
+
+# Proofs behind the compact PE's area patches, by the equivalence checker against the metal-only
+# database's sources: the multiplier's product bits that 0005 no longer registers are the
+# constants that the lane puts back, and the compact PE's lane, with 0004 and 0005, acts as the
+# metal-only database's lane. PROOF_WRONG=1 runs each on a copy with one wrong edit (sum bit 39
+# put back as 0, the accumulate taken as a difference), and then each must fail
+PROOFS ?= build/proofs
+PROOF_WRONG ?=
+PROOF_RUN = $(PROOFS)/$(1)$(if $(PROOF_WRONG),_wrong)
+PROOF_ROWS := compact/proofs/vpe_lane_mul_rows.sv
+
+.PHONY: compact-proofs compact-proof-mul compact-proof-lane
+compact-proofs: compact-proof-mul compact-proof-lane
+
+compact-proof-mul: meco-src compact-src
+	rm -rf $(call PROOF_RUN,mul_src)
+	mkdir -p $(call PROOF_RUN,mul_src)
+	cp $(PROOF_ROWS) $(COMPACT_SRC)/rtl/vpe_lane_mul.sv $(COMPACT_SRC)/rtl/vpe_lane_csa.sv $(call PROOF_RUN,mul_src)/
+	$(if $(PROOF_WRONG),sed -i "s/8'hff/8'h7f/" $(call PROOF_RUN,mul_src)/$(notdir $(PROOF_ROWS)) && \
+	  grep -q "8'h7f" $(call PROOF_RUN,mul_src)/$(notdir $(PROOF_ROWS)) || \
+	  { echo "compact-proof-mul: the wrong edit did not apply"; exit 1; })
+	$(call RUN_PROOF,$(call PROOF_RUN,mul),vpe_lane_mul,$(MECO_SRC)/rtl/vpe_lane_mul.sv $(MECO_SRC)/rtl/vpe_lane_csa.sv,\
+	  vpe_lane_mul_rows,$(call PROOF_RUN,mul_src)/*.sv,)
+
+compact-proof-lane: meco-src compact-src
+	rm -rf $(call PROOF_RUN,lane_src)
+	mkdir -p $(call PROOF_RUN,lane_src)
+	cp $(COMPACT_SRC)/rtl/*.sv $(call PROOF_RUN,lane_src)/
+	$(if $(PROOF_WRONG),sed -i 's/acc_q <= merge_sum + merge_carry;/acc_q <= merge_sum - merge_carry;/' \
+	  $(call PROOF_RUN,lane_src)/vpe_lane.sv && grep -q "merge_sum - merge_carry" $(call PROOF_RUN,lane_src)/vpe_lane.sv || \
+	  { echo "compact-proof-lane: the wrong edit did not apply"; exit 1; })
+	$(call RUN_PROOF,$(call PROOF_RUN,lane),vpe_lane,$(MECO_SRC)/rtl/*.sv,vpe_lane,$(call PROOF_RUN,lane_src)/*.sv,clk clk_cfg)
+

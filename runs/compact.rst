@@ -4,7 +4,8 @@ Compact PE
 This record covers the layout of ``doha_vpe_compact`` from its first
 synthesis to sign-off: the count against the plan, the outline, the track
 count at the cuts (review finding C1), the feed points (C2), each trial with
-its placement judgement and routes, and the sign-off figures. The compact
+its placement judgement and routes, the proofs of the area patches and the
+sign-off figures. The compact
 PE is specified in *Doha-VPE compact PE*, and its patches and area table are
 in ``compact/README.rst``.
 
@@ -92,6 +93,31 @@ global route had no overflow under the block's reserves (25% of M2 to M5 and
 violation. The die area goal is therefore kept, and the count's miss stands
 in ``signoff/pending`` under ``cut_count``, which ``make compact-cuts`` reads.
 
+The same count on the 800 MHz block's signed-off placement shows how far the
+bound is from what routes (``make block-cuts``, run on the placed DEF of the
+release 3.1 build). The block's floorplan generator writes no cuts file, so
+``scripts/cut_tracks.py`` counts the tracks of the block's floorplan with
+the compact PE's generator code (its M8 rows, via stacks, pitches and
+reserves), with no via stacks on the bank macros' upper halves, as the
+block's grid has it. On the compact PE's floorplan the script gives the
+generator's ``cuts.txt`` byte for byte. The block's final global route had no
+overflow, and its sign-off counted no router or DRC violation.
+
+=======================  ====  ========  ======================  ============  =============
+Layout                   Cuts  Over 50%  Worst cut               Nets at the   Usable tracks
+                                                                 worst cut     there
+=======================  ====  ========  ======================  ============  =============
+block, release 3.1       24    10        60.8% at x = 142.16 um  2,409         3,961
+compact PE, t3           21    11        68.6% at x = 122.16 um  2,328         3,395
+=======================  ====  ========  ======================  ============  =============
+
+Both worst cuts lie in the pin channel between the high halves of banks 0
+and 1, where about the same number of nets cross. The compact PE has 14%
+fewer usable tracks there, since its band is 78 um high against the block's
+97 um. The block routed clean with its worst cut 10.8 points over the bound,
+and the compact PE's t3 routed clean at 68.6%, so the 50% bound is stricter
+than what routes. ``signoff/pending`` says so in the ``cut_count`` row.
+
 Unit places
 -----------
 
@@ -160,6 +186,49 @@ where the instruction, data and pattern macros draw their current, and the
 drop rises over the limit. The sign-off configuration names the first set.
 Both rails' worst points lie at the south corner macros, not at the bank
 row.
+
+Proofs of the area patches
+--------------------------
+
+``make compact-proofs`` runs two proofs by the equivalence checker against
+the metal-only database's sources, on the copies that ``make meco-src`` and
+``make compact-src`` make. The checker reads word-level cells only in the
+golden design, so the candidate is lowered to generic gates by Yosys first.
+
+================================  ==========================================  ==========  =================
+Target                            Proved                                      Checker     Result
+================================  ==========================================  ==========  =================
+``make compact-proof-mul``        the metal-only database's multiplier        0.2-0.4 s   EQUIVALENT
+                                  equals the compact PE's with only the 60
+                                  registered bits kept and the constant bits
+                                  put back (``compact/proofs``)
+``make compact-proof-lane``       the compact PE's lane (0004 and 0005) acts  0.9-1.2 s   EQUIVALENT
+                                  as the metal-only database's lane, with
+                                  its prefix adder, over any input sequence
+================================  ==========================================  ==========  =================
+
+The first proof shows that sum bits 39 to 32 are ones and carry bits 39 to
+33, 5 and 3 to 0 are zeros for every pair of operands. The second runs with
+the registers free, since 0005 drops 20 flops of each lane, and claims that
+every power-up of the compact PE's lane acts as one of the metal-only lane's,
+not the reverse. It names both clocks (``clk`` and ``clk_cfg``), so glitches
+on them are not looked for. The checker's times are those of three runs of
+each on a loaded machine, and ``make compact-proofs`` took 6.1 s in all with
+fresh copies of the sources.
+
+``PROOF_WRONG=1`` runs each on a copy with one wrong edit. Both failed, the
+checker with exit status 1 and make with an error:
+
+.. code-block:: text
+
+   make compact-proof-mul PROOF_WRONG=1     (sum bits 39 to 32 put back as 8'h7f)
+   Found difference for PO: sum[39] (index 0)
+   Verdict: NOT-EQUIVALENT (exit 1)
+   make compact-proof-lane PROOF_WRONG=1    (acc_q <= merge_sum - merge_carry)
+   Found difference for PO: acc_low[21] (index 0)
+   diagnosis: points that differ, with registers paired by name or behaviour (80): acc_low[10], acc_low[11],
+     acc_low[12], acc_low[13] and 76 more
+   Verdict: NOT-EQUIVALENT (exit 1)
 
 Sign-off
 --------

@@ -107,6 +107,61 @@ def read_make_vars(path):
     return values
 
 
+def expand(text, values):
+    """Replace $(NAME) and ${NAME} by their values, as make does when it reads an include line."""
+    for _ in range(10):
+        expanded = re.sub(r"\$[({](\w+)[)}]", lambda match: values.get(match.group(1), ""), text)
+        if expanded == text:
+            break
+        text = expanded
+    return text
+
+
+def read_flow_settings(path, given):
+    """The settings that the flow runs with: a make file read in order with the files it includes.
+
+    The given values stand as on make's command line, so no assignment in the files changes them.
+    Returns the values and a list of what could not be read.
+    """
+    values = dict(given)
+    faults = []
+
+    def read(file, depth):
+        if depth > 8:
+            faults.append(f"the settings include themselves ({file})")
+            return
+        for number, line in enumerate(Path(file).read_text().splitlines(), 1):
+            line = line.split("#", 1)[0].rstrip()
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("include", "-include", "sinclude"):
+                for name in expand(" ".join(words[1:]), values).split():
+                    if Path(name).is_file():
+                        read(name, depth + 1)
+                    elif words[0] == "include":
+                        faults.append(f"{file}:{number} includes {name}, which does not exist")
+                continue
+            if words[0] in ("ifeq", "ifneq", "ifdef", "ifndef", "define"):
+                faults.append(f"{file}:{number}: conditionals and defines are not read: {line.strip()}")
+                continue
+            match = re.match(r"^\s*(?:export\s+|override\s+)*(\w+)\s*([:?+]?)=\s*(.*?)\s*$", line)
+            if not match:
+                continue
+            name, kind, value = match.groups()
+            if name in given or (kind == "?" and name in values):
+                continue
+            if kind == "+" and name in values:
+                value = f"{values[name]} {value}"
+            values[name] = value
+
+    try:
+        read(path, 0)
+    except OSError as error:
+        faults.append(f"the settings cannot be read: {error}")
+    return values, faults
+
+
 def macro_box(design, sizes, name):
     master, (x, y, orient) = design.components[name]
     width, height = sizes[master]
@@ -524,6 +579,7 @@ def check_chains(checker, design, spare_prefix, spread, end_distance):
 
 def check_settings(checker, settings, outline):
     lowest, highest = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
+    print(f"check_floorplan: settings route signals on {lowest} to {highest} with {settings.get('SCAN_CHAINS')} scan chains")
     checker.check((lowest, highest) == SIGNAL_LAYERS, f"signal layers {lowest} to {highest}, planned M1 to M7 with routing from {SIGNAL_LAYERS[0]}")
     checker.check(settings.get("SCAN_CHAINS") == str(CHAINS), f"SCAN_CHAINS is {settings.get('SCAN_CHAINS')}")
     checker.check("CORE_AREA" in outline and "DIE_AREA" in outline, "the outline has no CORE_AREA or DIE_AREA")
@@ -540,7 +596,9 @@ def main():
     parser = argparse.ArgumentParser(description="hold the placed design to the floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", help="DEF after the floorplan, for the starting utilization")
-    parser.add_argument("--config", required=True, help="flow settings")
+    parser.add_argument("--config", required=True, help="flow settings of the configuration, as its flow runs with them")
+    parser.add_argument("--design-home", default=str(Path(__file__).resolve().parents[1]),
+                        help="folder that the settings name as DESIGN_HOME")
     parser.add_argument("--outline", required=True, help="generated outline settings")
     parser.add_argument("--macro-places", required=True, help="generated macro places")
     parser.add_argument("--max-utilization", type=float, help="a ceiling on the starting utilization, for a larger netlist in the frozen core")
@@ -554,7 +612,14 @@ def main():
 
     checker = Checker()
     sizes = read_sizes(args.lef_dir)
-    settings = read_make_vars(args.config)
+
+    # Read the settings as the flow does, with the design's folder and the outline's folder given
+    given = {"DESIGN_HOME": str(Path(args.design_home).resolve()),
+             "FLOORPLAN_DIR": str(Path(args.outline).resolve().parent)}
+    print(f"check_floorplan: reading the flow settings of {args.config}")
+    settings, faults = read_flow_settings(args.config, given)
+    for fault in faults:
+        checker.check(False, fault)
     outline = read_make_vars(args.outline)
     check_settings(checker, settings, outline)
     core = tuple(float(value) for value in outline.get("CORE_AREA", "0 0 1 1").split())

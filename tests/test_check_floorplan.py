@@ -231,7 +231,7 @@ def lane8(tmp_path_factory):
 
 def run_lane8_check(folder, def_file):
     command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--def", str(def_file),
-               "--config", str(ROOT / "flow/config.mk"), "--outline", str(folder / "floorplan.mk"),
+               "--config", str(ROOT / "flow/config_8lane.mk"), "--outline", str(folder / "floorplan.mk"),
                "--macro-places", str(folder / "macro_places.tcl"), "--lef-dir", str(LEF_DIR), "--plan", "lane8"]
     result = subprocess.run(command, capture_output=True, text=True)
     print(result.stdout)
@@ -311,9 +311,9 @@ def compact(tmp_path_factory):
 
 
 def run_compact_check(folder, def_file, outline="floorplan.mk", ceiling=("--max-utilization", "0.66"),
-                      places="macro_places.tcl"):
+                      places="macro_places.tcl", config=ROOT / "flow/config_compact.mk"):
     command = [sys.executable, str(ROOT / "scripts/check_floorplan.py"), "--def", str(def_file),
-               "--config", str(ROOT / "flow/config.mk"), "--outline", str(folder / outline),
+               "--config", str(config), "--outline", str(folder / outline),
                "--macro-places", str(folder / places), "--lef-dir", str(LEF_DIR), "--plan", "compact",
                *ceiling]
     result = subprocess.run(command, capture_output=True, text=True)
@@ -428,3 +428,41 @@ def test_compact_missing_port_span_fails(compact):
     result = run_compact_check(compact, compact / "good.def", outline="no_span.mk")
     assert result.returncode == 1
     assert "the outline gives no PORT_SPAN of a lower and an upper end" in result.stdout
+
+
+def write_config(folder, name, lines):
+    """A configuration that takes the compact PE's settings and changes some of them."""
+    path = folder / name
+    path.write_text("include $(DESIGN_HOME)/flow/config_compact.mk\n" + "".join(line + "\n" for line in lines))
+    return path
+
+
+def test_compact_settings_come_through_includes(compact):
+    config = write_config(compact, "same.mk", ["export SCAN_CHAINS ?= 8"])
+    result = run_compact_check(compact, compact / "good.def", config=config)
+    assert result.returncode == 0
+    assert "settings route signals on M2 to M7 with 16 scan chains" in result.stdout
+
+
+def test_compact_config_with_eight_chains_fails(compact):
+    config = write_config(compact, "eight_chains.mk", ["export SCAN_CHAINS = 8"])
+    result = run_compact_check(compact, compact / "good.def", config=config)
+    assert result.returncode == 1
+    assert "FAIL SCAN_CHAINS is 8" in result.stdout
+    assert "signal layers" not in result.stdout
+
+
+def test_compact_config_with_signals_on_m9_fails(compact):
+    config = write_config(compact, "signals_m9.mk", ["export MAX_ROUTING_LAYER = M9"])
+    result = run_compact_check(compact, compact / "good.def", config=config)
+    assert result.returncode == 1
+    assert "FAIL signal layers M2 to M9" in result.stdout
+    assert "SCAN_CHAINS is" not in result.stdout
+
+
+def test_config_with_missing_include_fails(compact):
+    config = compact / "missing_include.mk"
+    config.write_text("include $(DESIGN_HOME)/flow/config_none.mk\n")
+    result = run_compact_check(compact, compact / "good.def", config=config)
+    assert result.returncode == 1
+    assert "config_none.mk, which does not exist" in result.stdout
