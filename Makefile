@@ -38,6 +38,8 @@ include tools/proofs.mk
 EQ_LIBS = $(SYNTH_LIBS)
 MACRO_LEFS := $(foreach macro,fakeram_256x128 fakeram7_256x32 fakeram7_128x64,$(PLATFORM_DIR)/lef/$(macro).lef)
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+# Inputs of every stage that only some configurations have
+EXTRA_STAGE_INPUTS ?=
 FLOW_SCRIPTS := $(FLOW_CONFIGS) flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_post.tcl flow/spares.tcl flow/scan_swap.tcl
 
 .PHONY: all synth floorplan place cts route final gds ci-flow equivalence early check-floorplan clean FORCE \
@@ -56,7 +58,7 @@ endef
 # Synthesis; the signed-off block never takes the late change's sources
 $(STAMPS)/synth.hash: FORCE
 	@case "$(RTL_FILES)" in *$(ECO_SRC)/*) echo "synth: the signed-off block names the ECO's sources"; exit 1;; esac
-	$(call stamp,$(SYNTH_ENV),$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC) /opt/signoff/sdc.tcl)
+	$(call stamp,$(SYNTH_ENV),$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC) /opt/signoff/sdc.tcl $(EXTRA_STAGE_INPUTS))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	@test -n "$(RTL_FILES)" || { echo "synth: no RTL files"; exit 1; }
@@ -68,7 +70,7 @@ synth: $(STAMPS)/synth.done
 
 # Floorplan the outline, pins, macros, taps, grid and scan flops
 $(STAMPS)/floorplan.hash: FORCE | $(STAMPS)/synth.done
-	$(call stamp,$(THREADS) $(FROZEN_CORE) $(FLOORPLAN_ARGS),$(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_IMPORTS) $(FLOW_SCRIPTS) tools/tools.mk)
+	$(call stamp,$(THREADS) $(FROZEN_CORE) $(FLOORPLAN_ARGS),$(SYNTH_DIR)/$(TOP).v $(FLOW_SDC) $(FLOORPLAN_SCRIPT) $(FLOORPLAN_IMPORTS) $(FLOW_SCRIPTS) tools/tools.mk $(EXTRA_STAGE_INPUTS))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 	$(PYTHON) $(FLOORPLAN_SCRIPT) --netlist $(SYNTH_DIR)/$(TOP).v --lef $(CELL_LEFS) $(MACRO_LEFS) \
@@ -86,7 +88,7 @@ floorplan: $(STAMPS)/floorplan.done
 
 # Place through global placement, stitch the scan chains, legalize
 $(STAMPS)/place.hash: FORCE | $(STAMPS)/floorplan.done
-	$(call stamp,$(THREADS),$(RESULTS)/2_floorplan.odb flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl $(FLOW_CONFIGS) tools/tools.mk)
+	$(call stamp,$(THREADS),$(RESULTS)/2_floorplan.odb flow/global_place_post.tcl flow/scan_stitch.tcl flow/port_buffers.tcl $(FLOW_CONFIGS) tools/tools.mk $(EXTRA_STAGE_INPUTS))
 
 $(STAMPS)/place.done: $(STAMPS)/place.hash
 	rm -f $(RESULTS)/3_*
@@ -99,7 +101,7 @@ place: $(STAMPS)/place.done
 
 # Build the clock tree, route and finish the layout; CI stops at placement
 $(STAMPS)/cts.hash: FORCE | $(STAMPS)/place.done
-	$(call stamp,$(THREADS),$(RESULTS)/3_place.odb flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(FLOW_CONFIGS) tools/tools.mk)
+	$(call stamp,$(THREADS),$(RESULTS)/3_place.odb flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_reorder.tcl $(FLOW_CONFIGS) tools/tools.mk $(EXTRA_STAGE_INPUTS))
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 	rm -f $(RESULTS)/4_*
@@ -107,7 +109,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 	touch $@
 
 $(STAMPS)/route.hash: FORCE | $(STAMPS)/cts.done
-	$(call stamp,$(THREADS),$(RESULTS)/4_cts.odb flow/global_route_setup.tcl flow/global_route_post.tcl flow/global_route_fresh.tcl flow/route_markers.tcl $(FLOW_CONFIGS) tools/tools.mk)
+	$(call stamp,$(THREADS),$(RESULTS)/4_cts.odb flow/global_route_setup.tcl flow/global_route_post.tcl flow/global_route_fresh.tcl flow/route_markers.tcl $(FLOW_CONFIGS) tools/tools.mk $(EXTRA_STAGE_INPUTS))
 
 # A configuration may have the final global route run in a session of its own
 FRESH_GLOBAL_ROUTE = $(shell grep -qx 'export GLOBAL_ROUTE_FINAL = fresh' $(FLOW_CONFIG) && echo 1)
@@ -122,7 +124,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 	touch $@
 
 $(STAMPS)/final.hash: FORCE | $(STAMPS)/route.done
-	$(call stamp,$(THREADS),$(RESULTS)/5_route.odb flow/final_setup.tcl $(FLOW_CONFIGS) tools/tools.mk)
+	$(call stamp,$(THREADS),$(RESULTS)/5_route.odb flow/final_setup.tcl $(FLOW_CONFIGS) tools/tools.mk $(EXTRA_STAGE_INPUTS))
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash
 	rm -f $(RESULTS)/6_*
@@ -242,7 +244,8 @@ eco-views: VIEW_NETLIST := build/eco/$(TOP)_final.v
 eco-views: eco
 
 VIEW_LAYOUT = DB=$(abspath $(VIEW_DB)) SPEF=$(abspath $(VIEW_SPEF))
-VIEW_SDC_RUN = $(VIEW_LAYOUT) SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" \
+# A hardened block's own views go by lower-case corner names
+VIEW_SDC_RUN = $(VIEW_LAYOUT) SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(subst _ss.lib,_ff.lib,$(subst _SS_,_FF_,$(SYNTH_LIBS)))" \
 	$(PNR_RUN) $(CURDIR)/flow/write_view_sdc.tcl
 
 # Write a mode's constraints from the database's own checkout, because they source the flow
@@ -271,7 +274,7 @@ define view_lib
 endef
 
 .PHONY: eco-views update-views
-views eco-views grade-views meco-views lane8-views compact-views:
+views eco-views grade-views meco-views lane8-views compact-views quad-views:
 	rm -rf $(VIEW_DIR)
 	mkdir -p $(VIEW_DIR)
 	cp $(VIEW_GDS) $(VIEW_DIR)/$(VIEW_NAME).gds
@@ -282,8 +285,8 @@ views eco-views grade-views meco-views lane8-views compact-views:
 	grep -v "^set_driving_cell" $(VIEW_DIR)/$(VIEW_NAME)_func.sdc > $(VIEW_DIR)/liberty.sdc
 	$(call view_lib,ss,$(SYNTH_LIBS),LEF_OUT=$(VIEW_DIR)/$(VIEW_NAME).lef)
 	$(VIEW_POST)
-	$(call view_lib,tt,$(subst _SS_,_TT_,$(SYNTH_LIBS)))
-	$(call view_lib,ff,$(subst _SS_,_FF_,$(SYNTH_LIBS)))
+	$(call view_lib,tt,$(subst _ss.lib,_tt.lib,$(subst _SS_,_TT_,$(SYNTH_LIBS))))
+	$(call view_lib,ff,$(subst _ss.lib,_ff.lib,$(subst _SS_,_FF_,$(SYNTH_LIBS))))
 	ls -l $(VIEW_DIR)
 
 # Copy the abstracts and timing models of the three databases into views/ for commit
@@ -1216,4 +1219,76 @@ compact-proof-lane: meco-src compact-src
 	  $(call PROOF_RUN,lane_src)/vpe_lane.sv && grep -q "merge_sum - merge_carry" $(call PROOF_RUN,lane_src)/vpe_lane.sv || \
 	  { echo "compact-proof-lane: the wrong edit did not apply"; exit 1; })
 	$(call RUN_PROOF,$(call PROOF_RUN,lane),vpe_lane,$(MECO_SRC)/rtl/*.sv,vpe_lane,$(call PROOF_RUN,lane_src)/*.sv,clk clk_cfg)
+
+# Quad cluster: four compact PEs as hardened partitions, from the PE's committed views
+QUAD := build/quad
+QUAD_TOP := doha_vpe_quad
+QUAD_BUILD := $(QUAD)/flow
+QUAD_CONFIG := flow/config_quad.mk
+QUAD_RESULTS := $(QUAD_BUILD)/orfs/results/asap7/$(QUAD_TOP)/base
+QUAD_OWN := $(QUAD)/own
+QUAD_SDC := quad/constraints/doha_vpe_quad_flow.sdc
+QUAD_PE_VIEWS := views/compact/doha_vpe_compact.lef views/compact/doha_vpe_compact_ss.lib \
+	views/compact/doha_vpe_compact_tt.lib views/compact/doha_vpe_compact_ff.lib
+QUAD_LIBS := $(filter-out %/fakeram_256x128.lib %/fakeram7_256x32.lib %/fakeram7_128x64.lib,$(SYNTH_LIBS)) \
+	$(CURDIR)/views/compact/doha_vpe_compact_ss.lib
+QUAD_FLOW_SCRIPTS := $(QUAD_CONFIG) flow/floorplan_quad.py flow/quad_pins.tcl flow/macros.tcl flow/quad_taps.tcl \
+	flow/pdn_quad.tcl flow/pdn_quad_post.tcl flow/scan_swap.tcl flow/quad_scan.tcl flow/quad_port_buffers.tcl flow/quad_place_post.tcl flow/quad_clock.tcl flow/quad_cts_repair.tcl flow/quad_clock_report.tcl \
+	flow/global_route_setup.tcl flow/final_setup.tcl
+QUAD_MAKE = $(MAKE) --no-print-directory TOP=$(QUAD_TOP) BUILD=$(QUAD_BUILD) FLOW_CONFIG=$(QUAD_CONFIG) \
+	FLOW_SDC=$(QUAD_SDC) RTL_FILES=quad/rtl/doha_vpe_quad.sv SYNTH_LIBS="$(QUAD_LIBS)" EQ_LIBS="$(QUAD_LIBS)" \
+	MACRO_LEFS=views/compact/doha_vpe_compact.lef FLOORPLAN_SCRIPT=flow/floorplan_quad.py FROZEN_CORE= \
+	FLOW_SCRIPTS="$(QUAD_FLOW_SCRIPTS)" EXTRA_STAGE_INPUTS="$(QUAD_PE_VIEWS) $(QUAD_FLOW_SCRIPTS)" OWN=$(QUAD_OWN)
+
+.PHONY: quad-synth quad-floorplan quad-place quad-cts quad-route quad-final
+quad-synth quad-floorplan quad-place quad-cts quad-route quad-final:
+	$(QUAD_MAKE) $(subst quad-,,$@)
+
+# Hand-off views of the cluster: GDS, netlist, parasitics, constraints by mode, abstract, timing models
+quad-views: TOP := $(QUAD_TOP)
+quad-views: SYNTH_LIBS := $(QUAD_LIBS)
+quad-views: VIEW_DIR := build/views/quad
+quad-views: VIEW_NAME := $(QUAD_TOP)
+quad-views: VIEW_TITLE := Doha-VPE quad cluster
+quad-views: VIEW_SRC := quad
+quad-views: VIEW_DB := $(QUAD_RESULTS)/6_final.odb
+quad-views: VIEW_GDS := $(QUAD_RESULTS)/6_final.gds
+quad-views: VIEW_SPEF := $(QUAD_RESULTS)/6_final.spef
+quad-views: VIEW_NETLIST := $(QUAD_BUILD)/$(QUAD_TOP)_final.v
+quad-views: quad-final
+
+# Layout picture: the PEs labelled, the strip's cells coloured by kind
+.PHONY: quad-picture
+quad-picture: quad-final
+	GDS=$(QUAD_RESULTS)/6_final.gds DEF=$(QUAD_BUILD)/$(QUAD_TOP)_final.def IMAGE=$(CURDIR)/doc/images/layout_quad.png \
+	  PLATFORM_DIR=$(PLATFORM_DIR) PE_LEF=views/compact/doha_vpe_compact.lef klayout -zz -r flow/picture_quad.py
+
+# Sign-off of the cluster, after the compact PE's whole run, whose verdict the levels check reads
+QUAD_SIGNOFF_RUN := $(SIGNOFF_DIR)/$(QUAD_TOP)
+.PHONY: quad-signoff
+quad-signoff: quad-final quad-views
+	@test -f $(COMPACT_SIGNOFF_RUN)/report.json || { echo "quad-signoff: run the compact PE's sign-off first"; exit 1; }
+	signoff run signoff/$(QUAD_TOP).toml $(SIGNOFF_FLAGS) --out $(QUAD_SIGNOFF_RUN)
+
+# Static drop of the cluster's grid under the strip's own cells, at the feed points, with the
+# sign-off run's parasitics; the PEs' own drop comes from their run (make quad-combined-drop)
+QUAD_DROP := $(QUAD_OWN)/drop
+QUAD_DROP_LIBS := $(QUAD_LIBS)
+.PHONY: quad-drop
+quad-drop: quad-final
+	@test -f $(QUAD_SIGNOFF_RUN)/parasitics/SS.spef || { echo "quad-drop: no sign-off parasitics in $(QUAD_SIGNOFF_RUN)"; exit 1; }
+	mkdir -p $(QUAD_DROP)
+	$(PYTHON) scripts/quad_drop_inputs.py --config signoff/$(QUAD_TOP).toml --pe-report $(COMPACT_SIGNOFF_RUN)/report.json \
+	  --volts 0.63 --out $(QUAD_DROP) > $(QUAD_DROP)/pe_power.txt
+	DB=$(QUAD_RESULTS)/6_final.odb CORNER_LIBS="$(QUAD_DROP_LIBS)" MODE_SDC=quad/constraints/$(QUAD_TOP)_func.sdc \
+	  SPEF=$(QUAD_SIGNOFF_RUN)/parasitics/SS.spef PLATFORM_DIR=$(PLATFORM_DIR) SUPPLY_VOLTS=0.63 OUT=$(QUAD_DROP) \
+	  PE_POWER_W="u_pe0 0 u_pe1 0 u_pe2 0 u_pe3 0" $(PNR_RUN) flow/quad_drop.tcl > $(QUAD_DROP)/drop.log 2>&1 \
+	  || { tail -5 $(QUAD_DROP)/drop.log; exit 1; }
+	grep -E "Worstcase|quad_drop" $(QUAD_DROP)/drop.log
+
+# Stand-in for the port buffer check on the streaming ports: each is a bare wire to its end PE,
+# where exactly one buffer inside the PE meets it
+.PHONY: quad-stream-buffers
+quad-stream-buffers: quad-final
+	$(PYTHON) scripts/check_stream_buffers.py --cluster $(QUAD_BUILD)/$(QUAD_TOP)_final.v --pe $(COMPACT_NETLIST)
 
