@@ -1292,3 +1292,6 @@ quad-drop: quad-final
 quad-stream-buffers: quad-final
 	$(PYTHON) scripts/check_stream_buffers.py --cluster $(QUAD_BUILD)/$(QUAD_TOP)_final.v --pe $(COMPACT_NETLIST)
 
+# The cluster's own checks, after the sign-off run: stand-ins for what the sign-off cannot judge
+# at this level, flat timing, the tree's balance, drop, reset and scan
+include quad/sims.mk
