@@ -1295,3 +1295,4 @@ quad-stream-buffers: quad-final
 # The cluster's own checks, after the sign-off run: stand-ins for what the sign-off cannot judge
 # at this level, flat timing, the tree's balance, drop, reset and scan
 include quad/sims.mk
+include quad/tb/bench.mk

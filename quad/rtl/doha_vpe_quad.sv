@@ -1,10 +1,4 @@
-// Doha-VPE quad cluster: four compact PEs in one row, u_pe0 west to u_pe3 east
-//
-// The streaming ports go straight to and from the end PEs, and PE k's outbound port drives PE k+1's
-// inbound port wire for wire. Every control port bit and each PE's reset pass one register of the
-// cluster's own, which the cluster's clock tree clocks with the PEs' internal registers, so that the
-// port budgets count from where the PEs' registers are clocked (review finding Q1). Those registers
-// add one cycle to cp_* in each direction and to the reset.
+// Doha-VPE quad cluster
 module doha_vpe_quad (
   input  logic         clk,
   input  logic         rst_n,
@@ -41,7 +35,8 @@ module doha_vpe_quad (
   logic         link_ready [PES+1];
   logic [15:0]  link_scan  [PES+1];
 
-  // Each PE's reset and control inputs, one register after the ports
+  // Each PE's reset and control inputs, one register after the ports, clocked with the PEs' internal
+  // registers so that the port budgets count from there (review finding Q1)
   logic [PES-1:0] pe_rst_n;
   logic [PES-1:0] start_q;
   logic [PES-1:0] halt_q;
