@@ -219,6 +219,9 @@ ci:
 	$(COMPACT_MAKE) ci-flow check-floorplan equivalence
 	$(MAKE) compact-cuts
 	$(MAKE) compact-early
+	signoff run signoff/$(QUAD_TOP).toml --only lock,design,bench --out $(SIGNOFF_DIR)/quad_bench
+	$(MAKE) quad-cases-check
+	$(MAKE) quad-place quad-ci-flow quad-check-floorplan quad-equivalence quad-early
 	@echo "ci: every step passed"
 
 # Hand-off views: GDS, netlist, SPEF, SDC by mode, LEF abstract and Liberty at SS, TT and FF.
@@ -1285,6 +1288,16 @@ quad-drop: quad-final
 	  PE_POWER_W="u_pe0 0 u_pe1 0 u_pe2 0 u_pe3 0" $(PNR_RUN) flow/quad_drop.tcl > $(QUAD_DROP)/drop.log 2>&1 \
 	  || { tail -5 $(QUAD_DROP)/drop.log; exit 1; }
 	grep -E "Worstcase|quad_drop" $(QUAD_DROP)/drop.log
+
+# Placed design checks, equivalence of the placed netlist with the RTL (the PEs as boxes), and the
+# early sign-off of the placed cluster
+.PHONY: quad-ci-flow quad-equivalence quad-final-equivalence quad-early
+quad-ci-flow quad-equivalence: quad-place
+	$(QUAD_MAKE) $(subst quad-,,$@)
+quad-final-equivalence: quad-final
+	$(QUAD_MAKE) equivalence EQ_NETLIST=$(QUAD_BUILD)/$(QUAD_TOP)_final.v EQ_DIR=$(QUAD_BUILD)/eqcheck_final
+quad-early: quad-place
+	signoff run signoff/$(QUAD_TOP).toml --early $(QUAD_BUILD)/$(QUAD_TOP)_placed.def --out $(SIGNOFF_DIR)/quad_early
 
 # Stand-in for the port buffer check on the streaming ports: each is a bare wire to its end PE,
 # where exactly one buffer inside the PE meets it

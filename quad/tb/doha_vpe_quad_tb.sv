@@ -230,6 +230,11 @@ module doha_vpe_quad_tb;
   // Compare one east beat with the next expected one
   task automatic take_east_beat(input logic last, input logic [127:0] data);
     logic [131:0] expected;
+    // The first reset reaches the streaming ports in the second cycle after edge L, through the
+    // cluster's reset flop: a beat before then comes from the power-up state
+    if (cycle <= first_reset_edge + 1) begin
+      return;
+    end
     east_taken = east_taken + 1;
     if (phase == PHASE_BOOT) begin
       fail($sformatf("east beat during the boot: last %0d data %032h", last, data));
