@@ -1309,3 +1309,4 @@ quad-stream-buffers: quad-final
 # at this level, flat timing, the tree's balance, drop, reset and scan
 include quad/sims.mk
 include quad/tb/bench.mk
+include quad/flat.mk

@@ -78,4 +78,10 @@ for {set k 0} {$k < $pes} {incr k} {
   foreach term $flops($k) { $term connect $net }
   puts "quad_clock: u_pe$k clock pin at [expr {$pin_x($k) / double($dbu)}] um, [llength $flops($k)] flops behind $delay_buffers delay buffers"
 }
+# Route the trunk, branches and leaves at twice the width and spacing, which halves their
+# resistance, so that the four PE clock pins keep the balance that the tree has on paper
+create_ndr -name QUAD_TREE -width {M2:M7 *2} -spacing {M2:M7 *2}
+assign_ndr -ndr QUAD_TREE -net [$root getName]
+for {set pair 0} {$pair < 2} {incr pair} { assign_ndr -ndr QUAD_TREE -net [$branch($pair) getName] }
+for {set k 0} {$k < $pes} {incr k} { assign_ndr -ndr QUAD_TREE -net "clk_leaf_${k}_out" }
 global_connect

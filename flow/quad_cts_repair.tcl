@@ -18,7 +18,13 @@ foreach inst [get_cells -filter "ref_name == doha_vpe_compact"] {
     incr held
   }
 }
-puts "quad_cts_repair: $held streaming pins keep their nets untouched"
+# Keep the scan inputs from their port buffers to PE 0 bare too: their hold at PE 0 is met
+# without delay cells, which would only eat into the PE's own budget for them in shift mode
+foreach pin [get_pins u_pe0/scan_in*] {
+  set_dont_touch [get_nets -of_objects $pin]
+  incr held
+}
+puts "quad_cts_repair: $held streaming and scan input pins keep their nets untouched"
 
 # Repair setup and hold at both corners, then legalize
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
