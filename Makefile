@@ -221,7 +221,7 @@ ci:
 	$(MAKE) compact-early
 	signoff run signoff/$(QUAD_TOP).toml --only lock,design,bench --out $(SIGNOFF_DIR)/quad_bench
 	$(MAKE) quad-cases-check
-	$(MAKE) quad-place quad-ci-flow quad-check-floorplan quad-equivalence quad-early
+	$(MAKE) quad-place quad-ci-flow quad-check-placed-floorplan quad-equivalence quad-early
 	@echo "ci: every step passed"
 
 # Hand-off views: GDS, netlist, SPEF, SDC by mode, LEF abstract and Liberty at SS, TT and FF.
@@ -1293,7 +1293,7 @@ quad-drop: quad-final
 # early sign-off of the placed cluster
 .PHONY: quad-ci-flow quad-equivalence quad-final-equivalence quad-early
 quad-ci-flow quad-equivalence: quad-place
-	$(QUAD_MAKE) $(subst quad-,,$@)
+	$(QUAD_MAKE) $(subst quad-,,$@) CHECK_LIBS=$(CURDIR)/views/compact/doha_vpe_compact_ss.lib
 quad-final-equivalence: quad-final
 	$(QUAD_MAKE) equivalence EQ_NETLIST=$(QUAD_BUILD)/$(QUAD_TOP)_final.v EQ_DIR=$(QUAD_BUILD)/eqcheck_final
 quad-early: quad-place
@@ -1310,3 +1310,4 @@ quad-stream-buffers: quad-final
 include quad/sims.mk
 include quad/tb/bench.mk
 include quad/flat.mk
+include quad/checks.mk

@@ -8,6 +8,12 @@ foreach lib $corner_libs {
 foreach macro {fakeram_256x128 fakeram7_256x32 fakeram7_128x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
+# Read the views of any hardened block that the design places
+if {[info exists ::env(CHECK_LIBS)]} {
+  foreach lib $::env(CHECK_LIBS) {
+    read_liberty $lib
+  }
+}
 read_db $::env(DB)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
