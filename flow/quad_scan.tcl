@@ -76,8 +76,11 @@ for {set c 0} {$c < $chains} {incr c} {
     incr inserted
   }
   if {[llength $tail($c)] > 0} {
+    # The link from PE 3 keeps no port's name, which a netlist would join to the port
+    set link_net [$sink getNet]
     $sink disconnect
     $sink connect $net
+    $link_net rename "scan_tail_$c"
   }
 }
 puts "quad_scan: $inserted of $total cluster flops on the chains' tails"
