@@ -397,10 +397,15 @@ own-checks: final
 	exit $$status
 
 # Whole sign-off from committed files: layout to GDS, views, the command and the own checks, for the
-# 800 MHz block, its late change, the 1 GHz grade, its metal-only change, the 8-lane derivative and
-# the compact PE in turn
-signoff: final views
+# 800 MHz block, its late change, the 1 GHz grade and its metal-only change in one chain, and the
+# 8-lane derivative, the compact PE and the quad cluster, which needs the compact PE's run, in
+# another chain beside it
+.PHONY: signoff signoff-block-chain signoff-pe-chain quad-own-checks
+signoff:
 	mkdir -p $(SIGNOFF_DIR)
+	$(MAKE) -j2 -k signoff-block-chain signoff-pe-chain
+
+signoff-block-chain: final views
 	status=0; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -413,12 +418,34 @@ signoff: final views
 	$(MAKE) meco meco-views || status=1; \
 	$(MAKE) meco-signoff || status=1; \
 	$(MAKE) meco-own-checks || status=1; \
+	exit $$status
+
+signoff-pe-chain:
+	status=0; \
 	$(MAKE) lane8-final lane8-views || status=1; \
 	$(MAKE) lane8-signoff || status=1; \
 	$(MAKE) lane8-own-checks || status=1; \
 	$(MAKE) compact-final compact-views || status=1; \
 	$(MAKE) compact-signoff || status=1; \
 	$(MAKE) compact-own-checks || status=1; \
+	$(MAKE) quad-final quad-views || status=1; \
+	$(MAKE) quad-signoff || status=1; \
+	$(MAKE) quad-own-checks || status=1; \
+	exit $$status
+
+# The quad cluster's own checks on its final layout and sign-off run: stand-ins for what the
+# sign-off cannot judge at this level, and the plan's own figures
+quad-own-checks:
+	status=0; \
+	$(MAKE) quad-stream-buffers || status=1; \
+	$(MAKE) quad-check-floorplan || status=1; \
+	$(MAKE) quad-clock-balance || status=1; \
+	$(MAKE) quad-flat-timing || status=1; \
+	$(MAKE) quad-flat-timing-late-pin-fails || status=1; \
+	$(MAKE) quad-drop quad-combined-drop || status=1; \
+	$(MAKE) quad-xcheck || status=1; \
+	$(MAKE) quad-scan-sim || status=1; \
+	$(MAKE) quad-final-equivalence || status=1; \
 	exit $$status
 
 # The same run with the release bars, under which nothing may be open
@@ -1247,6 +1274,9 @@ QUAD_MAKE = $(MAKE) --no-print-directory TOP=$(QUAD_TOP) BUILD=$(QUAD_BUILD) FLO
 quad-synth quad-floorplan quad-place quad-cts quad-route quad-final:
 	$(QUAD_MAKE) $(subst quad-,,$@)
 
+# The final stage merges the PE's GDS, which its views give
+quad-final: compact-views
+
 # Hand-off views of the cluster: GDS, netlist, parasitics, constraints by mode, abstract, timing models
 quad-views: TOP := $(QUAD_TOP)
 quad-views: SYNTH_LIBS := $(QUAD_LIBS)
@@ -1295,7 +1325,7 @@ quad-drop: quad-final
 quad-ci-flow quad-equivalence: quad-place
 	$(QUAD_MAKE) $(subst quad-,,$@) CHECK_LIBS=$(CURDIR)/views/compact/doha_vpe_compact_ss.lib
 quad-final-equivalence: quad-final
-	$(QUAD_MAKE) equivalence EQ_NETLIST=$(QUAD_BUILD)/$(QUAD_TOP)_final.v EQ_DIR=$(QUAD_BUILD)/eqcheck_final
+	$(QUAD_MAKE) equivalence EQ_NETLIST=$(QUAD_BUILD)/$(QUAD_TOP)_final.v EQ_DIR=$(QUAD_BUILD)/equivalence_final
 quad-early: quad-place
 	signoff run signoff/$(QUAD_TOP).toml --early $(QUAD_BUILD)/$(QUAD_TOP)_placed.def --out $(SIGNOFF_DIR)/quad_early
 

@@ -479,7 +479,11 @@ the inbound span of the next when they abut. Clock, reset, control and scan
 are on the south edge about the centre. The bank macros stand in one row
 along the north edge from the west edge, the instruction macros in the
 south-west corner, and the pattern and data macros in the south-east
-corner. The LEF abstract gives them as obstructions on M1 to M4.
+corner. The LEF abstract gives them as obstructions on M1 to M4. It
+obstructs M1 to M8 over the whole PE, and M9 only beyond the outer supply
+straps (x < 2.16 um and x > 218.16 um), so that a parent's M9 straps can lie
+on the PE's own straps, which are its supply pins (``scripts/abstract_straps.py``,
+run by ``make compact-views``).
 
 The power grid is the grade's, with M8 and M9 straps of 2 um. The package
 feeds the compact PE at VDD x = 8.16 + 40 *i* um (*i* = 0 to 5) and y = 4,
@@ -493,6 +497,49 @@ estimates, as for the block.
 ``_shift.sdc`` and the timing models ``doha_vpe_compact_ss.lib``,
 ``_tt.lib`` and ``_ff.lib``. The abstract and timing models are committed
 under ``views/compact``.
+
+Quad cluster
+------------
+
+``doha_vpe_quad`` holds four compact PEs, ``u_pe0`` (west) to ``u_pe3``
+(east), as hardened partitions in one row, with registers, clock tree, scan,
+grid and pins of its own (*Doha-VPE quad cluster*). Each PE's outbound port
+drives the next PE's inbound port wire for wire; the control processor sees
+every control bit and each PE's reset one cycle later than at a PE's own
+pins.
+
+=========================  ===========================================
+Item                       Quad cluster
+=========================  ===========================================
+Die                        943.38 x 177.12 um, 167,091 um2
+PE places                  x = 2.16 + 240 *k* um, y = 10.8 um, unmirrored
+Gaps between PEs           20.976 um, 131 links on M4 (21 of the 393 jog
+                           on M6), no cell
+Cell rows                  y = 2.16 to 10.8 um, under the PEs (32 rows)
+Inbound and outbound pins  y = 57.23 to 88.67 um, M4, level with the PEs' pins
+Clock, reset, scan enable  south edge, x = 471.66, 470.70 and 472.62 um
+Control pins               south edge, under each PE's own control pins
+``scan_in``, ``scan_out``  south edge, under u_pe0's and u_pe3's scan pins
+=========================  ===========================================
+
+The inbound and outbound ports are bare wires from the die edge to the end
+PEs' pins, so they keep the PE's own budgets (560 ps in, 500 ps out), which
+count from the PEs' registers: the cluster's tree clocks its own flops with
+the PEs' internal registers. The control, reset and scan ports have a buffer
+each in the strip, and 440 ps budgets. The package feeds each PE at its
+released feed points, moved with it: VDD at x = 10.32 + 40 *n* um and
+y = 14.8, 54.8, 94.8, 134.8 and 174.8 um, VSS at x = 30.32 + 40 *n* um (the
+PEs' columns only) and y = 34.8, 74.8, 114.8 and 154.8 um, 120 and 80 points
+on the M9 straps, which lie on the PEs' straps. The 16 scan chains run
+through PE 0 to PE 3 in order and end on the cluster's flops.
+
+``make quad-views`` writes the cluster's views into ``build/views/quad``:
+``doha_vpe_quad.gds`` (the PEs' layouts merged), ``.v``, ``.spef``,
+``.lef``, ``_func.sdc``, ``_shift.sdc`` and the timing models
+``doha_vpe_quad_ss.lib``, ``_tt.lib`` and ``_ff.lib``. The abstract and
+timing models are committed under ``views/quad``. The timing models take
+the PEs through their own views, so paths inside a PE are not in them: the
+cluster's flat timing (``make quad-flat-timing``) times them together.
 
 Idle
 ----
