@@ -120,3 +120,18 @@ doha_vpe_eco,setup_slack_ns,0.04496
 doha_vpe_eco,synth_cells,43436
 doha_vpe_eco,timed_endpoints,28842
 doha_vpe_eco,wire_length_um,599209
+doha_vpe_quad,bench_corr_cycles,264
+doha_vpe_quad,bench_full_end_ns,8555.62
+doha_vpe_quad,bench_full_start_ns,6905.62
+doha_vpe_quad,bench_workload_end_ns,9036.88
+doha_vpe_quad,cell_area_um2,79.5485
+doha_vpe_quad,core_area_um2,8113.48
+doha_vpe_quad,die_area_um2,167091
+doha_vpe_quad,excepted_endpoints,0
+doha_vpe_quad,exceptions,2
+doha_vpe_quad,hold_slack_ns,0.003968
+doha_vpe_quad,period_ns,1.25
+doha_vpe_quad,setup_slack_ns,0.106566
+doha_vpe_quad,synth_cells,164
+doha_vpe_quad,timed_endpoints,1806
+doha_vpe_quad,wire_length_um,38238.7
