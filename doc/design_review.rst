@@ -707,13 +707,39 @@ results are those of the cluster's bench, flow, own checks and sign-off
    * - Id
      - Result
    * - Q1
-     - Open: filled in as the flat timing run, the sign-off and the clock
-       script report.
+     - Covered, with misses listed. The cluster has 56 flops clocked with
+       the PEs' registers: on the sign-off extraction the cluster's flops
+       arrive +6.7 ps (SS), -1.0 ps (TT) and -8.2 ps (FF) from PE 0's
+       registers, and the four PE clock pins lie within 7.1 ps at SS. The
+       sign-off's timing passes at the cluster (setup +106.6 ps, hold
+       +4.0 ps at FF) and every flat slack is positive (func SS +42.1 ps,
+       FF hold +7.8 ps). Against the PE's own budgets the crossing table
+       misses on three classes: the inbound port arrives 0.9 to 1.6 ps late
+       (560 ps), ``out_ready`` 2.8 to 3.0 ps late (500 ps) and the scan
+       inputs 17.0 to 34.3 ps late in shift (2500 ps). They stand in
+       ``signoff/pending`` under ``quad_flat_budgets`` (``runs/quad.rst``,
+       sections Clock tree and Flat timing).
    * - Q2
-     - Open: filled in as the drop checks report.
+     - Covered. The PEs stand at a pitch of 240 um and keep their released
+       feed points. The sign-off's drop check cannot run at this level (a
+       ``tool:`` row in ``signoff/pending``); ``make quad-combined-drop``
+       stands in and passes at 2.543% VDD and 1.987% VSS at worst, and fails
+       over 3% on made-up drops in its tests (``runs/quad.rst``, section
+       Drop).
    * - Q3
-     - Open: filled in as the bench reports.
+     - Covered. The specification gives flow control to the control
+       processor (*Doha-VPE quad cluster*, chain protocol). The model's
+       tests hold every row through a downstream stall and a middle PE's
+       error under the protocol, and the cluster bench's pipeline case runs
+       a long ``out_ready`` stall at the east port with every east beat
+       checked against the model, and its error case stops PE 2 once,
+       with the events and east beats checked against the model; the bench
+       passes in the sign-off run.
    * - Q4
-     - Open: filled in as the model's tests and the bench report.
+     - Covered. The model's tests of the chained format (whole vectors, the
+       pad half-row, the half-row offset after a header, aligned windows)
+       pass, and ``corr_cycles`` at the cluster is 264, limit 270.
    * - Q5
-     - Open: filled in as the bench reports.
+     - Covered. ``corr_cycles`` is taken from the cluster's ``cp_event``
+       ports by the bench's ``FIGURE corr_cycles``: 264 in the sign-off
+       run of the final layout's RTL.
