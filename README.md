@@ -18,11 +18,19 @@ own with half the lanes and vector memory, 11 macros and spare cells, at
 `doha_vpe_compact`, the 16-lane PE with the metal-only database's function
 at 800 MHz in 79.9% of the block's die area (`doc/compact.rst`).
 
+After release 3.1 the quad cluster `doha_vpe_quad` holds four copies of the
+released compact PE as hardened partitions, `u_pe0` (west) to `u_pe3`
+(east), each PE's outbound port feeding the next, with the cluster's own
+registers, clock tree, scan, grid and pins (`doc/quad.rst`). It is meant for
+release 4.0, which is not yet named: its sign-off is open (see Status).
+
 ![Routed layout: bank macros along the north edge, lanes and crossbar in the middle band, scalar core, instruction, data and pattern macros on the south edge](doc/images/layout.png)
 
 ![Routed layout of the 8-lane derivative: banks and stacked instruction macros in one north row, data macros south-west, pattern macro south-east](doc/images/layout_8lane.png)
 
 ![Routed layout of the compact PE: bank row flush west along the north edge, instruction macros south-west, pattern and data macros south-east, lanes between and in the bank channels, scalar core in the south middle](doc/images/layout_compact.png)
+
+![Routed layout of the quad cluster: four compact PEs in one row, u_pe0 west to u_pe3 east, above the cluster's strip of cells along the south edge](doc/images/layout_quad.png)
 
 ## Targets and results
 
@@ -78,7 +86,48 @@ the grade with spares draws 147.2 mW, drops 2.14% and idles at 5.05%
 draws 75.2 mW, drops 2.34% and idles at 8.52% (`runs/lane8.rst`), and the
 compact PE draws 116.2 mW, drops 2.08% and idles at 5.74% (`runs/compact.rst`).
 
+The quad cluster's figures come from its sign-off run with `--record` at
+commit `647b9af` (`runs/quad.rst`, `runs/quad_signoff.txt`), on a final DEF
+(SHA-256 `abe3944a`) that `make` rebuilt byte for byte on a new machine, and
+from its own checks on that layout. Each PE's timing, power and drop inside
+it are those of the compact PE's own run.
+
+| Target | Limit | Quad cluster |
+|---|---|---|
+| Setup with 5% OCV, both modes (sign-off, the PEs as timing views) | slack >= 0 | +106.6 ps at 800 MHz |
+| Hold at SS, TT and FF (sign-off) | slack >= 0 | +4.0 ps (FF) |
+| Flat timing, both levels linked (`make quad-flat-timing`) | slack >= 0 | setup +42.1 ps (SS), hold +7.8 ps (FF) |
+| Crossings against the PE's own port budgets (flat) | within 560, 500, 440 and 2500 ps | missed: inbound port 561.6 ps, `out_ready` 503.0 ps, scan inputs up to 2534.3 ps; the rest within |
+| PE clock pins' spread at SS (flat) | at most 10 ps | 7.1 ps |
+| Combined drop per rail: the cluster's at each PE plus the PE's own (`make quad-combined-drop`) | at most 3% | 2.54% (VDD), 1.99% (VSS) |
+| Sign-off power and drop checks | | not run at this level (`tool:` rows) |
+| `corr_cycles`, from the cluster's `cp_event` ports | at most 270 cycles | 264 |
+| Die area | at most 170,000 um2 | 167,091 um2 (943.38 x 177.12 um) |
+| DRC (kit deck), LVS, routing, on the merged GDS | none | none |
+| Cells of the cluster's own (locked at most 1,000) | | 773, of them 609 added by the layout; 170,216 at all levels |
+| Power at SS | | about 449.2 mW: 4 x 112.2 mW (the PEs' own runs) and 0.23 mW for the strip (vectorless) |
+
 ## Status
+
+The quad cluster (issue 25, for release 4.0) is laid out and run through
+sign-off, and is not signed off: `make quad-signoff` ends SIGNOFF OPEN with
+27 checks passed and three open on rows of `signoff/pending` whose reasons
+start with `tool:`. The power and drop checks stop on the locked SRAM powers,
+whose SRAMs lie inside the PEs and are no macros at this level; the port
+buffer rule fails on the 262 streaming ports, which the plan keeps as bare
+wires to the end PEs. The project's own stand-ins pass: `make quad-drop`
+with `make quad-combined-drop`, and `make quad-stream-buffers`. Two rows of
+the project's own stand open too: `quad_flat_budgets` (three crossing
+classes past the PE's budgets by 0.9 to 34.3 ps, with every flat slack
+positive) and `quad_straight_links` (21 of the 393 links between the PEs
+jog on M6 in their gap, where the plan has them straight on M4; the
+floorplan check fails on them). Release 4.0 is therefore not named. The
+compact PE is used as released (final DEF `04b4ce70`, rebuilt byte for byte);
+only its abstract changed, to leave its M9 straps open for the cluster's
+straps, and its sign-off passed again on the new abstract. Part 0 of the
+issue landed: each configuration's floorplan check reads its own settings,
+the compact patches' proofs are make targets (`make compact-proofs`), and
+the cut count ran on the block's signed-off placement (`make block-cuts`: 10 of 24 cuts over 50%, worst 60.8%), so the `cut_count` row now says that the bound is not calibrated.
 
 Release 3.1 is the commit that adds `runs/release_3_1.rst`. It adds the
 compact PE to the five databases of release 3.0, which stay as released:
@@ -154,6 +203,16 @@ frozen outline is a core of 241.056 x 181.44 um (43,737 um2) in a die of
 
 Open, and left as they are:
 
+* The quad cluster: the three `tool:` rows and the two project rows above
+  (`runs/quad.rst`). Two of the bench's 30 drawn mutants survive: a scan
+  link into PE 3 stuck at 1 (the bench runs in func mode only; the scan
+  flush, `make quad-scan-sim`, is outside the draw) and bit 3 of
+  `halt_q`'s reset value; no better test has been written yet. The
+  cluster's drop stand-in takes each PE as one load node on one strap,
+  so each PE's own drop comes from its own run and is added, not solved
+  together. The bench does not judge `scan_out`, and the plan's margin of
+  eight cycles on the chain's links has no test of its own.
+
 * The global route has no overflow with 10% of M6 and M7 kept back for the
   detailed router; at the router's stock 25% a fresh route of the release
   1.1 netlist overflows on 36 gcell edges, and one of a closure trial's
@@ -222,7 +281,7 @@ their versions and steps.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model and script tests, the function sign-off (bench, coverage, mutants), the flow through global placement with its checks, equivalence, early sign-off, the floorplan and scan check, the reset and scan simulations, the patched copies of the late change, of the 1 GHz grade and of the metal-only change with their lock, design and bench checks, the 8-lane derivative's lock, design and bench checks, flow through global placement, floorplan and scan check, equivalence and early sign-off, and the same for the compact PE with its track count at the cuts |
+| `make ci` | the test command: model and script tests, the function sign-off (bench, coverage, mutants), the flow through global placement with its checks, equivalence, early sign-off, the floorplan and scan check, the reset and scan simulations, the patched copies of the late change, of the 1 GHz grade and of the metal-only change with their lock, design and bench checks, the 8-lane derivative's lock, design and bench checks, flow through global placement, floorplan and scan check, equivalence and early sign-off, and the same for the compact PE with its track count at the cuts, and the quad cluster's lock, design and bench checks, its model's cases, placement, placed design and floorplan checks, equivalence and early sign-off |
 | `make final` | synthesis to GDS of the signed-off block; each stage redoes itself when its inputs' content changes |
 | `make eco` | the late change: patched copy, synthesis and the ECO on the routed database |
 | `make grade-final` | the 1 GHz grade: patched copy, synthesis to GDS in `build/grade` |
@@ -231,7 +290,7 @@ their versions and steps.
 | `make meco` | the metal-only change: patched copy, reference synthesis, plan on the grade's spares, pin moves and incremental routing on the grade's routed database |
 | `make meco-equivalence`, `make meco-masks`, `make meco-paths`, `make meco-record` | the change's netlist against the patched RTL, its masks against the grade's, the slack of its new paths, and its record in `runs/` |
 | `make views`, `make eco-views`, `make grade-views`, `make meco-views` | hand-off views of each database in `build/views/base`, `build/views/eco`, `build/views/grade` and `build/views/meco` |
-| `make signoff` | the six databases to GDS, their views, the sign-off command on the six configurations and the own checks on each |
+| `make signoff` | the six databases and the quad cluster to GDS, their views, the sign-off command on the seven configurations and the own checks on each, in two chains side by side |
 | `make release` | `make signoff` under the release bars |
 | `make lane8-final`, `make lane8-views` | the 8-lane derivative: patched copy, synthesis to GDS in `build/lane8`, and its views in `build/views/lane8` |
 | `make lane8-groups`, `make lane8-crossing`, `make lane8-spares` | the derivative's setup slack by path group at placement, the nets across its lane band's middle against the tracks, and its spare record with every cell's distance to a cluster |
@@ -239,6 +298,10 @@ their versions and steps.
 | `make compact-final`, `make compact-views` | the compact PE: patched copy, synthesis to GDS in `build/compact`, and its views in `build/views/compact` |
 | `make compact-groups`, `make compact-cuts`, `make compact-centroids`, `make compact-spares` | the compact PE's setup slack by path group at placement, the nets across its cuts against the tracks, its units' places, and its spare record |
 | `make compact-signoff`, `make compact-own-checks`, `make compact-final-equivalence` | the compact PE's sign-off, own checks, and its final netlist against its patched RTL |
+| `make quad-final`, `make quad-views`, `make quad-picture` | the quad cluster: synthesis to GDS in `build/quad` with the compact PE's committed views, its views in `build/views/quad`, and its picture |
+| `make quad-signoff`, `make quad-own-checks` | the cluster's sign-off (after `make compact-signoff`) and its own checks: stream ports, floorplan, clock balance, flat timing, drop, reset and scan simulations, final equivalence |
+| `make quad-flat-timing`, `make quad-clock-balance`, `make quad-drop`, `make quad-combined-drop` | the cluster's flat timing with its crossing table, the tree's balance, the strip's drop and the combined drop |
+| `make compact-proofs` | the proofs behind the compact PE's patches 0004 and 0005 |
 | `make power-tt`, `make eco-power-tt`, `make grade-power-tt`, `make lane8-power-tt`, `make compact-power-tt` | power, drop and idle share of each database at TT, for the run records |
 
 Make `build/` a link to a folder outside the checkout before a long run.
@@ -250,7 +313,8 @@ Make `build/` a link to a folder outside the checkout before a long run.
 - `doc/units.rst`: the RTL units and the signals between them
 - `doc/derivative.rst`: the 8-lane derivative's specification, every difference from the 16-lane PE
 - `doc/compact.rst`: the compact PE's specification, its outline, floorplan, pins and feed points
-- `doc/integration.rst`: notes for chip integration, for the six databases
+- `doc/quad.rst`: the quad cluster's specification: levels, ports, registers, chain protocol, floorplan and budgets
+- `doc/integration.rst`: notes for chip integration, for the six databases and the quad cluster
 - `doc/verification.rst`: the reference model, the bench and the checks
 - `doc/design_review.rst`: the review of the plan and what covers each finding
 - `eco/README.rst`: the late change's patches
