@@ -514,7 +514,7 @@ Item                       Quad cluster
 Die                        943.38 x 177.12 um, 167,091 um2
 PE places                  x = 2.16 + 240 *k* um, y = 10.8 um, unmirrored
 Gaps between PEs           20.976 um, 131 links on M4 (21 of the 393 jog
-                           on M6), no cell
+                           on M5 and M6), no cell
 Cell rows                  y = 2.16 to 10.8 um, under the PEs (32 rows)
 Inbound and outbound pins  y = 57.23 to 88.67 um, M4, level with the PEs' pins
 Clock, reset, scan enable  south edge, x = 471.66, 470.70 and 472.62 um

@@ -291,14 +291,19 @@ Own checks
 ----------
 
 ==================================  ==========================================
-Check                               Result on the signed-off layout
+Check                               Result on the signed-off layout (run of
+                                    ``make quad-own-checks`` at ``1b247aa``)
 ==================================  ==========================================
 ``quad-stream-buffers``             PASS: 262 streaming ports, each a bare
                                     wire to its end PE, where one buffer
                                     inside the PE meets it
-``quad-check-floorplan``            FAIL: 21 of 393 links cross their gap on
-                                    M6 (``quad_straight_links`` in pending);
+``quad-check-floorplan``            FAIL: 21 of 393 links cross their gap
+                                    through M5 and M6 (``quad_straight_links`` in pending);
                                     all else passes
+``quad-clock-balance``              PASS at SS: PE clock pins 6.7 ps apart
+                                    (at most 10), worst cluster flop 5.6 ps
+                                    from its PE's registers (at most 25); TT
+                                    and FF reported, worst 7.2 and 12.8 ps
 ``quad-flat-timing``                FAIL: every slack positive, three budget
                                     classes past the PE's budgets
 ``quad-flat-timing-late-pin-fails`` PASS: the late pin fails the table

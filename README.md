@@ -120,7 +120,7 @@ with `make quad-combined-drop`, and `make quad-stream-buffers`. Two rows of
 the project's own stand open too: `quad_flat_budgets` (three crossing
 classes past the PE's budgets by 0.9 to 34.3 ps, with every flat slack
 positive) and `quad_straight_links` (21 of the 393 links between the PEs
-jog on M6 in their gap, where the plan has them straight on M4; the
+jog through M5 and M6 in their gap, where the plan has them straight on M4; the
 floorplan check fails on them). Release 4.0 is therefore not named. The
 compact PE is used as released (final DEF `04b4ce70`, rebuilt byte for byte);
 only its abstract changed, to leave its M9 straps open for the cluster's
