@@ -279,11 +279,16 @@ that lie inside the PEs; ``electrical`` fails the port buffer rule on the
 262 streaming ports, which the plan keeps as bare wires to the end PEs, where
 the PE's own port buffer meets them. Each stays open with its stand-in
 (``quad-drop`` with ``quad-combined-drop``, ``quad-stream-buffers``). The
-The two mutants that survive the bench are listed, not yet met by a
-better test: the scan link into PE 3's ``scan_in`` bit 28 stuck at 1 (the
-bench runs in func mode only, and ``make quad-scan-sim`` is not part of the
-sign-off's draw), and bit 3 of ``halt_q``'s reset value inverted (no case
-reads PE 3's halt input in the cycle after reset). The
+The two mutants that survive the bench are listed. By reasoning, not by a
+proof, neither can show at the RTL's ports: the PE's RTL leaves
+``scan_in`` unread and ties ``scan_out`` low until the chains are stitched
+after placement, so the scan link into PE 3's ``scan_in`` bit 28 stuck at 1
+changes nothing there (on the netlist, ``make quad-scan-sim`` flushes every
+link); and ``halt_q``'s reset value reaches PE 3 only in cycles in which the
+reset flop ``pe_rst_n[3]`` holds PE 3 in reset, since both load at the same
+edges, so bit 3 inverted changes nothing either. No bench test was added,
+since none can tell them from the design at the RTL; the sign-off run did
+not prove them equivalent. The
 same three items were open, with the same texts, on the earlier machine's
 run of the same DEF, where DRC took 2,463 s and LVS 1,022 s.
 

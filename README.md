@@ -205,12 +205,13 @@ Open, and left as they are:
 
 * The quad cluster: the three `tool:` rows and the two project rows above
   (`runs/quad.rst`). Two of the bench's 30 drawn mutants survive: a scan
-  link into PE 3 stuck at 1 (the bench runs in func mode only; the scan
-  flush, `make quad-scan-sim`, is outside the draw) and bit 3 of
-  `halt_q`'s reset value; no better test has been written yet. The
-  cluster's drop stand-in takes each PE as one load node on one strap,
-  so each PE's own drop comes from its own run and is added, not solved
-  together. The bench does not judge `scan_out`, and the plan's margin of
+  link into PE 3 stuck at 1 and bit 3 of `halt_q`'s reset value. By
+  reasoning (not proved), neither shows at the RTL's ports: the PE's RTL
+  leaves `scan_in` unread, and `halt_q`'s reset value reaches PE 3 only
+  while its reset flop holds it in reset (`runs/quad.rst`, section
+  Sign-off). The cluster's drop stand-in takes each PE as one load node
+  on one strap, so each PE's own drop comes from its own run and is added,
+  not solved together. The bench does not judge `scan_out`, and the plan's margin of
   eight cycles on the chain's links has no test of its own.
 
 * The global route has no overflow with 10% of M6 and M7 kept back for the
