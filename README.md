@@ -121,7 +121,9 @@ the project's own stand open too: `quad_flat_budgets` (three crossing
 classes past the PE's budgets by 0.9 to 34.3 ps, with every flat slack
 positive) and `quad_straight_links` (21 of the 393 links between the PEs
 jog through M5 and M6 in their gap, where the plan has them straight on M4; the
-floorplan check fails on them). Release 4.0 is therefore not named. The
+floorplan check fails on them). Release 4.0 is therefore not named. `.ci/run` passed on clean clones of
+`647b9af` and `b0b654d` (9 and 10 minutes); the commits after them change
+only documents. The
 compact PE is used as released (final DEF `04b4ce70`, rebuilt byte for byte);
 only its abstract changed, to leave its M9 straps open for the cluster's
 straps, and its sign-off passed again on the new abstract. Part 0 of the
