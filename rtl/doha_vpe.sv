@@ -43,6 +43,7 @@ module doha_vpe #(
   logic                clk_out;
   logic                vec_en;
   logic [3:0]          bank_ib_en;
+  logic                pat_ib_en;
   logic                core_en;
   logic                in_en;
   logic                out_en;
@@ -141,6 +142,7 @@ module doha_vpe #(
     .scan_en     (scan_en),
     .vec_en      (vec_en),
     .bank_ib_en  (bank_ib_en),
+    .pat_ib_en   (pat_ib_en),
     .core_en     (core_en),
     .in_en       (in_en),
     .out_en      (out_en),
@@ -276,6 +278,7 @@ module doha_vpe #(
     .ib_row        (ib_row),
     .ib_data       (ib_data),
     .ib_pat_valid  (ib_pat_valid),
+    .pat_ib_en     (pat_ib_en),
     .ib_pat_ready  (ib_pat_ready),
     .ib_pat_index  (ib_pat_index),
     .ib_pat_data   (ib_pat_data),
@@ -314,6 +317,7 @@ module doha_vpe #(
     .ib_cfg_data   (ib_cfg_data),
     .ib_error      (ib_error),
     .bank_ib_en    (bank_ib_en),
+    .pat_ib_en     (pat_ib_en),
     .imem_ib_en    (imem_ib_en),
     .in_en         (in_en)
   );

@@ -6,6 +6,7 @@ module vpe_clock_gates (
 
   input  logic       vec_en,
   input  logic [3:0] bank_ib_en,
+  input  logic       pat_ib_en,
   input  logic       core_en,
   input  logic       in_en,
   input  logic       out_en,
@@ -36,7 +37,7 @@ module vpe_clock_gates (
   always_ff @(posedge clk) begin
     enable_lane_lo <= vec_en | rst;
     enable_lane_hi <= vec_en | rst;
-    enable_opnd <= vec_en | rst;
+    enable_opnd <= vec_en | pat_ib_en | rst;
     enable_wb <= vec_en | rst;
     enable_bank0 <= vec_en | bank_ib_en[0] | rst;
     enable_bank1 <= vec_en | bank_ib_en[1] | rst;

@@ -32,6 +32,7 @@ module vpe_inbound (
 
   output logic         ib_error,
   output logic [3:0]   bank_ib_en,
+  output logic         pat_ib_en,
   output logic         imem_ib_en,
   output logic         in_en
 );
@@ -191,6 +192,9 @@ module vpe_inbound (
                        && head_data[9:8] == 2'(b));
     end
   end
+
+  assign pat_ib_en = state == PATTERN
+                  || (head_valid && state == HEADER && head_type == TYPE_PATTERN);
 
   assign imem_ib_en = state == INSTRUCTION
                    || (head_valid && state == HEADER && head_type == TYPE_INSTRUCTION);

@@ -38,6 +38,7 @@ module vpe_vec #(
   input  logic [7:0]           ib_row,
   input  logic [127:0]         ib_data,
   input  logic                 ib_pat_valid,
+  input  logic                 pat_ib_en,
   output logic                 ib_pat_ready,
   input  logic [6:0]           ib_pat_index,
   input  logic [63:0]          ib_pat_data,
@@ -406,7 +407,7 @@ module vpe_vec #(
 
   // Track the operand clock, which the pattern macro needs for a load
   always_ff @(posedge clk) begin
-    opnd_on <= vec_en | rst;
+    opnd_on <= vec_en | pat_ib_en | rst;
   end
 
   assign ib_pat_ready = opnd_on & ~va_pattern_read;
@@ -596,6 +597,6 @@ module vpe_vec #(
   assign vec_error = 1'b0;
 
   // Request the vector clocks for the edge after next
-  assign vec_en = ex_vec | vec_busy | ib_pat_valid;
+  assign vec_en = ex_vec | vec_busy;
 
 endmodule
