@@ -50,8 +50,8 @@ each row. Its result is in `Results`_.
        parser that is being cleared.
      - serious
      - The ``in_ready`` and ``out_valid`` flops take ``rst_n`` from the pin.
-       A beat on the edge that first samples reset is lost, as the
-       interface specification states.
+       The reset acts from the next edge, so a beat on the edge that first
+       samples reset is taken like the beats before it.
      - bench ``+test=reset``: reset in mid-traffic on both ports, a beat and
        a ``cp_start`` in the first cycle after reset, a three-cycle reset
    * - R5

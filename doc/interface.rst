@@ -137,7 +137,8 @@ After reset:
 
 * the core is halted (``cp_busy`` = 0), ``cp_error`` = 0 and ``cp_event`` = 0
 * every configuration register is 0
-* the inbound parser waits for a header, and the outbound FIFO is empty
+* the inbound parser waits for a header, the beats that still wait in the
+  inbound skid buffer are dropped, and the outbound FIFO is empty
 * the vector pipeline is empty
 * the contents of the instruction memory, the data memory, the vector banks
   and the pattern memory are unchanged by reset (undefined after power-up)
@@ -145,9 +146,10 @@ After reset:
   undefined
 
 ``in_ready`` and ``out_valid`` take ``rst_n`` straight from the pin. They are
-0 from the first cycle after the first edge that samples ``rst_n`` low. An
-inbound beat offered in the cycle that ends with that edge is lost, and so is
-an outbound beat taken by the next PE in that cycle. Both stay 0 until the
+0 from the first cycle after the first edge that samples ``rst_n`` low. The
+reset acts from the next edge, so an inbound beat taken at that edge is
+handled like the beats before it, and an outbound beat taken by the next PE
+in that cycle has left the block. Both stay 0 until the
 first edge that samples ``rst_n`` high, so the first cycle in which the block
 can take an inbound beat is the cycle after that edge. The same holds for
 ``cp_start``: a request in the cycle after the edge that ends reset is
@@ -260,15 +262,18 @@ Control and events
 ------------------
 
 ``cp_start`` while the core is halted starts it at ``START_PC`` and clears
-``cp_error``. ``cp_busy`` rises in the cycle after the request is taken.
-``cp_start`` while the core runs is ignored.
+``cp_error``. A ``cp_start`` in cycle *s* is taken when ``cp_busy`` is low in
+cycle *s* + 1, and ``cp_busy`` then rises in cycle *s* + 2. Otherwise it is
+ignored.
 
 ``cp_halt`` while the core runs stops instruction fetch. Instructions already
 past fetch complete, vector operations included, and ``cp_busy`` falls in the
 cycle after the last of them completes. A program may also stop itself with
-``ecall`` or ``ebreak``, which behave the same and raise event 0x01. When
-``cp_start`` and ``cp_halt`` are high together, ``cp_halt`` wins and the
-start is dropped.
+``ecall`` or ``ebreak``, which behave the same and raise event 0x01.
+Instructions after an ``ecall`` or ``ebreak`` do not run. When ``cp_start``
+and ``cp_halt`` are high together, ``cp_halt`` wins and the start is dropped.
+The scalar registers, T and ACC keep their values from a halt to the next
+``cp_start``.
 
 .. list-table:: Events
    :header-rows: 1
@@ -375,10 +380,10 @@ instruction uses) are illegal. ``x0`` reads 0.
      - load and store of bytes, halfwords and words
    * - 0x1000
      - ``EVENT``
-     - word store only, loads read 0
+     - word store only, loads of any width read 0
    * - 0x1100 to 0x11FF
      - configuration registers
-     - word load only, stores are ignored
+     - word load only, stores of any width are ignored
 
 Instructions are fetched from the instruction memory, 1024 words at byte
 addresses 0x0000 to 0x0FFF in its own space. A fetch from a PC of 0x1000 or
@@ -658,7 +663,8 @@ Latencies
 
 Each instruction spends one cycle in each of IF, ID and EX. A vector
 instruction then passes VA, VR, VX, VM1, VM2 and WB, one cycle each, and
-leaves EX at one a cycle in program order.
+leaves EX at one a cycle in program order. While a vector operation waits in
+VA, the instruction behind it, scalar or vector, waits in EX.
 
 .. list-table::
    :header-rows: 1
@@ -743,8 +749,9 @@ operation that uses that pattern is free.
 Configuration registers
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A configuration write while the core runs takes effect from the next cycle.
-The program sees either value, depending on timing. A clear of ``WB_STATUS``
+A configuration write while the core runs takes effect as the section
+Configuration registers gives, and a load in any later cycle reads the new
+value. The program sees either value, depending on timing. A clear of ``WB_STATUS``
 that meets a write-back which sets ``SAT`` is resolved as `Write-back status`_
 gives.
 

@@ -185,8 +185,7 @@ At the cluster's ports that gives:
    * - ``in_ready``, ``out_valid``
      - 0 from the second cycle after edge *L* to the first cycle after edge
        *H*. A beat that moves at edge *L* moves while the PEs are still out
-       of reset. A beat that moves at edge *L* + 1 is lost, as the PE's rule
-       gives.
+       of reset. A beat that moves at edge *L* + 1 is taken as at a PE.
    * - ``in_ready``
      - 1 in the second cycle after edge *H*, so that cycle is the first in
        which the cluster takes an inbound beat
@@ -233,7 +232,8 @@ simulation of the PE alone.
      - first cycle with ``cp_busy`` low
      - *h* + 6, or *h* + 5 at one phase of the loop
      - *h* + 8, or *h* + 7
-   * - header of an unknown type taken by PE 0 at the end of cycle *t*
+   * - header of an unknown type taken by PE 0 at the end of cycle *t*,
+       with no earlier beat waiting in PE 0's skid buffer
      - first cycle with ``cp_error`` high
      - *t* + 2
      - *t* + 3
@@ -340,8 +340,7 @@ therefore does the flow control, by these rules:
 
 #. A PE raises an event when it has taken a block, that is when it has read
    every row of its input block. It raises it after a ``vmvt`` or ``vmva``
-   that waits for the last operation reading the block, because a scalar
-   store may pass a vector operation that waits in VA.
+   that waits for the last operation reading the block.
 #. The upstream PE's next block, whose packet writes those rows, is started
    only after that event.
 #. A PE is started on a block only after its upstream PE has ended it, 8
