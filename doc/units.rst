@@ -79,7 +79,7 @@ test enable is ``scan_en``.
      - ``vec_en``
      - lanes 0 to 7, lanes 8 to 15
    * - ``clk_opnd``
-     - ``vec_en``
+     - ``vec_en | pat_ib_en``
      - VA to VX operand registers, window merge, pattern macro
    * - ``clk_wb``
      - ``vec_en``
@@ -187,6 +187,10 @@ Inbound to vector unit and core:
    * - ``bank_ib_en``
      - 4
      - enable request for the bank clocks
+   * - ``pat_ib_en``
+     - 1
+     - enable request for the operand clock, from a pattern-load header at
+       the head of the skid buffer and for the whole open packet
 
 Vector unit to outbound:
 
