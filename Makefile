@@ -508,8 +508,8 @@ ECO_SCAN_NETLIST := $(ECO)/$(TOP)_scan.v
 ECO_NETLIST := $(ECO)/$(TOP)_final.v
 ECO_DEF := $(ECO)/$(TOP)_final.def
 ECO_SCRIPTS := flow/eco.tcl flow/route_markers.tcl flow/eco_chains.tcl flow/eco_netlist.tcl flow/scan_swap.tcl $(ECO_UPDATE_TCL)
-ECO_MARGINS := $(shell sed -n 's/^export \(SETUP_SLACK_MARGIN\|HOLD_SLACK_MARGIN\) = /\1=/p' flow/config.mk)
-ECO_ENV = FLOW_HOME=$(FLOW_HOME) DESIGN_HOME=$(CURDIR) TOP=$(TOP) $(ECO_MARGINS) \
+ECO_SETTINGS := $(shell sed -n 's/^export \(SETUP_SLACK_MARGIN\|HOLD_SLACK_MARGIN\|PLACE_DENSITY\) = /\1=/p' flow/config.mk)
+ECO_ENV = FLOW_HOME=$(FLOW_HOME) DESIGN_HOME=$(CURDIR) TOP=$(TOP) $(ECO_SETTINGS) \
 	SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(subst _SS_,_FF_,$(SYNTH_LIBS))" \
 	ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_RESULTS=$(ECO_RESULTS) ECO_SDC=$(ECO_SDC) \
 	ECO_CHAINS=$(ECO_CHAINS) ECO_NETLIST=$(ECO_SCAN_NETLIST) ECO_UPDATE_TCL=$(ECO_UPDATE_TCL)

@@ -111,7 +111,10 @@ if {$done < 1} {
 }
 
 if {$done < 2} {
-  # Legalize the new cells in the free sites near where they landed
+  # Spread the new cells around the locked ones by the placer's density and route models, since
+  # the change's write-back logic lands on a few spots of an already full lane band, then
+  # legalize them
+  global_placement -incremental -routability_driven -density $::env(PLACE_DENSITY)
   detailed_placement
   check_placement
   save_step 2
