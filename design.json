@@ -57,7 +57,7 @@
       "+test=isa",
       "+test=vecops",
       "+test=hazard",
-      "+test=packets",
+      "+test=packets +patterns",
       "+test=imemload",
       "+test=backpressure +seed=1",
       "+test=reset",

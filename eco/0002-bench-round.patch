@@ -4,7 +4,7 @@ index 48e7e98..d8cff5e 100644
 +++ b/design.json
 @@ -59,11 +59,11 @@
        "+test=hazard",
-       "+test=packets",
+       "+test=packets +patterns",
        "+test=imemload",
 -      "+test=backpressure +seed=1",
 +      "+test=backpressure +seed=1 +last_seed=2",

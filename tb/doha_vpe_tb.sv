@@ -1095,6 +1095,222 @@ module doha_vpe_tb;
     end
   endtask
 
+  // Pattern-load packets
+  // Count the lanes from the macros: six core macros, the pattern macro and four banks of one macro per eight lanes
+  localparam int LANES = 2 * (MACROS - 7);
+  localparam int PATTERNS = 128;
+  localparam int PATTERN_PACKETS = 8;
+  localparam int PATTERN_SETTLE_CYCLES = 4;
+  // From the end of the cycle in which the block takes a header of an unknown type
+  localparam int HEADER_ERROR_CYCLES = 2;
+  localparam logic [9:0] PATTERN_PROGRAM = 10'h100;
+
+  // Send these packets in order: four from index 0, three of one, then after other packets
+  localparam logic [6:0] PACKET_FIRST [PATTERN_PACKETS] = '{7'h00, 7'h30, 7'h31, 7'h45, 7'h7e, 7'h50, 7'h08, 7'h20};
+  localparam int PACKET_COUNT [PATTERN_PACKETS] = '{4, 1, 1, 1, 4, 16, 2, 1};
+
+  logic [63:0] pattern_model [PATTERNS];
+  logic pattern_loaded [PATTERNS];
+
+  // Give lane j of the source row a value of its own
+  function automatic logic [15:0] source_value(input int lane);
+    return {4'(lane), 4'(15 - lane), 8'h5a};
+  endfunction
+
+  // Make each pattern of a packet from its place in the test
+  function automatic logic [63:0] pattern_value(input int packet, input int index);
+    logic [63:0] value;
+    value = 64'h9e3779b97f4a7c15 * 64'(16 * packet + index + 1);
+    return value ^ (value >> 31);
+  endfunction
+
+  // Give lane i of the source row passed through a pattern
+  function automatic logic [15:0] shuffled_lane(input logic [63:0] pattern, input int lane);
+    return source_value(pattern[4 * lane +: 4] % LANES);
+  endfunction
+
+  // Queue one pattern-load packet, with the unnamed bits [127:64] filled
+  task automatic push_pattern_packet(input int packet);
+    logic [63:0] value;
+    push_beat(1'b0, {105'b0, PACKET_FIRST[packet], 12'b0, 4'h4});
+    for (int index = 0; index < PACKET_COUNT[packet]; index++) begin
+      value = pattern_value(packet, index);
+      push_beat(index == PACKET_COUNT[packet] - 1, {~value, value});
+    end
+  endtask
+
+  // Queue a bank write of row 0 of bank 0, lanes 0 to 7 and then lanes 8 to 15
+  task automatic push_source_row();
+    logic [127:0] beat;
+    push_beat(1'b0, {104'b0, 8'h00, 6'b0, 2'd0, 4'b0, 4'h1});
+    for (int half = 0; half < 2; half++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        beat[16 * lane +: 16] = source_value(8 * half + lane);
+      end
+      push_beat(half == 1, beat);
+    end
+  endtask
+
+  // Queue the program that passes row 0 through every loaded pattern to the outbound port
+  task automatic push_pattern_program();
+    logic [31:0] words [$];
+    for (int index = 0; index < PATTERNS; index++) begin
+      if (pattern_loaded[index]) begin
+        words.push_back(vector_op(1'b0, 3'd6, 2'd1, 2'd0, 5'd0, 5'd0, 8'h00));
+        words.push_back(vector_op(1'b0, 3'd0, 2'd0, 2'd2, 5'd0, 5'd0, 8'(index)));
+        words.push_back(vector_op(1'b1, 3'd4, 2'd0, 2'd0, 5'd0, 5'd0, 8'h01));
+      end
+    end
+    words.push_back(RV_ECALL);
+    while (words.size() % 4 != 0) begin
+      words.push_back(RV_NOP);
+    end
+    push_beat(1'b0, {102'b0, PATTERN_PROGRAM, 12'b0, 4'h3});
+    for (int index = 0; index < words.size(); index += 4) begin
+      push_beat(index + 4 == words.size(), {words[index + 3], words[index + 2], words[index + 1], words[index]});
+    end
+  endtask
+
+  // Send the queued beats with the full-rate check on, and time the beats and the rise of cp_error
+  task automatic send_full_rate(input string what, output int last_taken, output int error_rise);
+    int beats;
+    int first_taken;
+    int taken_before;
+    int misses_before;
+    beats = inbound_queue.size();
+    misses_before = full_rate_misses;
+    first_taken = -1;
+    last_taken = -1;
+    error_rise = -1;
+    check_full_rate = 1'b1;
+    while (inbound_busy() || cycle <= last_taken + PATTERN_SETTLE_CYCLES) begin
+      taken_before = inbound_taken;
+      next_cycle();
+      if (inbound_taken != taken_before) begin
+        if (first_taken < 0) begin
+          first_taken = cycle - 1;
+        end
+        last_taken = cycle - 1;
+      end
+      if (error_previous && error_rise < 0) begin
+        error_rise = cycle - 1;
+      end
+      if (first_taken >= 0 && cycle - first_taken > 4 * beats + 100) begin
+        fail($sformatf("%s: %0d inbound beats left", what, inbound_queue.size()));
+        finish_bench();
+      end
+    end
+    check_full_rate = 1'b0;
+
+    // Check one beat a cycle from the first to the last
+    if (last_taken - first_taken + 1 != beats || full_rate_misses != misses_before) begin
+      fail($sformatf("%s: %0d beats took %0d cycles, in_ready low in %0d of them", what, beats, last_taken - first_taken + 1,
+                     full_rate_misses - misses_before));
+    end
+    else begin
+      $display("%s: %0d beats taken in %0d cycles, cycles %0d to %0d, in_ready high in each", what, beats, beats,
+               first_taken, last_taken);
+    end
+  endtask
+
+  // Check that a header of an unknown type that ends a stream set cp_error after the stated cycles
+  task automatic check_header_error(input string what, input int header_cycle, input int error_rise);
+    if (error_rise != header_cycle + HEADER_ERROR_CYCLES) begin
+      fail($sformatf("%s: cp_error rose in cycle %0d for the unknown header taken in cycle %0d, expected %0d cycles later",
+                     what, error_rise, header_cycle, HEADER_ERROR_CYCLES));
+    end
+    else begin
+      $display("%s: cp_error rose %0d cycles after the unknown header", what, HEADER_ERROR_CYCLES);
+    end
+  endtask
+
+  // Load patterns at one beat a cycle with the core halted, then pass a row through each of them
+  task automatic test_patterns();
+    int header_cycle;
+    int error_rise;
+    int vectors;
+    logic [127:0] beat;
+    logic [7:0] codes [4];
+
+    // Record what each packet leaves in the pattern memory, the later beat winning
+    foreach (pattern_loaded[index]) begin
+      pattern_loaded[index] = 1'b0;
+    end
+    for (int packet = 0; packet < PATTERN_PACKETS; packet++) begin
+      for (int index = 0; index < PACKET_COUNT[packet]; index++) begin
+        pattern_model[7'(PACKET_FIRST[packet] + index)] = pattern_value(packet, index);
+        pattern_loaded[7'(PACKET_FIRST[packet] + index)] = 1'b1;
+      end
+    end
+    wait_quiet("patterns: halted after reset");
+
+    // Send four patterns from index 0, then a header of an unknown type
+    push_pattern_packet(0);
+    push_beat(1'b1, {124'b0, 4'h0});
+    send_full_rate("patterns: four patterns and an unknown header", header_cycle, error_rise);
+    check_header_error("patterns: after four patterns", header_cycle, error_rise);
+    wait_quiet("patterns: four patterns");
+
+    // Clear cp_error by a reset, which keeps the pattern memory
+    apply_reset(4);
+    wait_quiet("patterns: after the reset that clears cp_error");
+
+    // Send three packets of one pattern back to back
+    push_pattern_packet(1);
+    push_pattern_packet(2);
+    push_pattern_packet(3);
+    send_full_rate("patterns: three packets of one pattern", header_cycle, error_rise);
+    if (error_rise >= 0) begin
+      fail($sformatf("patterns: cp_error rose in cycle %0d with no unknown header", error_rise));
+    end
+    wait_quiet("patterns: three packets of one pattern");
+
+    // Send patterns after a bank write, a configuration write and an instruction load, then an unknown header
+    push_source_row();
+    push_pattern_packet(4);
+    push_config(REG_START_PC, {20'b0, PATTERN_PROGRAM, 2'b0});
+    push_pattern_packet(5);
+    push_pattern_program();
+    push_pattern_packet(6);
+    push_pattern_packet(7);
+    push_beat(1'b1, {124'b0, 4'he});
+    send_full_rate("patterns: after a bank write, a configuration write and an instruction load", header_cycle, error_rise);
+    check_header_error("patterns: after one pattern", header_cycle, error_rise);
+    wait_quiet("patterns: after other packets");
+
+    // Expect row 0 through every loaded pattern, one vector each
+    begin_compare(COMPARE_CASE);
+    codes[0] = 8'h01;
+    expect_events(1, codes);
+    vectors = 0;
+    foreach (pattern_loaded[index]) begin
+      if (!pattern_loaded[index]) begin
+        continue;
+      end
+      for (int half = 0; half < LANES / 8; half++) begin
+        for (int lane = 0; lane < 8; lane++) begin
+          beat[16 * lane +: 16] = shuffled_lane(pattern_model[index], 8 * half + lane);
+        end
+        out_expected[out_count] = {3'b000, half == LANES / 8 - 1, beat};
+        out_count = out_count + 1;
+      end
+      vectors = vectors + 1;
+    end
+
+    // Start the program, which also clears cp_error
+    wait_cycles(START_GAP);
+    start_program();
+    wait_expected(4000, "pattern program");
+    wait_busy_low(200, "pattern program");
+    wait_quiet("pattern program");
+    if (error_previous !== 1'b0) begin
+      fail("patterns: cp_start did not clear cp_error");
+    end
+    compare_mode = COMPARE_OFF;
+    $display("patterns: %0d patterns of %0d packets read back through the crossbar, %0d outbound beats compared", vectors,
+             PATTERN_PACKETS, out_index);
+  endtask
+
   // Reset in mid-traffic, restart at once, and exercise start, halt and errors
   task automatic test_reset();
     logic [31:0] words [8];
@@ -1368,6 +1584,14 @@ module doha_vpe_tb;
       gates_expected = 0;
     end
     $display("test %s", test_name);
+
+    // Run the pattern-load test ahead of the named test when asked
+    if ($test$plusargs("patterns")) begin
+      $display("test patterns");
+      apply_reset(4);
+      test_patterns();
+      $display("test %s", test_name);
+    end
 
     // Hold reset for the first four cycles
     request_reset(4);
