@@ -1259,6 +1259,223 @@ module doha_vpe_quad_tb;
     test_scan_enable();
   endtask
 
+  // Pattern-load packets on the west port
+  localparam int LANES = 16;
+  localparam int PATTERNS = 128;
+  localparam int PATTERN_PACKETS = 6;
+  localparam int PATTERN_SETTLE_CYCLES = 5;
+  localparam logic [9:0] PATTERN_PROGRAM = 10'h100;
+
+  // Send these packets in order: four from index 0, three of one, then after other packets
+  localparam logic [6:0] PACKET_FIRST [PATTERN_PACKETS] = '{7'h00, 7'h30, 7'h31, 7'h45, 7'h7f, 7'h20};
+  localparam int PACKET_COUNT [PATTERN_PACKETS] = '{4, 1, 1, 1, 3, 1};
+
+  logic [63:0] pattern_model [PATTERNS];
+  logic pattern_loaded [PATTERNS];
+
+  // Encode the instructions of the pattern program
+  function automatic logic [31:0] vector_op(input logic custom1, input logic [2:0] func, input logic [1:0] bsrc,
+                                            input logic [1:0] asrc, input logic [4:0] rs2, input logic [4:0] rs1,
+                                            input logic [7:0] immediate);
+    return {func, bsrc, asrc, rs2, rs1, immediate[7:5], immediate[4:0], custom1 ? 7'b0101011 : 7'b0001011};
+  endfunction
+
+  localparam logic [31:0] RV_LUI_X1_EVENT = {20'h00001, 5'd1, 7'b0110111};
+  localparam logic [31:0] RV_SW_X2_EVENT = {7'b0, 5'd2, 5'd1, 3'b010, 5'b0, 7'b0100011};
+  localparam logic [31:0] RV_ECALL = 32'h00000073;
+  localparam logic [31:0] RV_NOP = 32'h00000013;
+
+  // Give lane j of the source row a value whose low byte names it
+  function automatic logic [15:0] source_value(input int lane);
+    return {8'h5a, 4'(lane), 4'(15 - lane)};
+  endfunction
+
+  // Make each pattern of a packet from its place in the test
+  function automatic logic [63:0] pattern_value(input int packet, input int index);
+    logic [63:0] value;
+    value = 64'h9e3779b97f4a7c15 * 64'(16 * packet + index + 1);
+    return value ^ (value >> 31);
+  endfunction
+
+  // Queue one pattern-load packet, with the unnamed bits [127:64] filled
+  task automatic push_pattern_packet(input int packet);
+    logic [63:0] value;
+    push_beat({3'b000, 1'b0, 105'b0, PACKET_FIRST[packet], 12'b0, 4'h4});
+    for (int index = 0; index < PACKET_COUNT[packet]; index++) begin
+      value = pattern_value(packet, index);
+      push_beat({3'b000, index == PACKET_COUNT[packet] - 1, ~value, value});
+    end
+  endtask
+
+  // Queue a bank write of row 0 of bank 0 in PE 0
+  task automatic push_source_row();
+    logic [127:0] data;
+    push_beat({3'b000, 1'b0, 104'b0, 8'h00, 6'b0, 2'd0, 4'b0, 4'h1});
+    for (int half = 0; half < 2; half++) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        data[16 * lane +: 16] = source_value(8 * half + lane);
+      end
+      push_beat({3'b000, half == 1, data});
+    end
+  endtask
+
+  // Queue the program that passes row 0 through every loaded pattern and raises each lane as an event
+  task automatic push_pattern_program();
+    logic [31:0] words [$];
+    words.push_back(RV_LUI_X1_EVENT);
+    for (int index = 0; index < PATTERNS; index++) begin
+      if (!pattern_loaded[index]) begin
+        continue;
+      end
+      words.push_back(vector_op(1'b0, 3'd6, 2'd1, 2'd0, 5'd0, 5'd0, 8'h00));
+      words.push_back(vector_op(1'b0, 3'd0, 2'd0, 2'd2, 5'd0, 5'd0, 8'(index)));
+      for (int lane = 0; lane < LANES; lane++) begin
+        words.push_back(vector_op(1'b1, 3'd6, 2'd0, 2'd0, 5'(lane), 5'd0, 8'd2));
+        words.push_back(RV_SW_X2_EVENT);
+      end
+    end
+    words.push_back(RV_ECALL);
+    while (words.size() % 4 != 0) begin
+      words.push_back(RV_NOP);
+    end
+    push_beat({3'b000, 1'b0, 102'b0, PATTERN_PROGRAM, 12'b0, 4'h3});
+    for (int index = 0; index < words.size(); index += 4) begin
+      push_beat({3'b000, index + 4 == words.size(), words[index + 3], words[index + 2], words[index + 1], words[index]});
+    end
+  endtask
+
+  // Send the queued beats with the full-rate check on, and check one beat a cycle
+  task automatic send_full_rate(input string what);
+    int beats;
+    int first_taken;
+    int taken_before;
+    int misses_before;
+    beats = west_queue.size();
+    misses_before = full_rate_misses;
+    first_taken = -1;
+    check_full_rate = 1'b1;
+    while (west_busy()) begin
+      taken_before = west_taken;
+      next_cycle();
+      if (west_taken != taken_before && first_taken < 0) begin
+        first_taken = cycle;
+      end
+      if (first_taken >= 0 && cycle - first_taken > 4 * beats + 100) begin
+        fail($sformatf("%s: %0d west beats left", what, west_queue.size()));
+        finish_bench();
+      end
+    end
+    check_full_rate = 1'b0;
+    wait_cycles(PATTERN_SETTLE_CYCLES);
+    if (west_last_taken_cycle - first_taken + 1 != beats || full_rate_misses != misses_before) begin
+      fail($sformatf("%s: %0d beats took %0d cycles, in_ready low in %0d of them", what, beats,
+                     west_last_taken_cycle - first_taken + 1, full_rate_misses - misses_before));
+    end
+    else begin
+      $display("%s: %0d beats taken in %0d cycles, in_ready high in each", what, beats, beats);
+    end
+  endtask
+
+  // Check that a header of an unknown type that ends a stream set PE 0's cp_error after the stated cycles
+  task automatic check_header_error(input string what);
+    if (error_rise_cycle[0] != west_last_taken_cycle + HEADER_ERROR_CYCLES || error_previous[0] !== 1'b1) begin
+      fail($sformatf("%s: cp_error of PE 0 rose in cycle %0d for the unknown header taken in cycle %0d, expected %0d later", what,
+                     error_rise_cycle[0], west_last_taken_cycle, HEADER_ERROR_CYCLES));
+    end
+    else begin
+      $display("%s: cp_error of PE 0 rose %0d cycles after the unknown header", what, HEADER_ERROR_CYCLES);
+    end
+  endtask
+
+  // Load PE 0's patterns at one beat a cycle with every PE halted, then read each one back as events
+  task automatic test_patterns();
+    logic [7:0] expected [$];
+    logic [15:0] value;
+    int rise_before;
+    int mismatches;
+
+    // Record what each packet leaves in the pattern memory, the later beat winning
+    foreach (pattern_loaded[index]) begin
+      pattern_loaded[index] = 1'b0;
+    end
+    for (int packet = 0; packet < PATTERN_PACKETS; packet++) begin
+      for (int index = 0; index < PACKET_COUNT[packet]; index++) begin
+        pattern_model[7'(PACKET_FIRST[packet] + index)] = pattern_value(packet, index);
+        pattern_loaded[7'(PACKET_FIRST[packet] + index)] = 1'b1;
+      end
+    end
+    wait_cycles(SETTLE_CYCLES);
+
+    // Send four patterns from index 0, then a header of an unknown type
+    push_pattern_packet(0);
+    push_beat({3'b000, 1'b1, 124'b0, 4'h0});
+    send_full_rate("patterns: four patterns and an unknown header");
+    check_header_error("patterns: after four patterns");
+
+    // Clear cp_error by a reset, which keeps the pattern memory
+    apply_reset(BOOT_RESET_CYCLES);
+    wait_cycles(RESET_QUIET_CYCLES + 2);
+
+    // Send three packets of one pattern back to back
+    rise_before = error_rise_cycle[0];
+    push_pattern_packet(1);
+    push_pattern_packet(2);
+    push_pattern_packet(3);
+    send_full_rate("patterns: three packets of one pattern");
+    if (error_rise_cycle[0] != rise_before || error_previous !== 4'b0) begin
+      fail($sformatf("patterns: cp_error %b with no unknown header", error_previous));
+    end
+
+    // Send patterns after a bank write, a configuration write and an instruction load, then an unknown header
+    push_source_row();
+    push_pattern_packet(4);
+    push_beat({3'b000, 1'b0, 124'b0, 4'h2});
+    push_beat({3'b000, 1'b1, 64'b0, 20'b0, PATTERN_PROGRAM, 2'b0, 24'b0, 8'h00});
+    push_pattern_program();
+    push_pattern_packet(5);
+    push_beat({3'b000, 1'b1, 124'b0, 4'he});
+    send_full_rate("patterns: after a bank write, a configuration write and an instruction load");
+    check_header_error("patterns: after one pattern");
+
+    // Check that every macro of the four PEs is idle again
+    wait_cycles(SETTLE_CYCLES);
+    watch_macros(doha_vpe_tb_pkg::WATCH_IDLE, IDLE_WATCH_CYCLES, 0, 1'b1, "patterns: idle after the packets");
+
+    // Expect each lane of row 0 through every loaded pattern, then the halt
+    foreach (pattern_loaded[index]) begin
+      if (!pattern_loaded[index]) begin
+        continue;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        value = source_value(pattern_model[index][4 * lane +: 4]);
+        expected.push_back(value[7:0]);
+      end
+    end
+    expected.push_back(EVENT_HALT);
+
+    // Start PE 0, which also clears its cp_error, and compare its events
+    clear_counts();
+    wait_until(west_last_taken_cycle + START_GAP);
+    pulse(4'b0001, 4'b0);
+    wait_end(0, 1, "pattern program");
+    mismatches = 0;
+    for (int index = 0; index < expected.size() || index < event_codes[0].size(); index++) begin
+      if (index >= expected.size() || index >= event_codes[0].size() || event_codes[0][index] !== expected[index]) begin
+        mismatches = mismatches + 1;
+        if (mismatches <= REPORT_LIMIT) begin
+          fail($sformatf("patterns: PE 0 event %0d is %s, expected %s", index,
+                         index < event_codes[0].size() ? $sformatf("%02h", event_codes[0][index]) : "missing",
+                         index < expected.size() ? $sformatf("%02h", expected[index]) : "none"));
+        end
+      end
+    end
+    if (error_previous !== 4'b0 || busy_previous !== 4'b0) begin
+      fail($sformatf("patterns: cp_error %b cp_busy %b at the end, expected 0", error_previous, busy_previous));
+    end
+    $display("patterns: %0d events of PE 0 compared, %0d lanes through %0d patterns", event_codes[0].size(),
+             expected.size() - 1, (expected.size() - 1) / LANES);
+  endtask
+
   // Choose the run
   initial begin : main
     failures = 0;
@@ -1333,6 +1550,7 @@ module doha_vpe_quad_tb;
       "error": test_pipeline("error", -1);
       "reset": test_reset();
       "control": test_control();
+      "patterns": test_patterns();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_bench();
