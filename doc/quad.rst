@@ -653,6 +653,12 @@ checks each control output's bits, its reset value and its latency.
        a halt. Then, with every PE idle, no macro of the 60 is clocked or
        enabled, and with ``scan_en`` high every one is clocked in every
        cycle.
+   * - ``patterns``
+     - Pattern-load packets for PE 0 at one beat a cycle on the west port
+       with every PE halted, alone, back to back and behind other packets,
+       with ``in_ready`` high in every cycle and PE 0's ``cp_error`` three
+       cycles after an unknown header. Then no macro of the 60 is clocked or
+       enabled, and PE 0 reads a row through every loaded pattern.
 
 ``corr_cycles`` at the cluster is taken from the ``cp_event`` ports
 (review finding Q5). Each PE ends each block of 16 outputs with a store to

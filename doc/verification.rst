@@ -91,6 +91,14 @@ and the mutants repeat them many times.
        unnamed registers, and an unknown header type, whose beats are taken
        and dropped up to ``in_last``
      - inbound parser
+   * - ``packets +patterns``
+     - Before ``packets``, pattern-load packets at one beat a cycle with the
+       core halted: four patterns, three single-pattern packets back to back,
+       and patterns behind a bank write, a configuration write and an
+       instruction load. ``in_ready`` must stay high, an unknown header
+       straight after a pattern packet must set ``cp_error`` two cycles after
+       it is taken, and a program reads a row through every loaded pattern
+     - pattern memory, operand clock request
    * - ``imemload``
      - Instruction loads while the program runs, into words that it does not
        execute

@@ -2,7 +2,7 @@
 
 QUAD_TB_BUILD := build/quadtb
 QUAD_FOUR_STATE := $(QUAD_TB_BUILD)/four_state
-QUAD_BENCH_RUNS := workload chain stall error reset control
+QUAD_BENCH_RUNS := workload chain stall error reset control patterns
 QUAD_BENCH_FILES = $(shell $(PYTHON) -c "import json; d = json.load(open('design_quad.json')); \
 	print(' '.join(d['files'] + d['bench']['files']))")
 
