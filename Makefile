@@ -1278,8 +1278,8 @@ quad-synth quad-floorplan quad-place quad-cts quad-route quad-final:
 quad-final: compact-views
 
 # Hand-off views of the cluster: GDS, netlist, parasitics, constraints by mode, abstract, timing models
-quad-views: TOP := $(QUAD_TOP)
-quad-views: SYNTH_LIBS := $(QUAD_LIBS)
+quad-views: private TOP := $(QUAD_TOP)
+quad-views: private SYNTH_LIBS := $(QUAD_LIBS)
 quad-views: VIEW_DIR := build/views/quad
 quad-views: VIEW_NAME := $(QUAD_TOP)
 quad-views: VIEW_TITLE := Doha-VPE quad cluster
