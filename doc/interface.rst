@@ -306,7 +306,8 @@ on them, so the testbench checks the two states below.
 
 The block is idle while the core is halted (``cp_busy`` = 0), the ports are
 quiet, the last inbound packet is complete and the clock runs. An open bank
-write or instruction load keeps the clock of its bank or of the core running.
+write, instruction load or pattern load keeps the clock of its bank, of the
+core or of the operands running.
 It is stalled while the outbound FIFO is full, a
 ``vout`` or ``vouta`` waits in VA, the core waits behind it with the next
 vector instruction in EX, and the inbound port is idle. A closed gate passes no

@@ -30,7 +30,10 @@ each:
    the layout of release 1.0 it proved 4,328 nets equal and removed 9
    repair buffers of the truncating shifter's fanout and of the write-back
    data inputs, which the placer had inserted there.
-#. New cells are placed with every cell of the start locked.
+#. New cells are placed with every cell of the start locked. Since the
+   layout of the operand-clock change (``runs/pattern_clock.rst``) an
+   incremental global placement spreads them around the locked cells before
+   they are legalized.
 #. The 17 new flops become scan flops and join the nearest of the shortest
    chains, so every chain stays within 411 flops.
 #. Repair of slew and timing, again with the start cells locked.
