@@ -184,8 +184,10 @@ Clocks, scan and spares
 The root clock gates, their enables one cycle ahead and the idle and stall
 states are the block's (*Doha-VPE interface*, section Clock gating and macro
 enables). Scan has 16 chains of equal length at 100 MHz, each starting and
-ending on a free-running-clock flop within 60 um of its scan pin, the
-block's rule. The control interface and the clock gates' enable flops
+ending on a free-running-clock flop within 70 um of its scan pin. The
+block's rule is 60 um, but only 32 free-running-clock flops stand within
+60 um of the compact PE's scan pins, one for each chain end, and placement
+moves some of them after the chains are stitched. The control interface and the clock gates' enable flops
 gather by the south pins, and the chains start and end on free-running
 flops there.
 

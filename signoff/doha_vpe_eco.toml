@@ -53,15 +53,10 @@ plusargs = ["+test=idle +gates=11", "+test=stallvr +gates=11"]
 [frozen]
 start = "$flow/doha_vpe_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = [
-  # The inverter of lane 15's write-back select, whose cone the new netlist rebuilds
-  "_77577_",
-]
-reason = "the netlist update replaces the write-back value's select cone in lane 15, and with it the synthesized inverter of u_vec.gen_lane[15].u_lane.wb_from_acc that the new netlist no longer holds"
 
-
-# Targets of the change, set before its layout from the size of the change in synthesis: the patched
-# RTL synthesizes to 43451 cells against the signed-off 40977, so 2474 cells more
+# Targets of the change, set before its first layout from the size of the change in synthesis,
+# 43451 cells against the block's 40977, so 2474 cells more (43603 against 40854 since the
+# operand-clock request)
 [[goal]]
 figure = "cells_added"
 # Twice the difference, for the tie cells and inverters of the netlist update and the repair buffers
