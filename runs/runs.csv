@@ -76,3 +76,10 @@ compact_synth,2026-12-21,083895dde4ca,synthesis,-1,,,,,42580,5631,after patches 
 compact_t3,2026-12-21,083895dde4ca,global placement,71.5,0,,,,,,placement free; 11 of 21 cuts over 50% (worst 68.6%); 77 spare clusters, 960 spares
 compact_t3,2026-12-21,083895dde4ca,detailed route,,,,0,0,,,no overflow in the fresh final global route; flow setup +29.4 ps and hold +16.0 ps
 compact_t3,2026-12-21,083895dde4ca,sign-off,42.4,,15.9,0,0,46963,6945,make compact-signoff --record at 6450db0 inputs; SIGNOFF PASS 29; drop 2.53% VDD 1.96% VSS; 112.2 mW; idle 6.84%; 3490 cells added; 960 spares
+pattern_block,2026-12-22,e4db0334307f,sign-off,61.6,,11.9,0,0,46020,6813,make signoff --record at 6ec2ec3; operand-clock request; SIGNOFF PASS 30; drop 2.60% VSS 2.13% VDD; 112.8 mW; idle 6.53%; 5515 cells added
+pattern_eco,2026-12-22,e4db0334307f,sign-off,62.5,,15.8,0,0,50114,,ECO on pattern_block with new cells spread by incremental placement; make eco-signoff --record at 2a93dff; SIGNOFF PASS 30; 4094 cells added; 7140 nets rerouted; idle 6.46%
+pattern_grade,2026-12-22,5ae74b24f46c,sign-off,42.6,,13.8,0,0,55293,,make signoff --record at 6ec2ec3; SIGNOFF PASS 30; drop 2.59% VSS 2.31% VDD; 141.7 mW; idle 6.42%; 6947 cells added and 1220 spares
+pattern_meco,2026-12-22,5ae74b24f46c,sign-off,38.4,,13.8,0,0,55293,,WB_STATUS on pattern_grade's spares (98 spares; 207 nets); SIGNOFF PASS 30; idle 6.57%
+pattern_lane8,2026-12-22,dea7275a4501,sign-off,62.5,,13.8,0,0,31381,,make signoff --record at 6ec2ec3; SIGNOFF PASS 29; drop 2.86% VSS 2.50% VDD; 72.8 mW; idle 9.48%; 2751 cells added and 890 spares
+pattern_compact,2026-12-22,,sign-off,71.9,,13.7,0,0,47966,,make signoff --record at 6ec2ec3; SIGNOFF PASS 29; drop 2.53% VDD 1.96% VSS; 112.4 mW; idle 6.60%; 4458 cells added and 960 spares; chain ends up to 64.9 um from their pins
+pattern_quad,2026-12-22,,sign-off,94.7,,17.1,0,0,785,84,make quad-signoff --record at 2a93dff; SIGNOFF OPEN on the three tool rows, 27 passed; mutants 28/30

@@ -18,6 +18,11 @@ own with half the lanes and vector memory, 11 macros and spare cells, at
 `doha_vpe_compact`, the 16-lane PE with the metal-only database's function
 at 800 MHz in 79.9% of the block's die area (`doc/compact.rst`).
 
+After release 3.1 a pattern-load packet taken at full rate while the core
+was halted pulled `in_ready` low for a cycle. Every configuration now
+requests the operand clock from the pattern-load header, and every database
+was laid out again from that RTL and signed off (`runs/pattern_clock.rst`).
+
 After release 3.1 the quad cluster `doha_vpe_quad` holds four copies of the
 released compact PE as hardened partitions, `u_pe0` (west) to `u_pe3`
 (east), each PE's outbound port feeding the next, with the cluster's own
@@ -34,24 +39,21 @@ release 4.0, which is not yet named: its sign-off is open (see Status).
 
 ## Targets and results
 
-The timing, drop, power, idle and cycle figures of the table come from the
-release runs of release 3.1 (`runs/release_3_1.rst`): `make release` (the
-whole `make signoff` under the release bars) in a clean clone of commit
-`a895416` for the five released databases, which gave the figures of their
-recorded runs (`runs/release_1_1.rst`, `runs/release_2_1.rst`,
-`runs/lane8.rst`), and the compact PE's part of it in a clean clone of
-commit `eb10e26`, which gave those of its recorded run (`runs/compact.rst`).
-The counts of cells added come from those records, on final DEFs that the
-release runs rebuilt byte for byte. Timing, power and drop are at SS, 0.63 V
-and 100 C, and hold also at FF.
+The figures of the table come from the sign-off runs with `--record` of the
+databases laid out again with the operand-clock request
+(`runs/pattern_clock.rst`, `runs/signoff.csv`): `make signoff
+SIGNOFF_FLAGS=--record` at commit `6ec2ec3`, with the ECO database's run
+repeated at `2a93dff`, and the own checks of those runs. Timing, power and
+drop are at SS, 0.63 V and 100 C, and hold also at FF. Release 3.1's figures,
+on its own layouts, are in `runs/release_3_1.rst`.
 
 | Target (specification) | Limit | Signed-off block | ECO database | 1 GHz grade with spares | Metal-only database | 8-lane derivative | Compact PE |
 |---|---|---|---|---|---|---|---|
-| Setup with 5% OCV, both modes | slack >= 0 | +56.5 ps at 800 MHz | +45.0 ps at 800 MHz | +41.2 ps at 1 GHz | +24.2 ps at 1 GHz | +34.6 ps at 800 MHz | +42.4 ps at 800 MHz |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +11.7 ps (FF) | +15.6 ps (FF) | +14.8 ps (FF) | +15.6 ps (FF) | +15.4 ps (FF) | +15.9 ps (FF) |
+| Setup with 5% OCV, both modes | slack >= 0 | +61.6 ps at 800 MHz | +62.5 ps at 800 MHz | +42.6 ps at 1 GHz | +38.4 ps at 1 GHz | +62.5 ps at 800 MHz | +71.9 ps at 800 MHz |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +11.9 ps (FF) | +15.8 ps (FF) | +13.8 ps (FF) | +13.8 ps (FF) | +13.8 ps (FF) | +13.7 ps (FF) |
 | SLVT share of cells | at most 35% | 0% | 0% | 0% | 0% | 0% | 0% |
-| Static IR drop per rail, package feed points | at most 3% | 2.59% (VSS), 2.12% (VDD) | 2.59% (VSS), 2.13% (VDD) | 2.58% (VSS), 2.31% (VDD) | 2.58% (VSS), 2.31% (VDD) | 2.85% (VSS), 2.51% (VDD) | 2.53% (VDD), 1.96% (VSS) |
-| Idle standard-cell power against full load | at most 15% | 6.69% | 6.58% | 5.92% | 6.06% | 9.41% | 6.84% |
+| Static IR drop per rail, package feed points | at most 3% | 2.60% (VSS), 2.13% (VDD) | 2.61% (VSS), 2.13% (VDD) | 2.59% (VSS), 2.31% (VDD) | 2.59% (VSS), 2.31% (VDD) | 2.86% (VSS), 2.50% (VDD) | 2.53% (VDD), 1.96% (VSS) |
+| Idle standard-cell power against full load | at most 15% | 6.53% | 6.46% | 6.42% | 6.57% | 9.48% | 6.60% |
 | Shuffle-and-add (`shuffle_add_cycles`) | 1 cycle | 1 | 1 | 1 | 1 | 1 | 1 |
 | Vector load to accumulator (`load_acc_cycles`) | at most 7 cycles | 6 | 6 | 6 | 6 | 6 | 6 |
 | 16 outputs of a 256-tap correlation (`corr_cycles`) | at most 270 cycles | 261 | 261, rounding on and off | 261, rounding on and off | 261, rounding on and off | 522 in two blocks of 8, limit 540 | 261, rounding on and off |
@@ -59,32 +61,30 @@ and 100 C, and hold also at FF.
 | Outline and pins against the start | unchanged | | unchanged, macros too (frozen check) | unchanged against release 1.1 (frozen check) | base layers, outline and pins unchanged against the grade (frozen check) | outline frozen from the first synthesis | outline fixed by the slot before the first layout |
 | DRC (kit deck), LVS, routing | none | none | none | none | none | none | none |
 | Global-route overflow before detailed routing | none | none | none (both incremental routes) | none | none (incremental route) | none | none |
-| Cells added by the layout (plan, review finding R8) | 3,000 to 6,000 | 5,389 | | 5,718, and 1,220 spares | none added, removed, moved or resized; 94 spares used | 2,583 (the range is the 16-lane plan's), and 890 spares | 3,490, and 960 spares |
-| Power at full load (of it, SRAM macros) | | 113.1 mW (96.3 mW) | 113.5 mW (96.3 mW) | 141.6 mW (120.0 mW) | 141.7 mW (120.0 mW) | 72.7 mW (63.2 mW) | 112.2 mW (96.3 mW) |
+| Cells added by the layout (plan, review finding R8) | 3,000 to 6,000 | 5,515 | | 6,947 (over the plan's range), and 1,220 spares | none added, removed, moved or resized; 98 spares used | 2,751 (the range is the 16-lane plan's), and 890 spares | 4,458, and 960 spares |
+| Power at full load (of it, SRAM macros) | | 112.8 mW (96.3 mW) | 113.2 mW (96.3 mW) | 141.7 mW (120.0 mW) | 141.7 mW (120.0 mW) | 72.8 mW (63.2 mW) | 112.4 mW (96.3 mW) |
 
-The ECO adds 3,366 cells and removes one, moves none of the
-signed-off layout's cells, and reroutes 5,676 nets. The grade is laid out
-afresh in the released outline, with its pins, pin order, M9 strap centres
-and package feed points as released, and its M8 and M9 straps widened from
-1.6 to 2 um. Its bench, power workload and idle window run at 1 GHz, and its
-SRAM power estimates are scaled to 1 GHz. The metal-only change reroutes 201
-nets and changes the masks of V1 to M7 alone (`runs/meco_1ghz_change.rst`).
+The ECO adds 4,094 cells on the block's layout, removes, moves and resizes
+none of its cells, and reroutes 7,140 nets. Since the layout of the
+operand-clock change, it spreads its new cells by an incremental global
+placement around the locked block before legalizing them. The grade is laid
+out afresh in the released outline, with its pins, pin order, M9 strap
+centres and package feed points as released, and its M8 and M9 straps
+widened from 1.6 to 2 um. Its bench, power workload and idle window run at
+1 GHz, and its SRAM power estimates are scaled to 1 GHz. The metal-only
+change reroutes 207 nets and changes the masks of V1 to M7 alone
+(`make meco-masks`; `runs/meco_1ghz_change.rst` has release 2.1's run).
 
 Timing through the SRAMs, power and IR drop rest on the macros'
 typical-only views and the specification's SRAM power estimates, so they are
 estimates.
 
-At TT, 0.70 V and 25 C (`make power-tt` and `make eco-power-tt` on the
-release clone's databases), the block draws 117.2 mW, drops 2.13% on its worst
-rail and idles at 5.50% of full load. The ECO database draws 117.7 mW,
-drops 2.14% and idles at 5.39% (`runs/release_1_1.rst`). Release 2.0's grade,
-without spares, drew 147.1 mW at 1 GHz, dropped 2.14% and idled at 5.05%
-(`runs/grade_1ghz.rst`). On release 2.1's databases rebuilt on this machine,
-the grade with spares draws 147.2 mW, drops 2.14% and idles at 5.05%
-(`runs/spares_1ghz.rst`), and the metal-only database draws 147.2 mW, drops
-2.14% and idles at 5.19% (`runs/meco_1ghz.rst`). The 8-lane derivative
-draws 75.2 mW, drops 2.34% and idles at 8.52% (`runs/lane8.rst`), and the
-compact PE draws 116.2 mW, drops 2.08% and idles at 5.74% (`runs/compact.rst`).
+The TT figures (`make power-tt` and the others) were not run again on these
+layouts. On release 3.1's layouts, at TT, 0.70 V and 25 C, the block drew
+117.2 mW, dropped 2.13% on its worst rail and idled at 5.50% of full load,
+and the other databases' figures are in `runs/release_1_1.rst`,
+`runs/spares_1ghz.rst`, `runs/meco_1ghz.rst`, `runs/lane8.rst` and
+`runs/compact.rst`.
 
 The quad cluster's figures come from its sign-off run with `--record` at
 commit `647b9af` (`runs/quad.rst`, `runs/quad_signoff.txt`), on a final DEF
@@ -109,27 +109,20 @@ it are those of the compact PE's own run.
 
 ## Status
 
-The quad cluster (issue 25, for release 4.0) is laid out and run through
-sign-off, and is not signed off: `make quad-signoff` ends SIGNOFF OPEN with
-27 checks passed and three open on rows of `signoff/pending` whose reasons
-start with `tool:`. The power and drop checks stop on the locked SRAM powers,
-whose SRAMs lie inside the PEs and are no macros at this level; the port
-buffer rule fails on the 262 streaming ports, which the plan keeps as bare
-wires to the end PEs. The project's own stand-ins pass: `make quad-drop`
-with `make quad-combined-drop`, and `make quad-stream-buffers`. Two rows of
-the project's own stand open too: `quad_flat_budgets` (three crossing
-classes past the PE's budgets by 0.9 to 34.3 ps, with every flat slack
-positive) and `quad_straight_links` (21 of the 393 links between the PEs
-jog through M5 and M6 in their gap, where the plan has them straight on M4; the
-floorplan check fails on them). Release 4.0 is therefore not named. `.ci/run` passed on clean clones of
-`647b9af` and `b0b654d` (9 and 10 minutes); the commits after them change
-only documents. The
-compact PE is used as released (final DEF `04b4ce70`, rebuilt byte for byte);
-only its abstract changed, to leave its M9 straps open for the cluster's
-straps, and its sign-off passed again on the new abstract. Part 0 of the
-issue landed: each configuration's floorplan check reads its own settings,
-the compact patches' proofs are make targets (`make compact-proofs`), and
-the cut count ran on the block's signed-off placement (`make block-cuts`: 10 of 24 cuts over 50%, worst 60.8%), so the `cut_count` row now says that the bound is not calibrated.
+Every configuration carries the operand-clock request for pattern loads, and
+every database was laid out again from it (`runs/pattern_clock.rst`). The
+six PE databases end SIGNOFF PASS (30 checks for the block, the ECO
+database, the grade and the metal-only database, 29 for the derivative and
+the compact PE), and their own checks pass. The bench's pattern test failed
+on the RTL before the change and passes on every configuration. Two project
+checks changed with the new layouts: the ECO spreads its new cells by an
+incremental global placement, because its incremental route overflowed on
+one gcell edge otherwise, and the compact PE's floorplan and scan check
+allows chain ends 70 um from their scan pins, since seven chains end 60.2
+to 64.9 um away. The grade's layout adds 6,947 cells, over the plan's 3,000
+to 6,000. No release has been named from these layouts.
+
+QUAD_STATUS
 
 Release 3.1 is the commit that adds `runs/release_3_1.rst`. It adds the
 compact PE to the five databases of release 3.0, which stay as released:
@@ -156,8 +149,8 @@ sign-off are in `runs/compact.rst`.
 
 One item stands in `signoff/pending`, a check of the project's own
 (`cut_count`): the compact PE's track count at north-south cuts, which the
-plan holds to 50% of the usable M4 and M6 tracks, is over that at 11 of 21
-cuts (worst 68.6%), and no arrangement of three met it. The global route of
+plan holds to 50% of the usable M4 and M6 tracks, is over that at 10 of 21
+cuts (worst 69.1%) on the current layout, and no arrangement of three met it. The global route of
 every trial had no overflow, and the die area goal is met.
 
 Release 3.0 (the commit that added `runs/release_3_0.rst`, with the design
@@ -205,6 +198,16 @@ frozen outline is a core of 241.056 x 181.44 um (43,737 um2) in a die of
 
 Open, and left as they are:
 
+* The pattern test shares the `packets` run (`+patterns`), since the
+  sign-off takes at most 12 runs. It loads patterns only with the core
+  halted and at one beat a cycle: loads while a program reads patterns in
+  VA, random pacing, and an unknown packet with data beats behind a pattern
+  packet are not in it.
+* The compact PE's chain ends may lie 70 um from their scan pins, against
+  the block's 60 um, since seven of its chains end 60.2 to 64.9 um away on
+  the current layout.
+* The grade's layout adds 6,947 cells, over the plan's 3,000 to 6,000
+  (review finding R8), most of them rebuffering by setup repair at 1 GHz.
 * The quad cluster: the three `tool:` rows and the two project rows above
   (`runs/quad.rst`). Two of the bench's 30 drawn mutants survive: a scan
   link into PE 3 stuck at 1 and bit 3 of `halt_q`'s reset value. By
@@ -242,12 +245,11 @@ Open, and left as they are:
 * The derivative's floorplan and scan check lets chain ends lie up to 110 um
   from their scan pins, where the 16-lane block's holds 60 um, since only 18
   free-running-clock flops stand within 60 um of its scan pins.
-* The derivative's worst drop is 2.85% on VSS, at the data macro in the
-  south-west corner, with 0.15% to spare.
+* The derivative's worst drop is 2.86% on VSS, with 0.14% to spare.
 * The compact PE's track count at north-south cuts exceeds the plan's 50%
-  of the usable M4 and M6 tracks at 11 of 21 cuts, worst 68.6% at the
-  band's middle, on the signed-off placement, and at 8 and 12 cuts on two
-  other arrangements. It stands in `signoff/pending` under `cut_count`.
+  of the usable M4 and M6 tracks at 10 of 21 cuts, worst 69.1% at the
+  band's middle, on the signed-off placement (11 of 21 and 68.6% on release
+  3.1's), and at 8 and 12 cuts on two other arrangements. It stands in `signoff/pending` under `cut_count`.
   Every trial's global route had no overflow and detailed routing ended
   clean, so the count is kept as a forecast that the routes did not bear
   out (`runs/compact.rst`).
@@ -260,10 +262,10 @@ Open, and left as they are:
 * The compact PE's feed-point candidates were judged on the routed trial,
   not on a placed one, since the sign-off drop check needs routed nets for
   its extraction.
-* The metal-only change takes about 21 ps off the write-back paths, since
-  each lane's saturate select now also drives a capture gate (+37.0 to
-  +15.7 ps in the flow's timer on the sign-off parasitics); sign-off reads
-  +24.2 ps there, the database's worst setup slack.
+* The metal-only change loads each lane's saturate select with a capture
+  gate, which on release 2.1's layout took about 21 ps off the write-back
+  paths (`runs/meco_1ghz_change.rst`). Its paths were not reported again on
+  the current layout, whose worst setup slack at sign-off is +38.4 ps.
 * The lane clock gate whose reset term is inverted is caught only by the
   second bench, which binds a watch into the gate cell; no port shows it.
   At a release only the design's bench counts, and it catches 29 of 30
