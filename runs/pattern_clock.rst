@@ -157,7 +157,19 @@ grade's is past the plan's 3,000 to 6,000 (review finding R8), most of it
 (3,023) rebuffering by setup repair at 1 GHz. Every database's SLVT share
 is 0%.
 
-QUAD_RESULTS
+The quad cluster's top was laid out again with the compact PE's new timing
+models, and its abstract is unchanged. Its own checks (``make
+quad-own-checks``) on that layout: the stream buffers, clock balance (PE
+clock pins 6.8 ps apart at SS, worst cluster flop 17.6 ps from its PE's
+registers, against 5.6 ps before), the late-pin failure test, the combined
+drop (2.55% VDD and 1.99% VSS at worst), the reset and scan simulations and
+the final equivalence pass. Flat timing has setup +68.0 ps at SS and hold
++10.5 ps at FF, and it still fails on the PE budgets: the inbound port
+arrives 2.6 to 3.1 ps late, ``out_ready`` 0.5 to 1.2 ps late and 0.0 ps
+early at FF, and the scan inputs 18.5 to 36.2 ps late in shift. The floorplan
+check finds 18 links not straight on M4, against 21 before; its report shows
+each such wire a few nanometres off its pins' height (71.760 against
+71.772 um for ``out_data[57]``). Both stay listed in ``signoff/pending``.
 
 Not run again: the TT power runs (``make power-tt`` and the others), the
 release bars, and the lane-gate watch runs beyond what the sign-off's

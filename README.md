@@ -87,25 +87,24 @@ and the other databases' figures are in `runs/release_1_1.rst`,
 `runs/compact.rst`.
 
 The quad cluster's figures come from its sign-off run with `--record` at
-commit `647b9af` (`runs/quad.rst`, `runs/quad_signoff.txt`), on a final DEF
-(SHA-256 `abe3944a`) that `make` rebuilt byte for byte on a new machine, and
-from its own checks on that layout. Each PE's timing, power and drop inside
-it are those of the compact PE's own run.
+commit `2a93dff` (`runs/pattern_clock.rst`), on its layout run again with the
+compact PE's new views, and from its own checks on that layout. Each PE's
+timing, power and drop inside it are those of the compact PE's own run.
 
 | Target | Limit | Quad cluster |
 |---|---|---|
-| Setup with 5% OCV, both modes (sign-off, the PEs as timing views) | slack >= 0 | +106.6 ps at 800 MHz |
-| Hold at SS, TT and FF (sign-off) | slack >= 0 | +4.0 ps (FF) |
-| Flat timing, both levels linked (`make quad-flat-timing`) | slack >= 0 | setup +42.1 ps (SS), hold +7.8 ps (FF) |
-| Crossings against the PE's own port budgets (flat) | within 560, 500, 440 and 2500 ps | missed: inbound port 561.6 ps, `out_ready` 503.0 ps, scan inputs up to 2534.3 ps; the rest within |
-| PE clock pins' spread at SS (flat) | at most 10 ps | 7.1 ps |
-| Combined drop per rail: the cluster's at each PE plus the PE's own (`make quad-combined-drop`) | at most 3% | 2.54% (VDD), 1.99% (VSS) |
+| Setup with 5% OCV, both modes (sign-off, the PEs as timing views) | slack >= 0 | +94.7 ps at 800 MHz |
+| Hold at SS, TT and FF (sign-off) | slack >= 0 | +17.1 ps (FF) |
+| Flat timing, both levels linked (`make quad-flat-timing`) | slack >= 0 | setup +68.0 ps (SS), hold +10.5 ps (FF) |
+| Crossings against the PE's own port budgets (flat) | within 560, 500, 440 and 2500 ps | missed: inbound port 563.1 ps, `out_ready` 501.2 ps late and 0.0 ps early, scan inputs up to 2536.2 ps; the rest within |
+| PE clock pins' spread at SS (flat) | at most 10 ps | 6.8 ps |
+| Combined drop per rail: the cluster's at each PE plus the PE's own (`make quad-combined-drop`) | at most 3% | 2.55% (VDD), 1.99% (VSS) |
 | Sign-off power and drop checks | | not run at this level (`tool:` rows) |
 | `corr_cycles`, from the cluster's `cp_event` ports | at most 270 cycles | 264 |
 | Die area | at most 170,000 um2 | 167,091 um2 (943.38 x 177.12 um) |
 | DRC (kit deck), LVS, routing, on the merged GDS | none | none |
-| Cells of the cluster's own (locked at most 1,000) | | 773, of them 609 added by the layout; 170,216 at all levels |
-| Power at SS | | about 449.2 mW: 4 x 112.2 mW (the PEs' own runs) and 0.23 mW for the strip (vectorless) |
+| Cells of the cluster's own (locked at most 1,000) | | 785, of them 621 added by the layout; 170,364 at all levels |
+| Power at SS | | about 449.9 mW: 4 x 112.4 mW (the PEs' own runs) and the strip's 0.23 mW of release 3.1's run, not run again |
 
 ## Status
 
@@ -122,7 +121,26 @@ allows chain ends 70 um from their scan pins, since seven chains end 60.2
 to 64.9 um away. The grade's layout adds 6,947 cells, over the plan's 3,000
 to 6,000. No release has been named from these layouts.
 
-QUAD_STATUS
+The quad cluster, meant for release 4.0, is laid out and run through
+sign-off, and is not signed off: `make quad-signoff` ends SIGNOFF OPEN with
+27 checks passed and three open on rows of `signoff/pending` whose reasons
+start with `tool:`. The power and drop checks stop on the locked SRAM powers,
+whose SRAMs lie inside the PEs and are no macros at this level; the port
+buffer rule fails on the 262 streaming ports, which the plan keeps as bare
+wires to the end PEs. The project's own stand-ins pass: `make quad-drop`
+with `make quad-combined-drop`, and `make quad-stream-buffers`. Two rows of
+the project's own stand open too: `quad_flat_budgets` (three crossing
+classes past the PE's budgets by up to 36.2 ps, with every flat slack
+positive) and `quad_straight_links` (18 of the 393 links between the PEs
+jog through M5 and M6 in their gap, where the plan has them straight on M4;
+the floorplan check fails on them, and the wires lie a few nanometres off
+their pins' height). Release 4.0 is therefore not named. `.ci/run` passed
+on a clean clone of `2a93dff` in 31 minutes, beside two sign-off runs; the
+commits after it change only records and documents. Each configuration's
+floorplan check reads its own settings, the compact patches' proofs are
+make targets (`make compact-proofs`), and the cut count runs on the block's
+placement (`make block-cuts`: 7 of 24 cuts over 50%, worst 56.3%), so the
+`cut_count` row says that the bound is not calibrated.
 
 Release 3.1 is the commit that adds `runs/release_3_1.rst`. It adds the
 compact PE to the five databases of release 3.0, which stay as released:
