@@ -144,6 +144,7 @@ doha_vpe_compact        PASS 29    +71.9 ps  +13.7 ps  112.4 mW  1.96% / 2.53%  
 doha_vpe_quad           OPEN 27    +94.7 ps  +17.1 ps                                         +106.6/+4.0
 ======================  =========  ========  ========  ========  ====================  =====  ===========
 
+The check lines of each run are in ``pattern_clock_signoff.txt``.
 Every PE configuration's mutants were caught 30 of 30, 29 by the design's
 bench alone (the lane-gate mutant, as before), and coverage is 99.3% of
 lines and branches. The quad cluster's sign-off is open on the same three
