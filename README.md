@@ -135,8 +135,9 @@ positive) and `quad_straight_links` (18 of the 393 links between the PEs
 jog through M5 and M6 in their gap, where the plan has them straight on M4;
 the floorplan check fails on them, and the wires lie a few nanometres off
 their pins' height). Release 4.0 is therefore not named. `.ci/run` passed
-on a clean clone of `2a93dff` in 31 minutes, beside two sign-off runs; the
-commits after it change only records and documents. Each configuration's
+on clean clones of `2a93dff` (31 minutes, beside two sign-off runs) and
+`a7f5d8a` (27 minutes, machine otherwise idle); the commits after it change
+only the README. Each configuration's
 floorplan check reads its own settings, the compact patches' proofs are
 make targets (`make compact-proofs`), and the cut count runs on the block's
 placement (`make block-cuts`: 7 of 24 cuts over 50%, worst 56.3%), so the
