@@ -30,8 +30,9 @@ RUN_SYNTH = mkdir -p $(SYNTH_DIR) && rm -rf $(SYNTH_DIR)/stages && \
 	$(SYNTH_ENV) $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	|| { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 
-# Place and route: the stock flow on laypnr, one stage at a time
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Place and route: the stock flow on laypnr, one stage at a time. Its step targets name no
+# prerequisites, so they run in the order given only in a serial make: -j1, whatever -j the build has
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) DESIGN_HOME=$(CURDIR) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) FLOW_SDC_FILE=$(abspath $(FLOW_SDC)) \
 	WORK_HOME=$(CURDIR)/$(ORFS_WORK) FLOORPLAN_DIR=$(CURDIR)/$(FLOORPLAN_DIR) \
