@@ -42,6 +42,12 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)
 EXTRA_STAGE_INPUTS ?=
 FLOW_SCRIPTS := $(FLOW_CONFIGS) flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/pdn.tcl flow/pdn_post.tcl flow/spares.tcl flow/scan_swap.tcl
 
+# Every target runs one at a time, whatever -j is given: some recipes start make on steps that
+# read one another's results without naming them as prerequisites, and each layout or
+# sign-off step already takes THREADS cores. The sign-off's two chains run side by side as two
+# makes (make signoff)
+.NOTPARALLEL:
+
 .PHONY: all synth floorplan place cts route final gds ci-flow equivalence early check-floorplan clean FORCE \
 	test bench ci xcheck xcheck-rtl xcheck-netlist scan-sim own-checks slvt idle-ratio eco-room clock-report signoff picture views
 all: place
@@ -399,14 +405,20 @@ own-checks: final
 # Whole sign-off from committed files: layout to GDS, views, the command and the own checks, for the
 # 800 MHz block, its late change, the 1 GHz grade and its metal-only change in one chain, and the
 # 8-lane derivative, the compact PE and the quad cluster, which needs the compact PE's run, in
-# another chain beside it
+# another chain beside it. Each chain is a make of its own, whose steps run one after another and
+# go on past a failed step; make signoff fails if any step of either chain fails
 .PHONY: signoff signoff-block-chain signoff-pe-chain quad-own-checks
 signoff:
 	mkdir -p $(SIGNOFF_DIR)
-	$(MAKE) -j2 -k signoff-block-chain signoff-pe-chain
+	$(MAKE) signoff-block-chain & block_pid=$$!; \
+	$(MAKE) signoff-pe-chain; pe=$$?; \
+	wait $$block_pid; block=$$?; \
+	echo "signoff: block chain exit $$block, PE chain exit $$pe"; \
+	test $$block -eq 0 && test $$pe -eq 0
 
-signoff-block-chain: final views
+signoff-block-chain:
 	status=0; \
+	$(MAKE) final views || status=1; \
 	signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$(TOP) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco eco-views || status=1; \
