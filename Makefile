@@ -44,8 +44,7 @@ FLOW_SCRIPTS := $(FLOW_CONFIGS) flow/pins.tcl flow/macros.tcl flow/taps.tcl flow
 
 # Every target runs one at a time, whatever -j is given: some recipes start make on steps that
 # read one another's results without naming them as prerequisites, and each layout or
-# sign-off step already takes THREADS cores. The sign-off's two chains run side by side as two
-# makes (make signoff)
+# sign-off step already takes THREADS cores
 .NOTPARALLEL:
 
 .PHONY: all synth floorplan place cts route final gds ci-flow equivalence early check-floorplan clean FORCE \
@@ -405,14 +404,15 @@ own-checks: final
 # Whole sign-off from committed files: layout to GDS, views, the command and the own checks, for the
 # 800 MHz block, its late change, the 1 GHz grade and its metal-only change in one chain, and the
 # 8-lane derivative, the compact PE and the quad cluster, which needs the compact PE's run, in
-# another chain beside it. Each chain is a make of its own, whose steps run one after another and
-# go on past a failed step; make signoff fails if any step of either chain fails
+# another. The chains run one after the other, never side by side: a sign-off run of a 16-lane
+# database takes most of a 24 GB machine's memory by itself, so no two layout or sign-off steps
+# may run at once. Each chain goes on past a failed step; make signoff fails if any step of
+# either chain fails
 .PHONY: signoff signoff-block-chain signoff-pe-chain quad-own-checks
 signoff:
 	mkdir -p $(SIGNOFF_DIR)
-	$(MAKE) signoff-block-chain & block_pid=$$!; \
+	$(MAKE) signoff-block-chain; block=$$?; \
 	$(MAKE) signoff-pe-chain; pe=$$?; \
-	wait $$block_pid; block=$$?; \
 	echo "signoff: block chain exit $$block, PE chain exit $$pe"; \
 	test $$block -eq 0 && test $$pe -eq 0
 
