@@ -136,23 +136,21 @@ jog through M5 and M6 in their gap, where the plan has them straight on M4;
 the floorplan check fails on them, and the wires lie a few nanometres off
 their pins' height). Release 4.0 is therefore not named.
 
-`make signoff` ran on a clean clone of `40259d3` with an empty HOME and an
-empty build folder (`runs/clean_checkout_signoff.txt`, 171 minutes, with
-`.ci/run` beside it for 38 of them). It built all seven layouts, views and
-sign-off runs from committed files. The six PE databases ended SIGNOFF PASS
-and the quad cluster SIGNOFF OPEN. Every figure that each run prints
-(slacks, power, cells, areas, wire length, bench cycles) agreed with
-`runs/signoff.csv` to the five digits printed, and the excerpt that
+`make signoff` ran on a clean clone of `d2a45ad` with an empty HOME and an
+empty build folder, limited to 8 CPUs and 24 GiB of memory
+(`runs/clean_checkout_signoff.txt`). It built all seven layouts, views and
+sign-off runs from committed files in 148 minutes, with at most 17.7 GiB of
+memory in use and no process killed. The six PE databases ended SIGNOFF
+PASS and the quad cluster SIGNOFF OPEN, and the excerpt that
 `scripts/signoff_excerpt.py` wrote from the seven reports is line for line
-`runs/pattern_clock_signoff.txt`'s, but for a folder's path. The block chain
-ended with exit 0. The PE chain ended with exit 2, from the quad cluster's
-floorplan check (18 jogged links) and flat timing (17 crossing misses, the
-figures above), so `make signoff` exits with 2 while the cluster is open.
-`.ci/run` passed on a clean clone of `40259d3` in 38 minutes, beside that
-run. Earlier, `.ci/run` passed
-on clean clones of `2a93dff` (31 minutes, beside two sign-off runs) and
-`a7f5d8a` (27 minutes, machine otherwise idle); the commits after it change
-only the README. Each configuration's
+`runs/pattern_clock_signoff.txt`'s, but for a folder's path. The ECO's and
+the metal-only change's scripts and patches (`eco/`, `meco/`,
+`flow/eco.tcl`, `flow/meco.tcl`, `scripts/meco_plan.py`) ran unchanged at `d2a45ad` in that run.
+The block chain ended with exit 0. The PE chain ended with exit 2, from the
+quad cluster's floorplan check (18 jogged links) and flat timing (17
+crossing misses, the figures above), so `make signoff` exits with 2 while
+the cluster is open. `.ci/run` passed on a clean clone of `d2a45ad` in 14
+minutes, beside that run. Each configuration's
 floorplan check reads its own settings, the compact patches' proofs are
 make targets (`make compact-proofs`), and the cut count runs on the block's
 placement (`make block-cuts`: 7 of 24 cuts over 50%, worst 56.3%), so the
@@ -329,7 +327,7 @@ their versions and steps.
 | `make meco` | the metal-only change: patched copy, reference synthesis, plan on the grade's spares, pin moves and incremental routing on the grade's routed database |
 | `make meco-equivalence`, `make meco-masks`, `make meco-paths`, `make meco-record` | the change's netlist against the patched RTL, its masks against the grade's, the slack of its new paths, and its record in `runs/` |
 | `make views`, `make eco-views`, `make grade-views`, `make meco-views` | hand-off views of each database in `build/views/base`, `build/views/eco`, `build/views/grade` and `build/views/meco` |
-| `make signoff` | the six databases and the quad cluster to GDS, their views, the sign-off command on the seven configurations and the own checks on each, in two chains side by side; each chain runs its steps one after another and goes on past a failed one, and `make signoff` fails if any step failed, as two of the quad cluster's own checks do while it is open |
+| `make signoff` | the six databases and the quad cluster to GDS, their views, the sign-off command on the seven configurations and the own checks on each, in two chains run one after the other, so that no two layout or sign-off steps run at once; each chain goes on past a failed step, and `make signoff` fails if any step failed, as two of the quad cluster's own checks do while it is open. From an empty build folder it needs 8 cores and 18 GiB of memory in use at most, and takes about two and a half hours (148 minutes, peak 17.7 GiB, in `runs/clean_checkout_signoff.txt`), so a machine of 8 cores and 24 GB serves |
 | `make release` | `make signoff` under the release bars |
 | `make lane8-final`, `make lane8-views` | the 8-lane derivative: patched copy, synthesis to GDS in `build/lane8`, and its views in `build/views/lane8` |
 | `make lane8-groups`, `make lane8-crossing`, `make lane8-spares` | the derivative's setup slack by path group at placement, the nets across its lane band's middle against the tracks, and its spare record with every cell's distance to a cluster |
